@@ -1,0 +1,75 @@
+{
+  "top": "osd_slice",
+  "files": [
+    "rtl/osd_clock_gate.sv",
+    "rtl/osd_ram_rf64x64.sv",
+    "rtl/osd_bist_march.sv",
+    "rtl/osd_bist_ctrl.sv",
+    "rtl/osd_window.sv",
+    "rtl/osd_bank.sv",
+    "rtl/osd_collar.sv",
+    "rtl/osd_slice_ctrl.sv",
+    "rtl/osd_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "osd_tb",
+    "files": [
+      "rtl/osd_sync.sv",
+      "rtl/osd_ram_2048x39.sv",
+      "rtl/osd_ram_256x32.sv",
+      "rtl/osd_ram_64x21.sv",
+      "rtl/osd_bist_seq.sv",
+      "rtl/osd_regs.sv",
+      "rtl/osd_ingress.sv",
+      "rtl/osd_sort.sv",
+      "rtl/osd_hub.sv",
+      "rtl/osd_score.sv",
+      "rtl/osd_egress.sv",
+      "rtl/osd_top.sv",
+      "tb/osd_tb.sv"
+    ],
+    "instance": "dut.u_slice0",
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/osd_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/osd_slice/config.mk",
+    "sdc": [
+      "flow/osd_slice/osd_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

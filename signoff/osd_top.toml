@@ -1,0 +1,75 @@
+# ==============================================================================
+# osd_top.toml   Top-level sign-off configuration
+# ==============================================================================
+
+include = "signoff/osd_top.limits.toml"
+design  = "designs/osd_top.json"
+
+[files]
+synth = "build/osd_top/synth/osd_top.v"
+def   = "build/osd_top/final/osd_top.def"
+gds   = "build/osd_top/final/osd_top.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/osd_top/osd_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/osd_top/osd_top.sdc"]
+vars = { MODE = "bist" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/osd_top/osd_top.sdc"]
+vars = { MODE = "shift" }
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.sv"]
+
+[[macro]]
+name  = "osd_slice"
+lef   = "build/osd_slice/views/osd_slice.lef"
+gds   = "build/osd_slice/final/osd_slice.gds"
+lib   = { slow = "build/osd_slice/views/osd_slice_slow.lib", fast = "build/osd_slice/views/osd_slice_fast.lib", typical = "build/osd_slice/views/osd_slice_typical.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "bist_en"]
+reason = "reset falls asynchronously; the test request is a static pin"
