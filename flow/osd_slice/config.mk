@@ -1,0 +1,70 @@
+# ==============================================================================
+# config.mk   Stock-flow settings of the slice partition
+# ==============================================================================
+
+SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT    := $(abspath $(SLICE_FLOW)/../..)
+
+export DESIGN_NAME     = osd_slice
+export DESIGN_NICKNAME = osd_slice
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/osd_slice/synth/osd_slice.v
+export SDC_FILE            ?= $(SLICE_FLOW)/osd_slice.sdc
+
+export ASAP7_USE_VT   = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Slow corner for setup, fast corner for hold
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The core of 2,400 sites by 356 rows sits 4 sites and one row inside the die,
+# so that no rail end touches the edge and becomes a pin.
+export DIE_AREA  = 0 0 130.032 96.66
+export CORE_AREA = 0.216 0.27 129.816 96.39
+
+export FOOTPRINT_TCL       = $(SLICE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(SLICE_FLOW)/tapcell.tcl
+export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/ci_check.tcl
+
+# The stock flow drops SDC_FILE after the floorplan, so the gate gets its own.
+export GATE_SDC_FILE = $(SDC_FILE)
+export SCAN_CHAINS       = 5
+export SCAN_DESCRIPTION ?= $(PROJECT)/build/osd_slice/scan/osd_slice_scan.json
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6

@@ -1,0 +1,46 @@
+# ==============================================================================
+# macros.tcl   Column-bank macro pairs of the slice
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+# ------------------------------------------------------------------------------
+# Pair geometry
+# ------------------------------------------------------------------------------
+
+# Row bank 0 is mirrored so that both macros of a column bank have their pins
+# on the collar between them. The pairs stand back to back in a 2 x 2 grid,
+# so the pinless edges abut and every collar is wider than the 14 um that a
+# row needs to get a tap.
+set macro_width  8.360
+set macro_height 28.000
+set collar_width 17.280
+set pair_width   [expr {2 * $macro_width + $collar_width}]
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+        continue
+    }
+    set name [$inst getName]
+    if {![regexp {u_collar(\d)\.u_bank(\d)\.} $name -> column_bank row_bank]} {
+        utl::error FLW 911 "Macro $name is not under a collar and bank"
+    }
+    set x [expr {$core_left + ($column_bank % 2) * $pair_width + $row_bank * ($macro_width + $collar_width)}]
+    set y [expr {$column_bank < 2 ? $core_bottom : $core_top - $macro_height}]
+    set orientation [expr {$row_bank == 0 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    incr placed
+}
+if {$placed != 8} {
+    utl::error FLW 912 "Found $placed column-bank macros, expected 8"
+}

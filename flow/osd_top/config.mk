@@ -1,0 +1,79 @@
+# ==============================================================================
+# config.mk   Stock-flow settings of the top level
+# ==============================================================================
+
+TOP_FLOW   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT    := $(abspath $(TOP_FLOW)/../..)
+SLICE_FLOW := $(PROJECT)/flow/osd_slice
+
+export DESIGN_NAME     = osd_top
+export DESIGN_NICKNAME = osd_top
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/osd_top/synth/osd_top.v
+export SDC_FILE            ?= $(TOP_FLOW)/osd_top.sdc
+
+# The slice is read as a macro: its abstract LEF and a timing view a corner
+SLICE_VIEWS ?= $(PROJECT)/build/osd_slice/views
+MEMORIES     = fakeram7_2048x39 fakeram7_256x32 fakeram7_64x21
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) \
+                         $(SLICE_VIEWS)/osd_slice.lef
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/osd_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/osd_slice_fast.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Two slices and the 78.084 um spine across, two slices with the south and
+# west channels up. The core of 6,262 sites by 784 rows sits 4 sites and one
+# row inside the die.
+export DIE_AREA  = 0 0 338.580 212.22
+export CORE_AREA = 0.216 0.27 338.364 211.95
+
+export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(SLICE_FLOW)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/ci_check.tcl
+
+# The stock flow drops SDC_FILE after the floorplan, so the gate gets its own.
+export GATE_SDC_FILE = $(SDC_FILE)
+
+export SCAN_CHAINS       = 4
+export SCAN_DESCRIPTION ?= $(PROJECT)/build/osd_top/scan/osd_top_scan.json
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Routing and reports
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

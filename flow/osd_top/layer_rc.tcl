@@ -1,0 +1,8 @@
+# ==============================================================================
+# layer_rc.tcl   Resistance of the M8 and M9 straps
+# ==============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report. These are the extraction rules' values in ohm/um.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
