@@ -1,0 +1,187 @@
+.. ============================================================================
+.. model.rst   Reference model, case files and cycle bound
+.. ============================================================================
+
+=====================================
+Crescentmoon-OSD reference model
+=====================================
+
+The reference model (``model/osd_model.py``) computes what ``osd_top`` shows
+at its ports for one window, as the interface document (Crescentmoon-OSD
+interface, sections 2, 3, 4 and 7) defines it. It is written in Python 3.11
+with the standard library only, and holds every row vector, column vector
+and syndrome as a Python integer. The generator (``model/gen_cases.py``)
+builds the testbench's case files from fixed seeds, and
+``tests/test_model.py`` checks both.
+
+1 Model
+=======
+
+A window is given by ``ROWS``, ``COLUMNS``, the 1,024 detector lists, the
+syndrome and the LLRs. The model computes, in order:
+
+1. the sorted order (key LLR + 128, ties by ascending original index) and the
+   placement of each sorted position *p* in slice *q* mod 4 at local column
+   8 (*q* / 4) + *p* mod 8, with *q* = *p* / 8;
+2. the Gauss-Jordan elimination in sorted order, with each step's kind,
+   pivot row, pass length *L* and bank counts, the reduced syndrome, the
+   pivot column of each row and the first eight dependents;
+3. the 37 candidates with their validity and 16-bit signed scores, and the
+   winner, ties going to the earlier candidate;
+4. the correction beats, the ``RESULT`` and ``SCORE`` register values and
+   the ``ERROR`` flags of the stream checks;
+5. the decode-cycle bound of section 4.
+
+A detector list is read as the interface document states: a count of 6 or 7
+is read as 5, rows at or above ``ROWS`` are dropped, and a repeated row sets
+its bit once. Syndrome bits at or above ``ROWS`` and LLR fields beyond
+``COLUMNS`` are ignored.
+
+A window whose ``bp_last`` comes before beat *B* - 1 is not decoded. The
+model then gives one failure beat, ``ERROR.STREAM_SHORT``, and a ``RESULT``
+of RANK 0, HELD 0, WINNER 63 and FAILED (0x0007F000), with ``SCORE`` 0. A
+window whose ``bp_last`` comes late is decoded from its first *B* beats and
+sets ``ERROR.STREAM_LONG``. The model never sets ``ERROR.POSITION``, because
+a correct sort never gives a position at or above ``COLUMNS``.
+
+2 Case files
+============
+
+Each case file in ``tests/cases/`` holds one 64-bit word a line as 16 hex
+digits, for ``$readmemh``. It is a sequence of records, each opened by a tag
+word with the tag in bits 63:56. The records are given in the next table.
+
+======  =========  ==============================================  ===============================================
+Tag     Record     Tag word fields                                 Words that follow
+======  =========  ==============================================  ===============================================
+0x01    CONFIG     11:0 ``COLUMNS``, 23:16 ``ROWS``                None. The bench writes ``CONFIG``.
+0x02    MATRIX     10:0 count *n*, 25:16 first list index          *n* detector lists in bits 38:0. The bench
+                                                                   writes ``MAT_ADDR`` once, then ``MAT_LOW`` and
+                                                                   ``MAT_HIGH`` for each list.
+0x03    WINDOW     7:0 beats *n*, 15:8 index of the ``bp_last``    *n* words of ``bp_data``
+                   beat
+0x04    EXPECT     7:0 correction beats *m*                        *m* words with ``corr_data`` in bits 15:0, then
+                                                                   one word with ``RESULT`` in bits 31:0 and
+                                                                   ``SCORE`` in bits 63:32
+0x05    ERRORS     31:0 expected ``ERROR`` after the last window   None. The bench compares, then clears ``ERROR``
+                                                                   by writing the same value.
+0xFF    END        None                                            None
+======  =========  ==============================================  ===============================================
+
+Each window is written as one CONFIG, MATRIX, WINDOW, EXPECT and ERRORS
+group, and groups run back to back. Detector lists stay in the matrix
+memory, so a MATRIX record holds only the range of lists below ``COLUMNS``
+that differ from those the same file loaded before. The first group of a
+file loads every list that it uses. Every window is followed by an ERRORS
+record, which is 0 for a window without a stream error.
+
+``tests/cases/index.txt`` lists each case file with the bench run
+(``+test`` plusarg) that uses it. The cases are given in the next table.
+
+==========  ===========  ==================================================================
+File        Run          Windows
+==========  ===========  ==================================================================
+smoke       smoke        Two random windows of 16 rows and 40 columns, one full-size window
+                         with four faults
+workload    workload     Five full-size windows: two with faults of negative LLR among
+                         positive ones, one random with LLRs from -128, a late-rank window
+                         (the last row only in the least reliable column), and a tied-key
+                         window of weight five
+review      review       DR-1 chains in both row banks taken in turn; DR-2 rows *a* and
+                         *a* + 64 on consecutive steps; DR-3 all keys equal and alternating
+                         keys; DR-4 every LLR 0, every LLR +1, negative and positive key
+                         sets on one matrix; DR-5 ``COLUMNS`` = rank + 0, 1 and 7 after a
+                         window that held eight dependents; DR-7 weight five with rows up
+                         to 127; a window with every ignored list, syndrome and LLR field
+                         filled; DR-8 zero syndrome and no valid candidate
+stream      stream       ``bp_last`` one beat early and two beats late, each followed by a
+                         normal window
+heavy       heavy        Long passes (a chain builds bank 0, then every pivot has 64
+                         targets in bank 0) with 896 dependents before the last pivot, and
+                         a window whose original columns 0 to 255 all sort into slice 0
+                         with five rows each in bank 0
+==========  ===========  ==================================================================
+
+The generator checks each structured window while building it: the sort of
+its LLRs must give the intended order. ``tests/test_model.py`` checks that
+the late-rank window reaches rank 128 at position 1,023, that the DR-2
+window pivots rows 0, 64, 1, 65 and so on, and that the one-slice window
+sends columns 0 to 255 to slice 0.
+
+3 Checks of the model
+=====================
+
+``tests/test_model.py`` is a unittest module that needs no other package. It
+holds a 4 by 6 window worked by hand in its comments (order, every step,
+reduced syndrome, dependents, scores, beats, registers and bound), tests of
+sort ties, placement, candidate order, ties between scores, a failure, an
+empty correction, detector list fields and both stream errors, and a
+regeneration of every case file that must match the committed files byte
+for byte. It runs in about one second.
+
+4 Decode-cycle bound
+====================
+
+The model's bound counts the cycles from the first input beat to the last
+correction beat at ``WINDOW_DEPTH`` = 8, with neither stream stalled. It is
+the sum of the phase costs in the next table, where *C* is ``COLUMNS``.
+
+=============  ===================================================================
+Phase          Cycles
+=============  ===================================================================
+Ingress        2 *C* + 2
+Prefix         520
+Scatter        2 *C*, or more where a slice holds the scatter (below)
+Window load    70
+Elimination    *L* + 4 for each pivot, 1 for each dependent at *p* mod 8 < 7, and
+               3 for each dependent at *p* mod 8 = 7, up to the stop
+Scoring        160
+Egress         140 + the number of correction beats
+=============  ===================================================================
+
+The scatter issues one list every two cycles in original order. A list
+with *k* rows in its busier row bank occupies that bank for *k* cycles, and
+the model lets a slice take its next list only once the writes of its last
+one are issued. This is the least buffering that the slice can have, so the
+figure is an upper bound for any deeper queue. With no back-pressure it is
+2 *C*.
+
+The pass length *L* comes out of the elimination, so the bound is a function
+of the window that only the model can evaluate. Window refills are not
+counted, because they run on free read cycles while other slices own the
+loop. A run of dependents can outpace them: a slice needs about 70 cycles to
+refill its window and owns one block of eight in four, so a long run of
+dependents may stall the loop where this bound assumes none.
+
+The model's bound on the workload and heavy cases is given in the next
+table. These figures are the model's bound, not measurements. The bench
+measures the decode cycles and compares them with the specification's goal
+of 15,000.
+
+==========  ======  ===================  =======  =======  ===========  ======  =======
+Case        Window  Content              Scatter  Elim.    Beats        Total   Goal
+==========  ======  ===================  =======  =======  ===========  ======  =======
+workload    0       Faults                 2,217    2,183            5   7,345   15,000
+workload    1       Late rank              2,236    2,991           61   8,228   15,000
+workload    2       Random                 2,199    1,962           69   7,170   15,000
+workload    3       Tied weight five       3,365    3,169            3   9,477   15,000
+workload    4       Faults and noise       2,227    2,419           57   7,643   15,000
+heavy       0       Long passes            2,206    7,744           67  12,957   15,000
+heavy       1       One-slice scatter      2,979    2,708           66   8,693   15,000
+==========  ======  ===================  =======  =======  ===========  ======  =======
+
+The other phases add 2,050 (ingress), 520 (prefix), 70 (load) and 160
+(scoring) to every full-size window. In the long-pass window the 128
+pivots have passes of 0 to 64 rows (6,112 rows in all), and the 896
+dependents take 1,120 cycles. In the tied-key window equal keys keep
+the original order, so eight consecutive columns of weight five go to one
+slice and the scatter waits.
+
+5 Use
+=====
+
+The case files are regenerated by ``python3 model/gen_cases.py``, which also
+prints each window's rank, dependents held, winner, beat count and bound.
+``python3 model/osd_model.py FILE`` replays a case file through the model and
+prints the same figures. ``python3 -m unittest tests/test_model.py`` runs the
+checks of section 3.
