@@ -423,7 +423,7 @@ TAG_END = 0xFF
 def run_case(path):
     """Replays a case file; yields (window number, window, decode, expected beats, expected registers)."""
     with open(path) as handle:
-        words = [int(line, 16) for line in handle if line.strip()]
+        words = [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
 
     rows, columns = ROW_LIMIT, COLUMN_LIMIT
     lists = [0] * COLUMN_LIMIT
