@@ -218,19 +218,21 @@ module osd_bank #(
   // ---------------------------------------------------------------------------
 
   // The first write of a pass is presented four cycles after the broadcast
-  // leaves the slice input register, which is cycle 7 of the search.
+  // leaves the slice input register, which is cycle 7 of the search. The
+  // history is compared with !== so that the cycles before reset, which are
+  // unknown in a four-state run, do not count as a pass.
   first_write_in_cycle_7 : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    !$past(pass_start && (|targets), 4) || pass_write
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(pass_start && (|targets), 4) !== 1'b1) || pass_write
   );
 
   write_sources_exclusive : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(word_valid && (clear_write || scatter_write))
   );
 
   no_read_of_written_word : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_enable && write_enable && read_row == write_row)
   );
 

@@ -154,7 +154,7 @@ module osd_collar (
   // ---------------------------------------------------------------------------
 
   one_pass_at_a_time : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(pass_start && busy)
   );
 

@@ -464,7 +464,7 @@ module osd_hub (
   // ---------------------------------------------------------------------------
 
   one_owner_at_a_time : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (own_valid & (own_valid - 4'd1)) == 4'd0
   );
 
@@ -473,22 +473,22 @@ module osd_hub (
   assign search_sources = {start_search, block_search, pivot_search, timer_fire};
 
   one_search_source : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (search_sources & (search_sources - 4'd1)) == 4'd0
   );
 
   results_in_position_order : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !event_valid || {1'b0, event_pos} == consume_pos
   );
 
   map_word_ready : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !event_valid || map_ready[event_pos[2:0]]
   );
 
   table_keeps_up : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(bc_pivot && table_pending)
   );
 

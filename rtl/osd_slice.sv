@@ -390,7 +390,7 @@ module osd_slice #(
 
   // Every collar runs the same pass, so their write schedules match
   collars_in_step : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     pass_write == {4{pass_write[1:0]}}
     && (!pass_write[0] || pass_write_row[5:0] == pass_write_row[17:12]
                          && pass_write_row[5:0] == pass_write_row[29:24]
@@ -402,7 +402,7 @@ module osd_slice #(
 
   // The hub's pass length is the larger target count of the two row banks
   pass_length_matches : assert property (
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
     !in_pivot || in_len == (($countones(pass_targets[63:0]) > $countones(pass_targets[127:64]))
                             ? $countones(pass_targets[63:0]) : $countones(pass_targets[127:64]))
   );

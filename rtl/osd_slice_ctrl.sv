@@ -447,17 +447,17 @@ module osd_slice_ctrl #(
   // ---------------------------------------------------------------------------
 
   scatter_queue_never_overflows : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !sc_valid || ((occupancy[0] < 5'(LISTS)) && (occupancy[1] < 5'(LISTS)))
   );
 
   one_search_run_at_a_time : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(new_request && request_valid)
   );
 
   search_never_behind_window : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(search_valid && active && !window_empty) || search_column >= head_column
   );
 

@@ -282,12 +282,12 @@ module osd_window #(
   // ---------------------------------------------------------------------------
 
   search_on_ready_window : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !search || ready
   );
 
   no_capture_with_slow_update : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(slow_apply && (|capture_valid))
   );
 
