@@ -57,7 +57,8 @@
     "fakeregfile_64x64",
     "fakeram7_2048x39",
     "fakeram7_256x32",
-    "fakeram7_64x21"
+    "fakeram7_64x21",
+    "osd_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -37,6 +37,38 @@ vars = { MODE = "shift" }
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# The slice is tested where it stands, so the top's macros are simulated too
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Tied at the top
+[[timing.port]]
+name      = ["slice_id*"]
+modes     = ["func", "bist", "shift"]
+input_pct = [0.0, 10.0]
+
+# Registered on both sides: the top takes 60% of the period each way
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "bist", "shift"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

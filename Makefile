@@ -1,0 +1,162 @@
+# ==============================================================================
+# Makefile   Build, test and sign-off of Crescentmoon-OSD
+# ==============================================================================
+
+PROJECT := $(abspath .)
+BUILD   := $(PROJECT)/build
+THREADS ?= 4
+
+include tools/tools.mk
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+SLICE_SOURCES := $(addprefix $(PROJECT)/,$(call design_files,osd_slice))
+TOP_SOURCES   := $(addprefix $(PROJECT)/,$(call design_files,osd_top))
+SLICE_SDC     := $(PROJECT)/flow/osd_slice/osd_slice.sdc
+TOP_SDC       := $(PROJECT)/flow/osd_top/osd_top.sdc
+
+SLICE_NETLIST := $(BUILD)/osd_slice/synth/osd_slice.v
+TOP_NETLIST   := $(BUILD)/osd_top/synth/osd_top.v
+SLICE_PLACED  := $(BUILD)/osd_slice/place/osd_slice.def
+TOP_PLACED    := $(BUILD)/osd_top/place/osd_top.def
+
+# Equivalence runs on the placed slice, or on the synthesized one with EQ_STAGE=synth
+EQ_STAGE ?= place
+
+.PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice equiv-slice early-slice early-top \
+        window-depths lint test test-model bench bench-ci-slice bench-ci-top floorplan-check ci \
+        signoff clean
+.DELETE_ON_ERROR:
+
+all: synth-slice synth-top
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS)/synth.tcl
+	$(call synthesize,osd_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(@D))
+
+# The slice is a black box here, with its RTL ports, because its own layout
+# gives the top its LEF and Liberty views.
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOOLS)/synth.tcl
+	$(call synthesize,osd_top,$(TOP_SOURCES),$(TOP_SDC),$(@D),osd_slice)
+
+# Trial builds of the slice at each window depth, outside the build of record
+WINDOW_DEPTHS := 4 8 16
+
+window-depths: $(foreach depth,$(WINDOW_DEPTHS),$(BUILD)/flow1/depth$(depth)/osd_slice.v)
+	@for depth in $(WINDOW_DEPTHS); do \
+	    printf 'WINDOW_DEPTH %s\n' $$depth; cat $(BUILD)/flow1/depth$$depth/counts.txt; done
+
+$(BUILD)/flow1/depth%/osd_slice.v: $(SLICE_SOURCES) $(SLICE_SDC) $(TOOLS)/synth.tcl
+	$(call synthesize,osd_slice,$(SLICE_SOURCES),$(SLICE_SDC),$(@D),,WINDOW_DEPTH=$*)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+place-slice: $(SLICE_PLACED)
+place-top: $(TOP_PLACED)
+final-slice: $(BUILD)/osd_slice/final/osd_slice.def
+final-top: $(BUILD)/osd_top/final/osd_top.def
+
+# A new netlist restarts the layout at the floorplan. The flow then runs
+# through detailed placement, with the scan chains stitched.
+define layout_stages
+$(BUILD)/$(1)/layout/installed: $(BUILD)/$(1)/synth/$(1).v
+	$$(call install_netlist,$(1))
+	touch $$@
+
+$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/layout/installed $(PROJECT)/flow/$(1)/config.mk \
+                              $(wildcard $(PROJECT)/flow/$(1)/*.tcl)
+	$$(call layout_flow,$(1)) place
+	$$(call export_layout,$$(call layout_results,$(1))/3_place.odb,$$(@D),$(1))
+
+$(BUILD)/$(1)/place/$(1).v: $(BUILD)/$(1)/place/$(1).def
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/place/$(1).def
+	$$(call layout_flow,$(1)) finish
+	$$(call export_layout,$$(call layout_results,$(1))/6_final.odb,$$(@D),$(1))
+	cp $$(call layout_results,$(1))/6_final.gds $$(@D)/$(1).gds
+endef
+
+$(foreach level,osd_slice osd_top,$(eval $(call layout_stages,$(level))))
+
+# The top reads the slice as a macro. Until the slice is routed its views
+# come from the placed slice.
+SLICE_VIEWS := $(BUILD)/osd_slice/views
+SLICE_VIEW_STAGE ?= 3_place
+
+views-slice: $(SLICE_VIEWS)/osd_slice.lef
+
+$(SLICE_VIEWS)/osd_slice.lef: $(SLICE_PLACED)
+	$(call write_views,osd_slice,$(SLICE_VIEW_STAGE),$(SLICE_VIEWS))
+
+$(TOP_PLACED): $(SLICE_VIEWS)/osd_slice.lef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+equiv-slice: $(BUILD)/osd_slice/$(EQ_STAGE)/osd_slice.v
+	$(call equivalence,osd_slice,$<,$(SLICE_SOURCES),$(BUILD)/osd_slice/synth/stages,$(BUILD)/osd_slice/equiv)
+
+# ------------------------------------------------------------------------------
+# Early sign-off of the constraints
+# ------------------------------------------------------------------------------
+
+# The slice is judged on its placed DEF, the top on its netlist
+early-slice: $(SLICE_PLACED)
+	signoff run signoff/osd_slice.toml --early $< --out $(BUILD)/signoff/osd_slice.early -j $(THREADS)
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/osd_top.toml --early $< --out $(BUILD)/signoff/osd_top.early -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------------------
+
+test: test-model lint bench
+
+test-model:
+	python3 -m unittest discover -s tests -p "test_*.py"
+
+lint:
+	$(call lint,osd_slice,$(SLICE_SOURCES))
+	$(call lint,osd_top,$(TOP_SOURCES))
+
+# The testbench in Verilator, on the RTL of each level
+bench:
+	signoff run signoff/osd_slice.toml --only design,bench --out $(BUILD)/signoff/osd_slice.bench -j $(THREADS)
+	signoff run signoff/osd_top.toml --only design,bench --out $(BUILD)/signoff/osd_top.bench -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------------------
+
+# The sign-off groups lock, design and bench take the place of make bench here
+bench-ci-slice:
+	signoff run signoff/osd_slice.toml --only lock,design,bench --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
+
+bench-ci-top:
+	signoff run signoff/osd_top.toml --only lock,design,bench --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
+
+floorplan-check: $(SLICE_PLACED)
+	python3 scripts/check_floorplan.py
+
+ci:
+	scripts/ci_steps.sh test-model lint bench-ci-slice bench-ci-top early-top early-slice \
+	    equiv-slice floorplan-check
+
+# Placeholder until the clock tree, routing and hand-off stages exist
+signoff: place-slice place-top
+	@echo "make signoff stops after the placement of both levels."
+	@echo "Clock tree, routing, GDS, the hand-off views and the sign-off runs are not built yet."
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)/osd_slice $(BUILD)/osd_top $(BUILD)/signoff
