@@ -61,6 +61,11 @@ if {$blackbox ne ""} {
 }
 read_rtl {*}$options $sources
 
+# The macro wrappers stay modules of their own, so that the test multiplexer
+# before each macro input remains one cell and is not merged into the
+# functional address and enable logic.
+set_keep_hierarchy -in_place osd_ram_*
+
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros

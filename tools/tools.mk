@@ -125,3 +125,13 @@ define lint
 	gatesyn lint --top $(1) --rules chip --empty-blackboxes --ours $(TOOLS)/lint_cells.sv $(2)
 endef
 
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# The check scripts take their simulator and layout shell from these, so that
+# they name no tool themselves.
+SIMULATE     := poppy sim -nospecify --threads 1 --build-threads 1 -f {files} --top {top}
+LAYOUT_SHELL := laypnr -no_init -no_splash -exit -threads 1
+export SIMULATE LAYOUT_SHELL
