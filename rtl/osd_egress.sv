@@ -150,8 +150,11 @@ module osd_egress (
     end
   end
 
+  // The beat is reset as well, so that corr_data is never unknown at the port
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (!rst_n) begin
+      out_data_q <= '0;
+    end else if (load) begin
       out_data_q <= load_data;
     end
   end
