@@ -25,7 +25,8 @@ EQ_STAGE ?= place
 
 .PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice equiv-slice early-slice early-top \
         window-depths lint test test-model bench bench-ci-slice bench-ci-top floorplan-check ci \
-        signoff clean
+        checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-clocks-slice \
+        check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing signoff clean
 .DELETE_ON_ERROR:
 
 all: synth-slice synth-top
@@ -133,6 +134,56 @@ lint:
 bench:
 	signoff run signoff/osd_slice.toml --only design,bench --out $(BUILD)/signoff/osd_slice.bench -j $(THREADS)
 	signoff run signoff/osd_top.toml --only design,bench --out $(BUILD)/signoff/osd_top.bench -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+
+# Scan, reset, memory test, clock tree, memory path and flat timing targets
+# that the sign-off command does not measure, on the final layouts. ASAP7 has
+# one set of extraction rules, so each level's SPEF serves both corners.
+SLICE_FINAL := $(BUILD)/osd_slice/final/osd_slice
+TOP_FINAL   := $(BUILD)/osd_top/final/osd_top
+SLICE_BLOCK := --block-lef $(SLICE_VIEWS)/osd_slice.lef \
+               --block-lib slow=$(SLICE_VIEWS)/osd_slice_slow.lib --block-lib fast=$(SLICE_VIEWS)/osd_slice_fast.lib
+
+CHECKS := check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist \
+          check-clocks-slice check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing
+
+checks:
+	scripts/ci_steps.sh $(CHECKS)
+
+check-scan-shift-slice:
+	python3 scripts/sim_scan_shift.py $(SLICE_FINAL).v $(SLICE_FINAL)_scan.json
+
+check-scan-shift-top:
+	python3 scripts/sim_scan_shift.py $(TOP_FINAL).v $(TOP_FINAL)_scan.json \
+	    --slice-netlist $(SLICE_FINAL).v --slice-scan $(SLICE_FINAL)_scan.json
+
+check-reset-x:
+	python3 scripts/sim_reset_x.py
+
+check-bist-netlist:
+	python3 scripts/sim_bist_netlist.py $(TOP_FINAL).v --slice-netlist $(SLICE_FINAL).v --threads $(THREADS)
+
+check-clocks-slice:
+	python3 scripts/check_clocks.py osd_slice --def $(SLICE_FINAL).def \
+	    --spef slow=$(SLICE_FINAL).spef --spef fast=$(SLICE_FINAL).spef --threads $(THREADS)
+
+check-clocks-top:
+	python3 scripts/check_clocks.py osd_top --def $(TOP_FINAL).def $(SLICE_BLOCK) \
+	    --spef slow=$(TOP_FINAL).spef --spef fast=$(TOP_FINAL).spef --threads $(THREADS)
+
+check-macro-paths-slice:
+	python3 scripts/check_macro_paths.py osd_slice --def $(SLICE_FINAL).def --spef $(SLICE_FINAL).spef
+
+check-macro-paths-top:
+	python3 scripts/check_macro_paths.py osd_top --def $(TOP_FINAL).def $(SLICE_BLOCK) --spef $(TOP_FINAL).spef
+
+check-flat-timing:
+	python3 scripts/check_flat_timing.py $(TOP_FINAL).v $(SLICE_FINAL).v \
+	    --top-spef slow=$(TOP_FINAL).spef --top-spef fast=$(TOP_FINAL).spef \
+	    --slice-spef slow=$(SLICE_FINAL).spef --slice-spef fast=$(SLICE_FINAL).spef --threads $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
