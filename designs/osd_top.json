@@ -48,7 +48,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload +seed=1",
+      "+test=review +seed=2",
+      "+test=stream +seed=3",
+      "+test=regs +seed=4",
+      "+test=reset +seed=5",
+      "+test=bist +seed=6",
+      "+test=bist_fault +fault=1234",
+      "+test=bist_fault +fault=1400",
+      "+test=bist_fault +fault=755",
+      "+test=bist_fault +fault=2299",
+      "+test=heavy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -256,7 +256,7 @@ module osd_sort (
     for (int field = 0; field < 5; field++) begin
       list_row[field] = list_q[3 + 7 * field +: 7];
       if ((3'(field) < list_count) && ({1'b0, list_row[field]} < cfg_rows)) begin
-        kept_rows[7 * kept_count +: 7] = list_row[field];
+        kept_rows = kept_rows | (35'(list_row[field]) << (7 * kept_count));
         kept_count = kept_count + 3'd1;
       end
     end

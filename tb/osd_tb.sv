@@ -1,0 +1,1580 @@
+// ==============================================================================
+// osd_tb.sv   Self-checking testbench of osd_top
+// ==============================================================================
+
+module osd_tb;
+
+  // ----------------------------------------------------------------------------
+  // Encodings
+  // ----------------------------------------------------------------------------
+
+  localparam int CASE_WORDS   = 131072;
+  localparam int GROUP_LIMIT  = 256;
+  localparam int JOB_LIMIT    = 64;
+  localparam int REG_WAIT     = 64;
+  localparam int OUTPUT_WAIT  = 60000;
+  localparam int BIST_WAIT    = 60000;
+
+  localparam logic [7:0] TAG_CONFIG = 8'h01;
+  localparam logic [7:0] TAG_MATRIX = 8'h02;
+  localparam logic [7:0] TAG_WINDOW = 8'h03;
+  localparam logic [7:0] TAG_EXPECT = 8'h04;
+  localparam logic [7:0] TAG_ERRORS = 8'h05;
+  localparam logic [7:0] TAG_END    = 8'hFF;
+
+  localparam logic [7:0] ADDR_ID         = 8'h00;
+  localparam logic [7:0] ADDR_CONFIG     = 8'h01;
+  localparam logic [7:0] ADDR_STATUS     = 8'h02;
+  localparam logic [7:0] ADDR_ERROR      = 8'h03;
+  localparam logic [7:0] ADDR_MAT_ADDR   = 8'h04;
+  localparam logic [7:0] ADDR_MAT_LOW    = 8'h05;
+  localparam logic [7:0] ADDR_MAT_HIGH   = 8'h06;
+  localparam logic [7:0] ADDR_DECODES    = 8'h08;
+  localparam logic [7:0] ADDR_CYCLES     = 8'h09;
+  localparam logic [7:0] ADDR_RESULT     = 8'h0A;
+  localparam logic [7:0] ADDR_SCORE      = 8'h0B;
+  localparam logic [7:0] ADDR_BIST_CTRL  = 8'h0C;
+  localparam logic [7:0] ADDR_BIST_SLICE = 8'h0E;
+  localparam logic [7:0] ADDR_BIST_TOP   = 8'h0F;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4F53_4431;
+  localparam logic [31:0] CONFIG_RESET = 32'h0080_0400;
+  localparam logic [31:0] CONFIG_MASK  = 32'h00FF_0FFF;
+
+  localparam logic [31:0] STATUS_BUSY      = 32'h01;
+  localparam logic [31:0] STATUS_PHASE     = 32'h0E;
+  localparam logic [31:0] STATUS_BIST_BUSY = 32'h10;
+  localparam logic [31:0] STATUS_BIST_DONE = 32'h20;
+  localparam logic [31:0] STATUS_BIST_FAIL = 32'h40;
+  localparam logic [31:0] STATUS_INIT      = 32'h80;
+
+  localparam logic [31:0] ERROR_MAT_BUSY     = 32'h01;
+  localparam logic [31:0] ERROR_MAT_UNPAIRED = 32'h02;
+  localparam logic [31:0] ERROR_CONFIG       = 32'h04;
+  localparam logic [31:0] ERROR_BUSY_WRITE   = 32'h08;
+  localparam logic [31:0] ERROR_STREAM_SHORT = 32'h10;
+  localparam logic [31:0] ERROR_STREAM_LONG  = 32'h20;
+
+  localparam logic [15:0] CORR_LAST    = 16'h8000;
+  localparam logic [15:0] CORR_FAILURE = 16'h4000;
+
+  localparam logic [31:0] RESULT_ALL     = 32'h000F_FFFF;
+  localparam logic [31:0] RESULT_OUTCOME = 32'h000F_F000;
+  localparam logic [31:0] RESULT_FAILED  = 32'h0007_F000;
+  localparam logic [31:0] SCORE_ALL      = 32'h00FF_FFFF;
+
+  // ----------------------------------------------------------------------------
+  // Ports and design
+  // ----------------------------------------------------------------------------
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        bp_valid = 1'b0;
+  logic        bp_ready;
+  logic [63:0] bp_data = '0;
+  logic        bp_last = 1'b0;
+  logic        corr_valid;
+  logic        corr_ready = 1'b0;
+  logic [15:0] corr_data;
+  logic        reg_req = 1'b0;
+  logic        reg_ack;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        bist_en = 1'b0;
+  logic        bist_done;
+  logic        bist_fail;
+  logic        scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  osd_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .bp_valid   (bp_valid),
+    .bp_ready   (bp_ready),
+    .bp_data    (bp_data),
+    .bp_last    (bp_last),
+    .corr_valid (corr_valid),
+    .corr_ready (corr_ready),
+    .corr_data  (corr_data),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .bist_en    (bist_en),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Run settings, clock and cycle count
+  // ----------------------------------------------------------------------------
+
+  real         period_ns = 1.176;
+  string       test_name = "smoke";
+  int unsigned seed = 1;
+  int          fault = -1;
+  int          edge_count = 0;
+  int          watchdog_cycles = 400000;
+  int          errors = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  always @(posedge clk)
+    if (edge_count > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d (%0t): %s", edge_count, $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("test %s: %0d cycles, %0d errors", test_name, edge_count, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  task automatic give_up(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  // Every bench input changes a tenth of a period after the rising edge, so
+  // the design never samples a value driven at the edge it is sampled on.
+  localparam real DRIVE_FRACTION = 0.1;
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_FRACTION * period_ns);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) next_cycle();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Random streams
+  // ----------------------------------------------------------------------------
+
+  // Own xorshift streams, one a thread, so a seed repeats the same traffic in
+  // every simulator whatever order the threads run in.
+  localparam int STREAM_BP     = 0;
+  localparam int STREAM_CORR   = 1;
+  localparam int STREAM_REG    = 2;
+  localparam int STREAM_TEST   = 3;
+
+  int unsigned random_state [4];
+
+  function automatic int unsigned random_next(input int stream);
+    int unsigned value;
+    value = random_state[stream];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    random_state[stream] = value;
+    return value;
+  endfunction
+
+  function automatic int random_below(input int stream, input int limit);
+    return int'(random_next(stream) % limit);
+  endfunction
+
+  function automatic logic [63:0] random_word(input int stream);
+    return {random_next(stream), random_next(stream)};
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Bench state shared by the threads
+  // ----------------------------------------------------------------------------
+
+  logic [31:0] current_config = CONFIG_RESET;
+  logic [38:0] matrix_copy [1024];
+  int          decodes_done = 0;
+  int          longest_decode = 0;
+  int          windows_checked = 0;
+
+  // Window jobs for the BP driver, and the expectations that go with them
+  int          job_offset       [JOB_LIMIT];
+  int          job_count        [JOB_LIMIT];
+  int          job_last         [JOB_LIMIT];
+  int          job_listed       [JOB_LIMIT];
+  int          job_expect       [JOB_LIMIT];
+  int          job_beats        [JOB_LIMIT];
+  logic [15:0] job_beat         [JOB_LIMIT];
+  logic [31:0] job_result       [JOB_LIMIT];
+  logic [31:0] job_score        [JOB_LIMIT];
+  logic [31:0] job_result_mask  [JOB_LIMIT];
+  logic [31:0] job_score_mask   [JOB_LIMIT];
+  logic [31:0] job_errors       [JOB_LIMIT];
+  string       job_label        [JOB_LIMIT];
+  int          job_next = 0;
+  int          bp_jobs [$];
+  int          check_jobs [$];
+  int          jobs_issued = 0;
+  int          jobs_finished = 0;
+
+  // Handshakes seen by the monitor
+  int          window_starts [$];
+  logic [15:0] corr_seen [$];
+  int          corr_seen_edge [$];
+  int          last_start_edge = -1;
+  int          bp_beats_taken = 0;
+  int          awaiting_output = 0;
+  bit          bp_in_window = 1'b0;
+
+  // Thread control
+  bit          abort = 1'b0;
+  bit          bp_idle = 1'b1;
+  bit          checker_idle = 1'b1;
+  bit          reg_lock = 1'b0;
+  int          bp_gap_mode = 0;
+  int          corr_mode = 0;
+
+  // ----------------------------------------------------------------------------
+  // Case files
+  // ----------------------------------------------------------------------------
+
+  logic [63:0] case_words [CASE_WORDS];
+  string       case_name = "";
+  int          group_count = 0;
+  int          group_start  [GROUP_LIMIT];
+  int          group_window [GROUP_LIMIT];
+  int          group_expect [GROUP_LIMIT];
+  int          group_errors [GROUP_LIMIT];
+  int          group_config [GROUP_LIMIT];
+  bit          group_matrix [GROUP_LIMIT];
+
+  function automatic bit cases_for(input string run, output string names [$]);
+    int    file;
+    int    fields;
+    string line;
+    string name;
+    string listed_run;
+    names.delete();
+    file = $fopen("tests/cases/index.txt", "r");
+    if (file == 0)
+      return 0;
+    while ($fgets(line, file)) begin
+      fields = $sscanf(line, "%s %s", name, listed_run);
+      if (fields == 2 && listed_run == run)
+        names.push_back(name);
+    end
+    $fclose(file);
+    return names.size() > 0;
+  endfunction
+
+  function automatic void open_group(input int index);
+    if (group_count >= GROUP_LIMIT) begin
+      fail($sformatf("%s holds more than %0d groups", case_name, GROUP_LIMIT));
+      return;
+    end
+    group_start[group_count]  = index;
+    group_window[group_count] = -1;
+    group_expect[group_count] = -1;
+    group_errors[group_count] = -1;
+    group_config[group_count] = -1;
+    group_matrix[group_count] = 1'b0;
+    group_count++;
+  endfunction
+
+  function automatic bit group_is_open();
+    return group_count > 0 && group_window[group_count - 1] < 0;
+  endfunction
+
+  function automatic void load_case(input string name);
+    int          index;
+    logic [63:0] word;
+    case_name   = name;
+    group_count = 0;
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = {TAG_END, 56'h0};
+    $readmemh({"tests/cases/", name}, case_words);
+
+    index = 0;
+    while (index < CASE_WORDS) begin
+      word = case_words[index];
+      case (word[63:56])
+        TAG_CONFIG: begin
+          if (!group_is_open())
+            open_group(index);
+          group_config[group_count - 1] = int'(word[31:0] & CONFIG_MASK);
+          index += 1;
+        end
+        TAG_MATRIX: begin
+          if (!group_is_open())
+            open_group(index);
+          group_matrix[group_count - 1] = 1'b1;
+          index += 1 + int'(word[10:0]);
+        end
+        TAG_WINDOW: begin
+          if (!group_is_open())
+            open_group(index);
+          group_window[group_count - 1] = index;
+          index += 1 + int'(word[7:0]);
+        end
+        TAG_EXPECT: begin
+          if (group_count == 0 || group_is_open())
+            fail($sformatf("%s word %0d: EXPECT without a window", name, index));
+          else
+            group_expect[group_count - 1] = index;
+          index += 2 + int'(word[7:0]);
+        end
+        TAG_ERRORS: begin
+          if (group_count > 0 && !group_is_open())
+            group_errors[group_count - 1] = index;
+          index += 1;
+        end
+        TAG_END:
+          break;
+        default: begin
+          fail($sformatf("%s word %0d: unknown tag %02h", name, index, word[63:56]));
+          break;
+        end
+      endcase
+    end
+    if (group_is_open())
+      group_count--;
+    $display("case %s: %0d windows", name, group_count);
+  endfunction
+
+  // CONFIG in force for a group: its own record, else the last one before it
+  function automatic logic [31:0] group_setting(input int group);
+    for (int earlier = group; earlier >= 0; earlier--)
+      if (group_config[earlier] >= 0)
+        return group_config[earlier];
+    return CONFIG_RESET;
+  endfunction
+
+  function automatic int group_columns(input int group);
+    return int'(group_setting(group) & 32'hFFF);
+  endfunction
+
+  function automatic int group_beats(input int group);
+    return int'(case_words[group_window[group]][7:0]);
+  endfunction
+
+  function automatic logic [31:0] group_error_value(input int group);
+    if (group_errors[group] < 0)
+      return 32'h0;
+    return case_words[group_errors[group]][31:0];
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Register port
+  // ----------------------------------------------------------------------------
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address)
+      ADDR_ID:         return "ID";
+      ADDR_CONFIG:     return "CONFIG";
+      ADDR_STATUS:     return "STATUS";
+      ADDR_ERROR:      return "ERROR";
+      ADDR_MAT_ADDR:   return "MAT_ADDR";
+      ADDR_MAT_LOW:    return "MAT_LOW";
+      ADDR_MAT_HIGH:   return "MAT_HIGH";
+      ADDR_DECODES:    return "DECODES";
+      ADDR_CYCLES:     return "CYCLES";
+      ADDR_RESULT:     return "RESULT";
+      ADDR_SCORE:      return "SCORE";
+      ADDR_BIST_CTRL:  return "BIST_CTRL";
+      ADDR_BIST_SLICE: return "BIST_SLICE";
+      ADDR_BIST_TOP:   return "BIST_TOP";
+      default:         return $sformatf("address 0x%02h", address);
+    endcase
+  endfunction
+
+  // One request, presented at the drive point and checked against the exact
+  // timing: reg_ack low in the cycle it is presented and high in the next.
+  // The task returns at the drive point after the edge that completes it.
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output int sample_edge);
+    int waited;
+    while (reg_lock)
+      next_cycle();
+    reg_lock = 1'b1;
+    reg_req   <= 1'b1;
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+
+    @(negedge clk);
+    sample_edge = edge_count + 1;
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack high in the cycle that %s %s is first presented",
+                     write ? "write to" : "read of", register_name(address)));
+    waited = 0;
+    read_data = '0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REG_WAIT);
+
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for %s %s sampled at edge %0d", write ? "write to" : "read of",
+                     register_name(address), sample_edge));
+    else if (waited != 1)
+      fail($sformatf("reg_ack for %s %s in cycle %0d, %0d cycles after it was sampled at edge %0d (expected 1)",
+                     write ? "write to" : "read of", register_name(address), edge_count, waited, sample_edge));
+    read_data = reg_rdata;
+
+    next_cycle();
+    reg_req   <= 1'b0;
+    reg_we    <= random_next(STREAM_REG) % 2 == 0;
+    reg_addr  <= random_next(STREAM_REG) % 256;
+    reg_wdata <= random_next(STREAM_REG);
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    int          sample_edge;
+    reg_access(1'b1, address, data, ignored, sample_edge);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    int sample_edge;
+    reg_access(1'b0, address, 32'h0, data, sample_edge);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask, input string context_text);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: %s read 0x%08h, expected 0x%08h (mask 0x%08h)", context_text,
+                     register_name(address), value, expected, mask));
+  endtask
+
+  task automatic write_config(input logic [31:0] value);
+    reg_write(ADDR_CONFIG, value);
+    current_config = value & CONFIG_MASK;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Matrix loading
+  // ----------------------------------------------------------------------------
+
+  task automatic write_list(input logic [38:0] list);
+    reg_write(ADDR_MAT_LOW, list[31:0]);
+    reg_write(ADDR_MAT_HIGH, {25'h0, list[38:32]});
+  endtask
+
+  task automatic apply_setup(input int group);
+    int          index;
+    int          count;
+    int          first;
+    logic [63:0] word;
+    index = group_start[group];
+    while (index < group_window[group]) begin
+      word = case_words[index];
+      if (word[63:56] == TAG_CONFIG) begin
+        write_config(word[31:0] & CONFIG_MASK);
+        reg_expect(ADDR_CONFIG, word[31:0] & CONFIG_MASK, 32'hFFFF_FFFF, $sformatf("%s window %0d setup", case_name, group));
+        index += 1;
+      end else if (word[63:56] == TAG_MATRIX) begin
+        count = int'(word[10:0]);
+        first = int'(word[25:16]);
+        reg_write(ADDR_MAT_ADDR, first);
+        for (int i = 0; i < count; i++) begin
+          write_list(case_words[index + 1 + i][38:0]);
+          matrix_copy[(first + i) % 1024] = case_words[index + 1 + i][38:0];
+        end
+        reg_expect(ADDR_MAT_ADDR, (first + count) % 1024, 32'hFFFF_FFFF, $sformatf("%s window %0d matrix load", case_name, group));
+        index += 1 + count;
+      end else begin
+        index += 1;
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Window jobs
+  // ----------------------------------------------------------------------------
+
+  // A job sends job_count beats from the case, with bp_last on beat job_last.
+  // Beats past the window record are random filler. The expectation is the
+  // case's until the caller replaces it.
+  function automatic int new_job(input int group, input string label);
+    int job;
+    int expect_at;
+    job = job_next;
+    job_next = (job_next + 1) % JOB_LIMIT;
+    job_label[job]        = label;
+    job_offset[job]       = group_window[group] + 1;
+    job_count[job]        = group_beats(group);
+    job_listed[job]       = group_beats(group);
+    job_last[job]         = int'(case_words[group_window[group]][15:8]);
+    expect_at = group_expect[group];
+    job_expect[job]       = expect_at < 0 ? -1 : expect_at + 1;
+    job_beats[job]        = expect_at < 0 ? 0 : int'(case_words[expect_at][7:0]);
+    job_result[job]       = expect_at < 0 ? '0 : case_words[expect_at + 1 + job_beats[job]][31:0];
+    job_score[job]        = expect_at < 0 ? '0 : case_words[expect_at + 1 + job_beats[job]][63:32];
+    job_result_mask[job]  = RESULT_ALL;
+    job_score_mask[job]   = SCORE_ALL;
+    job_errors[job]       = group_error_value(group);
+    job_beat[job]         = '0;
+    return job;
+  endfunction
+
+  task automatic launch(input int job);
+    jobs_issued++;
+    bp_jobs.push_back(job);
+    check_jobs.push_back(job);
+  endtask
+
+  task automatic wait_idle();
+    int waited;
+    waited = 0;
+    while ((jobs_finished != jobs_issued || !bp_idle || !checker_idle) && waited < 4 * OUTPUT_WAIT) begin
+      next_cycle();
+      waited++;
+    end
+    if (waited >= 4 * OUTPUT_WAIT)
+      give_up("windows still outstanding after a long wait");
+  endtask
+
+  // A window may follow the previous one without waiting when it needs no
+  // register writes and neither window sets error flags, because the checker
+  // reads ERROR while the next window runs.
+  function automatic bit back_to_back(input int group);
+    if (group == 0 || group_matrix[group])
+      return 1'b0;
+    if (group_config[group] >= 0 && group_config[group] != int'(current_config))
+      return 1'b0;
+    return group_error_value(group) == 0 && group_error_value(group - 1) == 0;
+  endfunction
+
+  task automatic run_groups(input int first, input int last);
+    int job;
+    for (int group = first; group <= last && group < group_count; group++) begin
+      if (group == first || !back_to_back(group)) begin
+        wait_idle();
+        apply_setup(group);
+      end
+      job = new_job(group, $sformatf("%s window %0d", case_name, group));
+      launch(job);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_case_file(input string name);
+    load_case(name);
+    run_groups(0, group_count - 1);
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, $sformatf("%s end", name));
+  endtask
+
+  task automatic run_listed(input string run);
+    string names [$];
+    if (!cases_for(run, names)) begin
+      fail($sformatf("tests/cases/index.txt lists no case file for the run %s", run));
+      return;
+    end
+    foreach (names[i])
+      run_case_file(names[i]);
+  endtask
+
+  // First window of the loaded case with at most the given columns
+  function automatic int small_group(input int columns);
+    for (int group = 0; group < group_count; group++)
+      if (group_columns(group) <= columns && group_expect[group] >= 0 && group_error_value(group) == 0)
+        return group;
+    return 0;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // BP stream driver
+  // ----------------------------------------------------------------------------
+
+  function automatic int bp_gap();
+    case (bp_gap_mode)
+      1: return random_below(STREAM_BP, 4) == 0 ? 1 + random_below(STREAM_BP, 4) : 0;
+      2: begin
+        if (random_below(STREAM_BP, 32) == 0)
+          return 20 + random_below(STREAM_BP, 40);
+        return random_below(STREAM_BP, 2) == 0 ? 1 + random_below(STREAM_BP, 8) : 0;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  initial begin
+    int job;
+    int gap;
+    forever begin
+      next_cycle();
+      if (bp_jobs.size() == 0 || abort)
+        continue;
+      job = bp_jobs.pop_front();
+      bp_idle = 1'b0;
+      for (int beat = 0; beat < job_count[job] && !abort; beat++) begin
+        gap = bp_gap();
+        repeat (gap) begin
+          if (abort)
+            break;
+          bp_valid <= 1'b0;
+          bp_data  <= random_word(STREAM_BP);
+          bp_last  <= random_next(STREAM_BP) % 2 == 0;
+          next_cycle();
+        end
+        if (abort)
+          break;
+        bp_valid <= 1'b1;
+        bp_data  <= beat < job_listed[job] ? case_words[job_offset[job] + beat] : random_word(STREAM_BP);
+        bp_last  <= beat == job_last[job];
+        do
+          @(negedge clk);
+        while (bp_ready !== 1'b1 && !abort);
+        if (abort)
+          break;
+        next_cycle();
+        bp_valid <= 1'b0;
+        bp_data  <= random_word(STREAM_BP);
+        bp_last  <= random_next(STREAM_BP) % 2 == 0;
+      end
+      bp_idle = 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Correction stream back-pressure
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    int run_length;
+    bit level;
+    run_length = 0;
+    level = 1'b1;
+    forever begin
+      next_cycle();
+      case (corr_mode)
+        0: corr_ready <= 1'b1;
+        1: corr_ready <= random_below(STREAM_CORR, 3) != 0;
+        2: begin
+          if (run_length == 0) begin
+            level = !level;
+            run_length = level ? 1 + random_below(STREAM_CORR, 6) : 1 + random_below(STREAM_CORR, 150);
+          end
+          run_length--;
+          corr_ready <= level;
+        end
+        3: corr_ready <= 1'b0;
+        default: corr_ready <= 1'b1;
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Port monitor
+  // ----------------------------------------------------------------------------
+
+  bit          rst_before = 1'b1;
+  int          fall_cycle = -100;
+  int          rise_cycle = -100;
+  bit          in_reset = 1'b0;
+  bit          corr_held = 1'b0;
+  logic [15:0] corr_held_data = '0;
+  bit          reg_req_before = 1'b0;
+  bit          reg_ack_before = 1'b0;
+  int          ready_rise_cycle = -1;
+  bit          bist_running = 1'b0;
+
+  // Ports are sampled at the falling edge, where all of them are settled.
+  // Cycle k lies between rising edges k and k+1, so a handshake seen in cycle
+  // k completes at edge k+1.
+  always @(negedge clk) begin
+    int cycle;
+    cycle = edge_count;
+
+    // Reset window
+    if (!rst_n && rst_before)
+      fall_cycle = cycle;
+    if (rst_n && !rst_before)
+      rise_cycle = cycle;
+    rst_before = rst_n;
+    in_reset = fall_cycle >= 0 && cycle >= fall_cycle + 3 && (!rst_n || cycle <= rise_cycle + 2);
+
+    if (cycle >= 3) begin
+      if ($isunknown({bp_ready, corr_valid, reg_ack, bist_done, bist_fail, reg_rdata}))
+        fail($sformatf("unknown value on a control output: bp_ready %b corr_valid %b reg_ack %b bist_done %b bist_fail %b reg_rdata %h",
+                       bp_ready, corr_valid, reg_ack, bist_done, bist_fail, reg_rdata));
+      if (corr_valid === 1'b1 && $isunknown(corr_data))
+        fail($sformatf("unknown corr_data %h with corr_valid high", corr_data));
+
+      // No handshake while in reset
+      if (in_reset && (bp_ready !== 1'b0 || corr_valid !== 1'b0 || reg_ack !== 1'b0))
+        fail($sformatf("in reset (rst_n fell in cycle %0d): bp_ready %b corr_valid %b reg_ack %b",
+                       fall_cycle, bp_ready, corr_valid, reg_ack));
+
+      // Histogram clear after reset
+      if (rst_n && cycle > rise_cycle + 2 && cycle <= rise_cycle + 2 + 256 && bp_ready === 1'b1)
+        fail($sformatf("bp_ready high %0d cycles after reset ended, before the histogram clear can finish",
+                       cycle - rise_cycle - 2));
+      if (rst_n && ready_rise_cycle < 0 && !bist_running && cycle == rise_cycle + 3 + 400)
+        fail("bp_ready still low 400 cycles after reset ended");
+      if (rst_n && ready_rise_cycle < 0 && bp_ready === 1'b1 && cycle > rise_cycle + 2) begin
+        ready_rise_cycle = cycle;
+        $display("bp_ready rose %0d cycles after reset ended", cycle - rise_cycle - 3);
+      end
+
+      // BP stream
+      if (bp_ready === 1'b1 && awaiting_output > 0)
+        fail($sformatf("bp_ready high while %0d window(s) wait for their last correction beat", awaiting_output));
+      if (bp_ready === 1'b1 && bist_running)
+        fail("bp_ready high while the memory test runs");
+      if (bp_valid && bp_ready === 1'b1) begin
+        bp_beats_taken++;
+        if (!bp_in_window) begin
+          bp_in_window = 1'b1;
+          window_starts.push_back(cycle + 1);
+          last_start_edge = cycle + 1;
+        end
+        if (bp_last) begin
+          bp_in_window = 1'b0;
+          awaiting_output++;
+        end
+      end
+
+      // Correction stream
+      if (corr_held && !in_reset && rst_n && (corr_valid !== 1'b1 || corr_data !== corr_held_data))
+        fail($sformatf("correction beat %04h not held under back-pressure: corr_valid %b corr_data %04h",
+                       corr_held_data, corr_valid, corr_data));
+      corr_held = 1'b0;
+      if (corr_valid === 1'b1 && corr_ready) begin
+        corr_seen.push_back(corr_data);
+        corr_seen_edge.push_back(cycle + 1);
+        if (corr_data[15] && awaiting_output > 0)
+          awaiting_output--;
+      end else if (corr_valid === 1'b1 && rst_n) begin
+        corr_held = 1'b1;
+        corr_held_data = corr_data;
+      end
+
+      // Register port
+      if (reg_ack === 1'b1 && !reg_req_before)
+        fail("reg_ack high with no request sampled at the edge before");
+      if (reg_ack === 1'b1 && reg_ack_before)
+        fail("reg_ack high for two cycles in a row");
+      if (!(reg_ack === 1'b1 && !reg_we) && reg_rdata !== 32'h0)
+        fail($sformatf("reg_rdata %08h outside the acknowledge cycle of a read", reg_rdata));
+    end
+    reg_req_before = reg_req;
+    reg_ack_before = reg_ack === 1'b1;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Correction checker
+  // ----------------------------------------------------------------------------
+
+  task automatic wait_beat(input int job, input int index, output bit got);
+    int waited;
+    waited = 0;
+    while (corr_seen.size() == 0 && !abort && waited < OUTPUT_WAIT) begin
+      next_cycle();
+      waited++;
+    end
+    got = corr_seen.size() > 0 && !abort;
+    if (!got && !abort)
+      give_up($sformatf("%s: correction beat %0d not seen within %0d cycles", job_label[job], index, OUTPUT_WAIT));
+  endtask
+
+  task automatic check_registers(input int job, input int start_edge, input int end_edge);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          sample_edge;
+    int          cycles;
+
+    reg_expect(ADDR_RESULT, job_result[job], job_result_mask[job], job_label[job]);
+    reg_expect(ADDR_SCORE, job_score[job], job_score_mask[job], job_label[job]);
+    reg_expect(ADDR_DECODES, decodes_done, 32'hFFFF_FFFF, job_label[job]);
+
+    // The count restarts if the next window's first beat was taken before the
+    // read was sampled, so the expected value follows whichever window it is.
+    reg_access(1'b0, ADDR_CYCLES, 32'h0, value, sample_edge);
+    cycles = end_edge - start_edge;
+    if (last_start_edge > start_edge && last_start_edge < sample_edge)
+      expected = sample_edge - 1 - last_start_edge;
+    else
+      expected = cycles;
+    if (value !== expected)
+      fail($sformatf("%s: CYCLES read %0d at edge %0d, expected %0d (window taken from edge %0d to %0d)",
+                     job_label[job], value, sample_edge, expected, start_edge, end_edge));
+
+    reg_expect(ADDR_ERROR, job_errors[job], 32'hFFFF_FFFF, job_label[job]);
+    if (job_errors[job] != 0) begin
+      reg_write(ADDR_ERROR, job_errors[job]);
+      reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, {job_label[job], " after clearing"});
+    end
+  endtask
+
+  initial begin
+    int          job;
+    int          index;
+    int          start_edge;
+    int          end_edge;
+    int          cycles;
+    bit          got;
+    bit          ended;
+    logic [15:0] beat;
+    logic [15:0] expected;
+    forever begin
+      next_cycle();
+      if (abort)
+        continue;
+      if (check_jobs.size() == 0) begin
+        if (corr_seen.size() > 0) begin
+          fail($sformatf("correction beat %04h at edge %0d with no window outstanding", corr_seen[0], corr_seen_edge[0]));
+          void'(corr_seen.pop_front());
+          void'(corr_seen_edge.pop_front());
+        end
+        continue;
+      end
+
+      job = check_jobs[0];
+      checker_idle = 1'b0;
+      index = 0;
+      ended = 1'b0;
+      end_edge = 0;
+      while (!ended && !abort) begin
+        wait_beat(job, index, got);
+        if (!got)
+          break;
+        beat = corr_seen.pop_front();
+        end_edge = corr_seen_edge.pop_front();
+        if (index < job_beats[job])
+          expected = job_beats[job] == 1 && job_expect[job] < 0 ? job_beat[job] : case_words[job_expect[job] + index][15:0];
+        else
+          expected = 16'hxxxx;
+        if (index >= job_beats[job])
+          fail($sformatf("%s: extra correction beat %0d %04h at edge %0d", job_label[job], index, beat, end_edge));
+        else if (beat !== expected)
+          fail($sformatf("%s: correction beat %0d is %04h at edge %0d, expected %04h",
+                         job_label[job], index, beat, end_edge, expected));
+        ended = beat[15];
+        index++;
+      end
+      if (ended && index < job_beats[job])
+        fail($sformatf("%s: %0d correction beats, expected %0d", job_label[job], index, job_beats[job]));
+
+      if (ended && !abort) begin
+        decodes_done++;
+        start_edge = window_starts.size() > 0 ? window_starts.pop_front() : 0;
+        cycles = end_edge - start_edge;
+        if (cycles > longest_decode)
+          longest_decode = cycles;
+        $display("%s: %0d correction beats, decode %0d cycles (edges %0d to %0d)",
+                 job_label[job], index, cycles, start_edge, end_edge);
+        check_registers(job, start_edge, end_edge);
+        windows_checked++;
+      end
+      if (!abort) begin
+        void'(check_jobs.pop_front());
+        jobs_finished++;
+      end
+      checker_idle = 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Reset
+  // ----------------------------------------------------------------------------
+
+  // The bench threads stop at the fall of rst_n and leave the ports as they
+  // are, so that the monitor sees what the design does with them in reset.
+  task automatic reset_bench_state();
+    abort = 1'b1;
+    while (!bp_idle || !checker_idle)
+      next_cycle();
+    bp_valid <= 1'b0;
+    bp_jobs.delete();
+    check_jobs.delete();
+    window_starts.delete();
+    corr_seen.delete();
+    corr_seen_edge.delete();
+    awaiting_output = 0;
+    bp_in_window = 1'b0;
+    jobs_finished = jobs_issued;
+    current_config = CONFIG_RESET;
+    decodes_done = 0;
+    bist_running = 1'b0;
+    ready_rise_cycle = -1;
+    abort = 1'b0;
+  endtask
+
+  // Called at the drive point of a cycle. rst_n falls the given fraction of a
+  // period later, still in the first half of the cycle where the monitor sees
+  // it, and rises at the same point `cycles` periods later. The task returns
+  // at the drive point after the edge that ends reset, so the caller's next
+  // request is presented in the first cycle after it.
+  task automatic apply_reset(input int cycles, input real fraction);
+    if (fraction > 0.0)
+      #(fraction * period_ns);
+    rst_n = 1'b0;
+    abort = 1'b1;
+    repeat (cycles) next_cycle();
+    if (fraction > 0.0)
+      #(fraction * period_ns);
+    rst_n = 1'b1;
+    next_cycle();
+    reset_bench_state();
+    repeat (2) next_cycle();
+  endtask
+
+  task automatic wait_ready(input string context_text);
+    int waited;
+    waited = 0;
+    while (bp_ready !== 1'b1 && waited < 2000) begin
+      next_cycle();
+      waited++;
+    end
+    if (bp_ready !== 1'b1)
+      give_up($sformatf("%s: bp_ready still low after %0d cycles", context_text, waited));
+    reg_expect(ADDR_STATUS, 32'h0, STATUS_BUSY | STATUS_BIST_BUSY | STATUS_INIT, context_text);
+  endtask
+
+  function automatic real reset_fraction();
+    return (1 + random_below(STREAM_TEST, 35)) / 100.0;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Memory test helpers
+  // ----------------------------------------------------------------------------
+
+  task automatic wait_bist_done(input string context_text, output int cycles);
+    int waited;
+    waited = 0;
+    while (bist_done !== 1'b1 && waited < BIST_WAIT) begin
+      next_cycle();
+      waited++;
+    end
+    cycles = waited;
+    if (bist_done !== 1'b1)
+      give_up($sformatf("%s: bist_done still low after %0d cycles", context_text, waited));
+    $display("%s: memory test finished after %0d cycles", context_text, waited);
+  endtask
+
+  task automatic wait_bist_start(input string context_text);
+    int waited;
+    logic [31:0] status;
+    waited = 0;
+    status = '0;
+    while (!status[4] && waited < 64) begin
+      reg_read(ADDR_STATUS, status);
+      waited++;
+    end
+    if (!status[4])
+      give_up($sformatf("%s: STATUS.BIST_BUSY never set", context_text));
+    if (bist_done !== 1'b0)
+      fail($sformatf("%s: bist_done still high after the test started", context_text));
+    bist_running = 1'b1;
+  endtask
+
+  task automatic check_bist_results(input string context_text, input logic [31:0] slice_expected,
+                                    input logic [3:0] top_expected);
+    bit          fails;
+    int          waited;
+    logic [31:0] status;
+    logic [31:0] expected;
+    fails = slice_expected != 0 || top_expected != 0;
+    bist_running = 1'b0;
+    if (bist_fail !== fails)
+      fail($sformatf("%s: bist_fail is %b, expected %b", context_text, bist_fail, fails));
+
+    // The histogram clear follows the test, so a few cycles after bist_done
+    // the test is no longer running and INIT is set.
+    wait_cycles(4);
+    reg_read(ADDR_STATUS, status);
+    expected = STATUS_BIST_DONE | STATUS_INIT | (fails ? STATUS_BIST_FAIL : 32'h0);
+    if ((status & ~STATUS_PHASE) !== expected) begin
+      fail($sformatf("%s: STATUS read 0x%08h 4 cycles after bist_done rose, expected 0x%08h (PHASE not compared)",
+                     context_text, status, expected));
+      waited = 0;
+      while (status[4] && waited < 1000) begin
+        reg_read(ADDR_STATUS, status);
+        waited++;
+      end
+      $display("%s: STATUS.BIST_BUSY cleared after %0d more reads, STATUS 0x%08h", context_text, waited, status);
+    end
+    reg_expect(ADDR_BIST_SLICE, slice_expected, 32'hFFFF_FFFF, context_text);
+    reg_expect(ADDR_BIST_TOP, {28'h0, top_expected}, 32'hFFFF_FFFF, context_text);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Tests
+  // ----------------------------------------------------------------------------
+
+  task automatic test_listed(input string run, input int gaps, input int back_pressure);
+    bp_gap_mode = gaps;
+    corr_mode = back_pressure;
+    run_listed(run);
+  endtask
+
+  task automatic test_workload();
+    bp_gap_mode = 1;
+    corr_mode = 0;
+    run_listed("workload");
+    $display("FIGURE decode_cycles %0d", longest_decode);
+  endtask
+
+  task automatic test_heavy();
+    bp_gap_mode = 0;
+    corr_mode = 0;
+    run_listed("heavy");
+    $display("longest heavy decode: %0d cycles", longest_decode);
+  endtask
+
+  task automatic fallback_case(input string run);
+    string names [$];
+    if (!cases_for(run, names) && !cases_for("smoke", names))
+      give_up($sformatf("tests/cases/index.txt lists no case file for %s or smoke", run));
+    load_case(names[0]);
+  endtask
+
+  // Early and late bp_last, then long correction stalls
+  task automatic test_stream();
+    int          group;
+    int          job;
+    int          beats;
+    int          early [4];
+    int          extra [2];
+    string       names [$];
+
+    fallback_case("stream");
+    group = small_group(256);
+    beats = 2 + (group_columns(group) + 7) / 8;
+    bp_gap_mode = 2;
+    corr_mode = 1;
+    run_groups(0, group);
+
+    early[0] = 0;
+    early[1] = 1;
+    early[2] = beats - 2;
+    early[3] = random_below(STREAM_TEST, beats - 1);
+    foreach (early[i]) begin
+      job = new_job(group, $sformatf("%s window %0d with bp_last on beat %0d of %0d", case_name, group, early[i], beats));
+      job_count[job]  = early[i] + 1;
+      job_last[job]   = early[i];
+      job_expect[job] = -1;
+      job_beats[job]  = 1;
+      job_beat[job]   = CORR_LAST | CORR_FAILURE;
+      job_result[job] = RESULT_FAILED;
+      job_result_mask[job]  = RESULT_OUTCOME;
+      job_score[job]  = 32'h0;
+      job_errors[job] = ERROR_STREAM_SHORT;
+      launch(job);
+      wait_idle();
+    end
+
+    extra[0] = 1;
+    extra[1] = 2 + random_below(STREAM_TEST, 20);
+    foreach (extra[i]) begin
+      job = new_job(group, $sformatf("%s window %0d with %0d beats after beat %0d", case_name, group, extra[i], beats - 1));
+      job_count[job]  = beats + extra[i];
+      job_last[job]   = beats + extra[i] - 1;
+      job_errors[job] = job_errors[job] | ERROR_STREAM_LONG;
+      launch(job);
+      wait_idle();
+    end
+
+    job = new_job(group, $sformatf("%s window %0d after the stream errors", case_name, group));
+    launch(job);
+    wait_idle();
+
+    corr_mode = 2;
+    bp_gap_mode = 2;
+    if (cases_for("stream", names))
+      foreach (names[i])
+        run_case_file(names[i]);
+    else
+      run_case_file(case_name);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [38:0] junk;
+    int          group;
+    int          job;
+    int          columns [3];
+    int          sample_edge;
+    int          start_edge;
+    logic [7:0]  unmapped [6];
+    logic [7:0]  readonly [7];
+
+    // First cycle after reset, and the histogram clear
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first request after reset");
+    reg_expect(ADDR_STATUS, STATUS_INIT, 32'hFF & ~STATUS_PHASE, "during the histogram clear");
+    reg_write(ADDR_CONFIG, 32'h0010_0028);
+    reg_write(ADDR_MAT_ADDR, 32'h0);
+    reg_write(ADDR_MAT_LOW, 32'h0000_0001);
+    reg_write(ADDR_MAT_HIGH, 32'h0);
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "CONFIG written during the histogram clear");
+    reg_expect(ADDR_MAT_ADDR, 32'h0, 32'hFFFF_FFFF, "matrix written during the histogram clear");
+    reg_expect(ADDR_ERROR, ERROR_MAT_BUSY | ERROR_BUSY_WRITE, 32'hFFFF_FFFF, "writes during the histogram clear");
+    reg_write(ADDR_ERROR, ERROR_MAT_BUSY);
+    reg_expect(ADDR_ERROR, ERROR_BUSY_WRITE, 32'hFFFF_FFFF, "ERROR after clearing MAT_BUSY");
+    reg_write(ADDR_ERROR, 32'h0);
+    reg_expect(ADDR_ERROR, ERROR_BUSY_WRITE, 32'hFFFF_FFFF, "ERROR after writing 0");
+    reg_write(ADDR_ERROR, ERROR_BUSY_WRITE);
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing BUSY_WRITE");
+    wait_ready("after reset");
+
+    // Reset values
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_MAT_ADDR, 32'h0, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_DECODES, 32'h0, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_CYCLES, 32'h0, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_BIST_SLICE, 32'h0, 32'hFFFF_FFFF, "reset values");
+    reg_expect(ADDR_BIST_TOP, 32'h0, 32'hFFFF_FFFF, "reset values");
+
+    // Unmapped addresses and read-only registers
+    unmapped = '{8'h07, 8'h0D, 8'h10, 8'h3C, 8'h80, 8'hFF};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    readonly = '{ADDR_ID, ADDR_STATUS, ADDR_DECODES, ADDR_CYCLES, ADDR_RESULT, ADDR_SCORE, ADDR_BIST_SLICE};
+    foreach (readonly[i])
+      reg_write(readonly[i], 32'hFFFF_FFFF);
+    reg_write(ADDR_BIST_TOP, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "after writes to read-only registers");
+    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "after writes to read-only registers");
+    reg_expect(ADDR_DECODES, 32'h0, 32'hFFFF_FFFF, "after writes to read-only registers");
+    reg_expect(ADDR_CYCLES, 32'h0, 32'hFFFF_FFFF, "after writes to read-only registers");
+    reg_expect(ADDR_BIST_SLICE, 32'h0, 32'hFFFF_FFFF, "after writes to read-only registers");
+    reg_expect(ADDR_BIST_TOP, 32'h0, 32'hFFFF_FFFF, "after writes to read-only registers");
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "after writes to unmapped addresses");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "after writes to unmapped and read-only registers");
+    reg_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
+    wait_cycles(4);
+    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL written with START clear");
+
+    // CONFIG limits
+    write_config(32'h0001_0001);
+    reg_expect(ADDR_CONFIG, 32'h0001_0001, 32'hFFFF_FFFF, "CONFIG at its lowest values");
+    write_config(32'h0080_0400);
+    reg_expect(ADDR_CONFIG, 32'h0080_0400, 32'hFFFF_FFFF, "CONFIG at its highest values");
+    write_config(32'h0025_0155);
+    reg_expect(ADDR_CONFIG, 32'h0025_0155, 32'hFFFF_FFFF, "CONFIG at middle values");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "valid CONFIG writes");
+    reg_write(ADDR_CONFIG, 32'h0025_0000);
+    reg_write(ADDR_CONFIG, 32'h0025_0401);
+    reg_write(ADDR_CONFIG, 32'h0025_0FFF);
+    reg_write(ADDR_CONFIG, 32'h0000_0155);
+    reg_write(ADDR_CONFIG, 32'h0081_0155);
+    reg_write(ADDR_CONFIG, 32'h00FF_0155);
+    reg_expect(ADDR_CONFIG, 32'h0025_0155, 32'hFFFF_FFFF, "CONFIG after out-of-range writes");
+    reg_expect(ADDR_ERROR, ERROR_CONFIG, 32'hFFFF_FFFF, "out-of-range CONFIG writes");
+    write_config(32'h0080_1400);
+    reg_expect(ADDR_CONFIG, 32'h0080_0400, 32'hFFFF_FFFF, "CONFIG with a bit above COLUMNS");
+    current_config = 32'h0080_0400;
+
+    // MAT_ADDR and W1C of two flags
+    reg_write(ADDR_MAT_ADDR, 32'h0000_03FF);
+    reg_expect(ADDR_MAT_ADDR, 32'h0000_03FF, 32'hFFFF_FFFF, "MAT_ADDR");
+    reg_write(ADDR_MAT_ADDR, 32'hFFFF_FC05);
+    reg_expect(ADDR_MAT_ADDR, 32'h0000_0005, 32'hFFFF_FFFF, "MAT_ADDR with bits above 9");
+    reg_write(ADDR_MAT_HIGH, 32'h0000_007F);
+    reg_expect(ADDR_MAT_ADDR, 32'h0000_0005, 32'hFFFF_FFFF, "MAT_ADDR after an unpaired MAT_HIGH");
+    reg_expect(ADDR_ERROR, ERROR_CONFIG | ERROR_MAT_UNPAIRED, 32'hFFFF_FFFF, "CONFIG and unpaired flags");
+    reg_write(ADDR_ERROR, ERROR_MAT_UNPAIRED);
+    reg_expect(ADDR_ERROR, ERROR_CONFIG, 32'hFFFF_FFFF, "ERROR after clearing MAT_UNPAIRED");
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing every bit");
+
+    // Baseline window
+    fallback_case("regs");
+    group = small_group(256);
+    bp_gap_mode = 1;
+    corr_mode = 1;
+    run_groups(0, group);
+
+    // Unpaired and reordered matrix writes on three columns of the window.
+    // Every junk list holds five rows below ROWS, so a junk word that reached
+    // the matrix would change the decode.
+    columns[0] = 0;
+    columns[1] = group_columns(group) / 2;
+    columns[2] = group_columns(group) - 1;
+    junk = {1'b0, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0, 3'd5};
+
+    reg_write(ADDR_MAT_ADDR, columns[0]);
+    reg_write(ADDR_MAT_HIGH, {25'h0, junk[38:32] ^ 7'h1});
+    reg_expect(ADDR_MAT_ADDR, columns[0], 32'hFFFF_FFFF, "MAT_HIGH with no low half");
+    reg_write(ADDR_MAT_LOW, junk[31:0]);
+    reg_write(ADDR_MAT_LOW, matrix_copy[columns[0]][31:0]);
+    reg_expect(ADDR_MAT_ADDR, columns[0], 32'hFFFF_FFFF, "second MAT_LOW");
+    reg_write(ADDR_MAT_HIGH, {25'h0, matrix_copy[columns[0]][38:32]});
+    reg_expect(ADDR_MAT_ADDR, columns[0] + 1, 32'hFFFF_FFFF, "MAT_HIGH after a replaced low half");
+    reg_expect(ADDR_ERROR, ERROR_MAT_UNPAIRED, 32'hFFFF_FFFF, "unpaired MAT_HIGH and repeated MAT_LOW");
+    reg_write(ADDR_ERROR, ERROR_MAT_UNPAIRED);
+
+    reg_write(ADDR_MAT_ADDR, columns[1]);
+    reg_write(ADDR_MAT_HIGH, {25'h0, junk[38:32]});
+    reg_write(ADDR_MAT_LOW, matrix_copy[columns[1]][31:0]);
+    reg_write(ADDR_MAT_HIGH, {25'h0, matrix_copy[columns[1]][38:32]});
+    reg_expect(ADDR_MAT_ADDR, columns[1] + 1, 32'hFFFF_FFFF, "MAT_HIGH then MAT_LOW");
+    reg_expect(ADDR_ERROR, ERROR_MAT_UNPAIRED, 32'hFFFF_FFFF, "reordered MAT_HIGH and MAT_LOW");
+    reg_write(ADDR_ERROR, ERROR_MAT_UNPAIRED);
+
+    reg_write(ADDR_MAT_ADDR, columns[2]);
+    reg_write(ADDR_MAT_LOW, junk[31:0]);
+    reg_write(ADDR_MAT_ADDR, columns[2]);
+    reg_write(ADDR_MAT_HIGH, {25'h0, junk[38:32]});
+    reg_expect(ADDR_MAT_ADDR, columns[2], 32'hFFFF_FFFF, "MAT_HIGH after MAT_ADDR emptied the low half");
+    reg_expect(ADDR_ERROR, ERROR_MAT_UNPAIRED, 32'hFFFF_FFFF, "MAT_HIGH after a MAT_ADDR write");
+    reg_write(ADDR_ERROR, ERROR_MAT_UNPAIRED);
+    write_list(matrix_copy[columns[2]]);
+
+    reg_write(ADDR_MAT_ADDR, 32'h3FF);
+    write_list(matrix_copy[1023]);
+    reg_expect(ADDR_MAT_ADDR, 32'h0, 32'hFFFF_FFFF, "MAT_ADDR after list 1023");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "paired matrix writes");
+
+    job = new_job(group, $sformatf("%s window %0d after unpaired matrix writes", case_name, group));
+    launch(job);
+    wait_idle();
+
+    // Requests during a window: the checker expects the flags they set
+    reg_write(ADDR_MAT_ADDR, columns[1]);
+    job = new_job(group, $sformatf("%s window %0d with writes while busy", case_name, group));
+    job_errors[job] = job_errors[job] | ERROR_MAT_BUSY | ERROR_BUSY_WRITE;
+    bp_gap_mode = 2;
+    launch(job);
+    while (window_starts.size() == 0)
+      next_cycle();
+    start_edge = window_starts[0];
+    reg_expect(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_BIST_BUSY | STATUS_INIT, "during a window");
+    reg_read(ADDR_STATUS, status);
+    if (status[3:1] == 3'd0)
+      fail($sformatf("STATUS.PHASE is idle during a window (STATUS %08h)", status));
+    reg_write(ADDR_MAT_LOW, junk[31:0]);
+    reg_write(ADDR_MAT_HIGH, {25'h0, junk[38:32]});
+    reg_expect(ADDR_MAT_ADDR, columns[1], 32'hFFFF_FFFF, "matrix writes during a window");
+    reg_write(ADDR_CONFIG, 32'h0001_0001);
+    reg_expect(ADDR_CONFIG, current_config, 32'hFFFF_FFFF, "CONFIG written during a window");
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    reg_expect(ADDR_DECODES, decodes_done, 32'hFFFF_FFFF, "during a window");
+    reg_access(1'b0, ADDR_CYCLES, 32'h0, value, sample_edge);
+    if (value !== sample_edge - 1 - start_edge)
+      fail($sformatf("CYCLES read %0d during a window at edge %0d, expected %0d (first beat at edge %0d)",
+                     value, sample_edge, sample_edge - 1 - start_edge, start_edge));
+    reg_expect(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_BIST_BUSY, "after BIST_CTRL during a window");
+    wait_idle();
+    reg_expect(ADDR_STATUS, 32'h0, 32'hFF, "after a window with refused writes");
+    reg_write(ADDR_MAT_ADDR, 32'h0);
+
+    // The same window twice more, back to back
+    bp_gap_mode = 0;
+    corr_mode = 0;
+    job = new_job(group, $sformatf("%s window %0d first of a pair", case_name, group));
+    launch(job);
+    job = new_job(group, $sformatf("%s window %0d second of a pair", case_name, group));
+    launch(job);
+    wait_idle();
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "end of the register test");
+  endtask
+
+  task automatic test_reset();
+    int          group;
+    int          job;
+    int          beats;
+    int          base;
+    int          waited;
+    int          acked_at;
+    real         fraction;
+    logic [31:0] value;
+
+    // Minimum reset from the start, and a request in the first cycle after
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "first request after the initial reset");
+    wait_ready("after the initial reset");
+    fallback_case("reset");
+    group = small_group(256);
+    beats = group_beats(group);
+    bp_gap_mode = 1;
+    corr_mode = 0;
+    run_groups(0, group);
+
+    // Reset alone; the matrix stays
+    apply_reset(4, reset_fraction());
+    reg_expect(ADDR_STATUS, STATUS_INIT, 32'hFF & ~STATUS_PHASE, "first request after a reset while idle");
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "after a reset while idle");
+    reg_expect(ADDR_DECODES, 32'h0, 32'hFFFF_FFFF, "after a reset while idle");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "after a reset while idle");
+    wait_ready("after a reset while idle");
+    write_config(group_setting(group));
+    job = new_job(group, $sformatf("%s window %0d after a reset while idle", case_name, group));
+    launch(job);
+    wait_idle();
+
+    // Reset in the middle of the BP stream, with a beat held valid
+    bp_gap_mode = 0;
+    job = new_job(group, "window cut by reset on the BP stream");
+    base = bp_beats_taken;
+    launch(job);
+    waited = 1 + random_below(STREAM_TEST, beats - 2);
+    while (bp_beats_taken - base < waited)
+      next_cycle();
+    next_cycle();
+    apply_reset(4, reset_fraction());
+    reg_expect(ADDR_STATUS, STATUS_INIT, 32'hFF & ~STATUS_PHASE, "first request after a reset on the BP stream");
+    wait_ready("after a reset on the BP stream");
+    write_config(group_setting(group));
+    bp_gap_mode = 1;
+    job = new_job(group, $sformatf("%s window %0d after a reset on the BP stream", case_name, group));
+    launch(job);
+    wait_idle();
+
+    // Reset while a correction beat waits under back-pressure, with corr_ready
+    // raised as rst_n falls
+    corr_mode = 3;
+    job = new_job(group, "window cut by reset on the correction stream");
+    launch(job);
+    waited = 0;
+    while (corr_valid !== 1'b1 && waited < OUTPUT_WAIT) begin
+      next_cycle();
+      waited++;
+    end
+    if (corr_valid !== 1'b1)
+      give_up("no correction beat for the reset on the correction stream");
+    wait_cycles(5);
+    corr_mode = 4;
+    apply_reset(4, reset_fraction());
+    corr_mode = 0;
+    reg_expect(ADDR_DECODES, 32'h0, 32'hFFFF_FFFF, "first request after a reset on the correction stream");
+    wait_ready("after a reset on the correction stream");
+    write_config(group_setting(group));
+    job = new_job(group, $sformatf("%s window %0d after a reset on the correction stream", case_name, group));
+    launch(job);
+    wait_idle();
+
+    // Reset at a random cycle of the decode
+    job = new_job(group, "window cut by reset during the decode");
+    launch(job);
+    while (awaiting_output == 0)
+      next_cycle();
+    wait_cycles(100 + random_below(STREAM_TEST, 400));
+    apply_reset(5, reset_fraction());
+    wait_ready("after a reset during the decode");
+    write_config(group_setting(group));
+    job = new_job(group, $sformatf("%s window %0d after a reset during the decode", case_name, group));
+    launch(job);
+    wait_idle();
+
+    // A register request presented in the cycle of the fall. It may complete
+    // before the block is in reset; otherwise it is held through reset and
+    // must be served once reset ends, at its third or fourth edge.
+    reg_lock = 1'b1;
+    reg_req  <= 1'b1;
+    reg_we   <= 1'b0;
+    reg_addr <= ADDR_ID;
+    fraction = reset_fraction();
+    #(fraction * period_ns);
+    rst_n = 1'b0;
+    abort = 1'b1;
+    acked_at = -1;
+    value = '0;
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      @(negedge clk);
+      if (reg_ack === 1'b1 && acked_at < 0) begin
+        acked_at = cycle;
+        value = reg_rdata;
+      end
+      next_cycle();
+      if (acked_at >= 0)
+        reg_req <= 1'b0;
+    end
+    #(fraction * period_ns);
+    rst_n = 1'b1;
+    if (acked_at >= 0) begin
+      if (value !== ID_VALUE)
+        fail($sformatf("ID read as reset fell returned %08h", value));
+    end else begin
+      waited = 0;
+      while (acked_at < 0 && waited < 12) begin
+        @(negedge clk);
+        if (reg_ack === 1'b1) begin
+          acked_at = waited;
+          value = reg_rdata;
+        end
+        waited++;
+      end
+      if (acked_at < 3 || acked_at > 4)
+        fail($sformatf("request held through reset acknowledged in cycle %0d after rst_n rose, expected 3 or 4", acked_at));
+      if (value !== ID_VALUE)
+        fail($sformatf("request held through reset read %08h, expected the ID", value));
+      next_cycle();
+      reg_req <= 1'b0;
+    end
+    reg_lock = 1'b0;
+    reset_bench_state();
+    wait_ready("after a reset with a request outstanding");
+    write_config(group_setting(group));
+    job = new_job(group, $sformatf("%s window %0d after a reset with a request outstanding", case_name, group));
+    launch(job);
+    wait_idle();
+
+    // Reset during a memory test, which has overwritten the matrix
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_bist_start("memory test cut by reset");
+    wait_cycles(500 + random_below(STREAM_TEST, 2000));
+    apply_reset(4, reset_fraction());
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b bist_fail %b after a reset during the memory test", bist_done, bist_fail));
+    reg_expect(ADDR_STATUS, STATUS_INIT, 32'hFF & ~STATUS_PHASE, "first request after a reset during the memory test");
+    wait_ready("after a reset during the memory test");
+    reg_expect(ADDR_BIST_SLICE, 32'h0, 32'hFFFF_FFFF, "after a reset during the memory test");
+    reg_expect(ADDR_BIST_TOP, 32'h0, 32'hFFFF_FFFF, "after a reset during the memory test");
+    bp_gap_mode = 2;
+    corr_mode = 1;
+    run_groups(0, group);
+  endtask
+
+  task automatic test_bist();
+    int          cycles;
+    int          group;
+    int          job;
+
+    wait_ready("after reset");
+    fallback_case("bist");
+    group = small_group(256);
+
+    // Through BIST_CTRL, with refused requests and a bist_en rise meanwhile
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_bist_start("memory test from BIST_CTRL");
+    reg_write(ADDR_MAT_LOW, 32'h1);
+    reg_write(ADDR_CONFIG, 32'h0001_0001);
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, 32'hFFFF_FFFF, "CONFIG written during the memory test");
+    reg_expect(ADDR_ERROR, ERROR_MAT_BUSY | ERROR_BUSY_WRITE, 32'hFFFF_FFFF, "writes during the memory test");
+    reg_write(ADDR_ERROR, ERROR_MAT_BUSY | ERROR_BUSY_WRITE);
+    bist_en <= 1'b1;
+    wait_bist_done("memory test from BIST_CTRL", cycles);
+    check_bist_results("memory test from BIST_CTRL", 32'h0, 4'h0);
+    wait_cycles(20);
+    reg_expect(ADDR_STATUS, STATUS_BIST_DONE, STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_BIST_FAIL,
+               "bist_en raised during a memory test");
+    bist_en <= 1'b0;
+    wait_ready("after the memory test");
+    bp_gap_mode = 1;
+    corr_mode = 1;
+    run_groups(0, group);
+
+    // Through bist_en
+    bist_en <= 1'b1;
+    wait_bist_start("memory test from bist_en");
+    wait_bist_done("memory test from bist_en", cycles);
+    check_bist_results("memory test from bist_en", 32'h0, 4'h0);
+    bist_en <= 1'b0;
+    wait_ready("after the memory test from bist_en");
+    run_groups(0, group);
+
+    // bist_en raised during a window waits for its end
+    job = new_job(group, $sformatf("%s window %0d with bist_en raised", case_name, group));
+    launch(job);
+    while (awaiting_output == 0)
+      next_cycle();
+    bist_en <= 1'b1;
+    wait_cycles(20);
+    reg_expect(ADDR_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_BIST_BUSY, "bist_en raised during a window");
+    wait_idle();
+    wait_bist_start("memory test requested during a window");
+    wait_bist_done("memory test requested during a window", cycles);
+    check_bist_results("memory test requested during a window", 32'h0, 4'h0);
+    bist_en <= 1'b0;
+    wait_ready("after the memory test requested during a window");
+    run_groups(0, group);
+  endtask
+
+  task automatic test_bist_fault();
+    int          macro_number;
+    int          cycles;
+    logic [31:0] slice_expected;
+    logic [3:0]  top_expected;
+
+    if (fault < 0)
+      give_up("+test=bist_fault needs +fault=K");
+    macro_number = fault % 36;
+    slice_expected = macro_number < 32 ? 32'h1 << macro_number : 32'h0;
+    top_expected = macro_number >= 32 ? 4'h1 << (macro_number - 32) : 4'h0;
+    $display("fault %0d: macro %0d, bit %0d", fault, macro_number, fault / 36);
+
+    wait_ready("after reset");
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_bist_start("memory test with a fault");
+    wait_bist_done("memory test with a fault", cycles);
+    check_bist_results($sformatf("memory test with a fault in macro %0d", macro_number), slice_expected, top_expected);
+
+    // Reset clears the results and the pins
+    apply_reset(4, reset_fraction());
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b bist_fail %b after reset", bist_done, bist_fail));
+    reg_expect(ADDR_BIST_SLICE, 32'h0, 32'hFFFF_FFFF, "after reset");
+    reg_expect(ADDR_BIST_TOP, 32'h0, 32'hFFFF_FFFF, "after reset");
+    reg_expect(ADDR_STATUS, STATUS_INIT, 32'hFF & ~STATUS_PHASE, "after reset");
+    wait_ready("after reset");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Main sequence
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fault=%d", fault));
+    foreach (random_state[i])
+      random_state[i] = (seed + 1) * 32'h9E37_79B9 + i * 32'h7F4A_7C15 + 1;
+    foreach (matrix_copy[i])
+      matrix_copy[i] = '0;
+    case (test_name)
+      "bist", "bist_fault": watchdog_cycles = 400000;
+      "reset":              watchdog_cycles = 300000;
+      default:              watchdog_cycles = 600000;
+    endcase
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // Initial reset at its minimum length
+    repeat (4) next_cycle();
+    rst_n <= 1'b1;
+    repeat (3) next_cycle();
+
+    case (test_name)
+      "smoke":      begin wait_ready("after reset"); test_listed("smoke", 0, 0); end
+      "workload":   begin wait_ready("after reset"); test_workload(); end
+      "review":     begin wait_ready("after reset"); test_listed("review", 2, 1); end
+      "heavy":      begin wait_ready("after reset"); test_heavy(); end
+      "stream":     begin wait_ready("after reset"); test_stream(); end
+      "regs":       test_regs();
+      "reset":      test_reset();
+      "bist":       test_bist();
+      "bist_fault": test_bist_fault();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (windows_checked > 0)
+      $display("%0d windows checked", windows_checked);
+    finish_run();
+  end
+
+endmodule
