@@ -79,25 +79,32 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/layout/installed $(PROJECT)/flow/$(1
 
 $(BUILD)/$(1)/place/$(1).v: $(BUILD)/$(1)/place/$(1).def
 
+# The final stage builds the clock tree, routes, fills and streams the GDS.
+# Its SPEF, SDC and scan description go with the DEF for the project checks.
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/place/$(1).def
 	$$(call layout_flow,$(1)) finish
 	$$(call export_layout,$$(call layout_results,$(1))/6_final.odb,$$(@D),$(1))
 	cp $$(call layout_results,$(1))/6_final.gds $$(@D)/$(1).gds
+	cp $$(call layout_results,$(1))/6_final.spef $$(@D)/$(1).spef
+	cp $$(call layout_results,$(1))/6_final.sdc $$(@D)/$(1).sdc
+	cp $(BUILD)/$(1)/scan/$(1)_scan.json $$(@D)/$(1)_scan.json
 endef
 
 $(foreach level,osd_slice osd_top,$(eval $(call layout_stages,$(level))))
 
-# The top reads the slice as a macro. Until the slice is routed its views
-# come from the placed slice.
+# The top reads the slice as a macro, with views of the routed slice and its
+# GDS merged into the top's. SLICE_VIEW_STAGE=3_place gives early views of the
+# placed slice instead.
 SLICE_VIEWS := $(BUILD)/osd_slice/views
-SLICE_VIEW_STAGE ?= 3_place
+SLICE_VIEW_STAGE ?= 6_final
 
 views-slice: $(SLICE_VIEWS)/osd_slice.lef
 
-$(SLICE_VIEWS)/osd_slice.lef: $(SLICE_PLACED)
+$(SLICE_VIEWS)/osd_slice.lef: $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),$(SLICE_PLACED),$(BUILD)/osd_slice/final/osd_slice.def)
 	$(call write_views,osd_slice,$(SLICE_VIEW_STAGE),$(SLICE_VIEWS))
 
 $(TOP_PLACED): $(SLICE_VIEWS)/osd_slice.lef
+$(BUILD)/osd_top/final/osd_top.def: $(BUILD)/osd_slice/final/osd_slice.def
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -191,10 +198,10 @@ check-flat-timing:
 
 # The sign-off groups lock, design and bench take the place of make bench here
 bench-ci-slice:
-	signoff run signoff/osd_slice.toml --only lock,design,bench --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
+	signoff run signoff/osd_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
 
 bench-ci-top:
-	signoff run signoff/osd_top.toml --only lock,design,bench --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
+	signoff run signoff/osd_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
 
 floorplan-check: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py
@@ -203,11 +210,11 @@ ci:
 	scripts/ci_steps.sh test-model lint bench-ci-slice bench-ci-top early-top early-slice \
 	    equiv-slice floorplan-check
 
-# Placeholder until the clock tree, routing and hand-off stages exist
-signoff: place-slice place-top
-	@echo "make signoff stops after the placement of both levels."
-	@echo "Clock tree, routing, GDS, the hand-off views and the sign-off runs are not built yet."
-	@exit 1
+# Both levels to GDS, the sign-off runs, then the project checks
+signoff: final-slice views-slice final-top
+	signoff run signoff/osd_slice.toml --out $(BUILD)/signoff/osd_slice -j $(THREADS)
+	signoff run signoff/osd_top.toml --out $(BUILD)/signoff/osd_top -j $(THREADS)
+	scripts/ci_steps.sh $(CHECKS)
 
 clean:
 	rm -rf $(BUILD)/osd_slice $(BUILD)/osd_top $(BUILD)/signoff
