@@ -213,7 +213,9 @@ module osd_top (
   logic start_allowed;
   logic quiet;
 
-  assign start_allowed = (phase_q == PHASE_IDLE) && !bist_pending && !bist_active;
+  // bist_finished is held off too: the phase moves to the histogram clear one
+  // edge after the test ends, and bp_ready must not rise in between.
+  assign start_allowed = (phase_q == PHASE_IDLE) && !bist_pending && !bist_active && !bist_finished;
   assign quiet         = (phase_q == PHASE_IDLE) && !bp_ready;
 
   // --------------------------------------------------------------------------
