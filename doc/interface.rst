@@ -18,8 +18,10 @@ verify the block from it.
 
 The ports of ``osd_top`` are listed in the next table. Directions are seen
 from the block. The budgets are the share of the 1,176 ps period taken
-outside the block, counted from the mean clock arrival at the block's
-registers.
+outside the block, counted from the mean clock arrival at the block's port
+registers. The clock latency that this asks of neighbouring registers is
+given in the integration notes (Crescentmoon-OSD integration notes,
+section 4).
 
 ======================  =====  =====  ===========================================  =========
 Port                    Dir    Width  Function                                     Budget
@@ -101,9 +103,13 @@ Beat           ``bp_data``
 =============  ============================================================
 
 Syndrome bits at or above ``ROWS`` are ignored, and so are LLR fields of
-columns at or above ``COLUMNS`` in the last beat. Once the window's beats have been
+columns at or above ``COLUMNS`` in the last beat. The block takes the two
+syndrome beats on consecutive edges and then about one LLR beat every 16
+cycles, with ``bp_ready`` low in between. Once the window's beats have been
 taken, ``bp_ready`` is low until its last correction beat has been taken,
-so one window is processed at a time.
+and it rises after the edge that follows, so one window is processed at a
+time. ``bp_ready`` is also low while a memory test is requested or runs,
+and during the histogram clear after reset and after a memory test.
 
 2.3 Correction stream
 ---------------------
@@ -167,10 +173,13 @@ A request is presented by raising ``reg_req`` with ``reg_we``, ``reg_addr``
 and ``reg_wdata`` set, and holding them until the edge where ``reg_ack`` is
 high. ``reg_ack`` is high for exactly one cycle per request. It rises in the
 cycle after the edge at which ``reg_req`` was first sampled high, so a
-request takes two edges. A new request may be presented in the cycle after
-the acknowledge. For a read, ``reg_rdata`` is valid in the acknowledge
-cycle, and holds the register's value at the edge at which the request was
-first sampled. ``reg_rdata`` is 0 in other cycles.
+request takes two edges, and a write takes effect at the edge that ends the
+acknowledge cycle (the acknowledge edge). A new request may be presented in
+the cycle after the acknowledge. A ``reg_req`` still high at the edge after
+the acknowledge is a new request. For a read, ``reg_rdata`` carries, in the
+acknowledge cycle, the register's value in the cycle before the edge at
+which the request was first sampled. ``reg_rdata`` is 0 in every other
+cycle, in reset too.
 
 4.1 Register map
 ----------------
@@ -200,8 +209,10 @@ Address  Name            Access  Function
 =======  ==============  ======  ============================================
 
 ``CONFIG`` resets to ``COLUMNS`` = 1,024 and ``ROWS`` = 128. A write with
-``COLUMNS`` outside 1 to 1,024 or ``ROWS`` outside 1 to 128 leaves the
-register unchanged and sets ``ERROR.CONFIG``.
+``COLUMNS`` (bits 11:0) outside 1 to 1,024 or ``ROWS`` outside 1 to 128
+leaves the register unchanged and sets ``ERROR.CONFIG``. A write while
+``BUSY``, ``INIT`` or ``BIST_BUSY`` is set is refused whatever its value, and
+sets ``ERROR.BUSY_WRITE`` alone.
 
 The fields of ``STATUS`` are given in the next table.
 
@@ -213,14 +224,23 @@ Bits    Field           Meaning
 3:1     ``PHASE``       0 idle, 1 ingress, 2 prefix, 3 scatter, 4 elimination,
                         5 scoring, 6 egress, 7 histogram clear
 4       ``BIST_BUSY``   The memory test is running
-5       ``BIST_DONE``   The memory test has finished since reset
-6       ``BIST_FAIL``   The memory test found a fault in some macro
+5       ``BIST_DONE``   A memory test has finished, and no test has
+                        started since
+6       ``BIST_FAIL``   The last memory test found a fault in some macro
 7       ``INIT``        The histogram clear after reset or after a memory
                         test is running; ``bp_ready`` is low
 ======  ==============  ======================================================
 
+``BUSY`` is set at the edge that takes the first beat of a window and
+cleared at the edge that takes its last correction beat. ``PHASE`` shows 7
+during the clear after reset and after a memory test, and in a window that
+fails early, between the error and its failure beat. ``BIST_BUSY`` is set
+from the edge at which a requested test is started and reads 0 from the
+cycle after the sequencer's busy falls, together with ``BIST_DONE``.
+
 The flags of ``ERROR`` are set by the events in the next table and stay set
-until a write of 1 to the bit, or reset.
+until a write of 1 to the bit, or reset. An event at the edge of such a
+write sets its flag all the same.
 
 ======  ==================  ==================================================
 Bit     Flag                Set when
@@ -228,8 +248,10 @@ Bit     Flag                Set when
 0       ``MAT_BUSY``        ``MAT_LOW`` or ``MAT_HIGH`` is written while
                             ``BUSY``, ``INIT`` or ``BIST_BUSY``
 1       ``MAT_UNPAIRED``    ``MAT_HIGH`` is written with no low half held, or
-                            ``MAT_LOW`` is written with a low half held
-2       ``CONFIG``          ``CONFIG`` is written with a value out of range
+                            ``MAT_LOW`` is written with a low half held,
+                            and the write is not refused
+2       ``CONFIG``          ``CONFIG`` is written with a value out of range,
+                            and is not refused
 3       ``BUSY_WRITE``      ``CONFIG`` or ``BIST_CTRL`` is written while
                             ``BUSY``, ``INIT`` or ``BIST_BUSY``
 4       ``STREAM_SHORT``    ``bp_last`` is set before beat *B* - 1
@@ -253,10 +275,19 @@ Register     Bits    Field      Meaning
 ``SCORE``    23:16   LENGTH     Correction beats with an index, 0 to 130
 ===========  ======  =========  ===============================================
 
-``DECODES`` counts windows whose last correction beat was taken, and wraps.
-``CYCLES`` is cleared when the first beat of a window is taken, counts each
-cycle until the last correction beat is taken (that cycle included) and then
-holds. ``BIST_SLICE`` bit 8\ *s* + 2\ *c* + *b* is set when the macro of row
+A window that fails early, by a short stream (``ERROR.STREAM_SHORT``) or a
+position error (``ERROR.POSITION``), leaves RANK 0, HELD 0, WINNER 63,
+FAILED 1, EMPTY 0, SCORE 0 and LENGTH 0 (``RESULT`` = 0x0007F000,
+``SCORE`` = 0). A window that fails for want of a valid candidate keeps its
+RANK and HELD, with WINNER 63, FAILED 1, SCORE 0 and LENGTH 0.
+
+``DECODES`` counts windows whose last correction beat was taken, failed
+ones included, and wraps. ``CYCLES`` is cleared at the edge that takes the
+first beat of a window and counts every later edge up to and including the
+edge that takes its last correction beat, and then holds. For a window
+whose first beat is taken at edge *S* and last correction beat at edge *D*
+it holds *D* - *S*, and a read first sampled at edge *E* during the window
+returns *E* - 1 - *S*. ``BIST_SLICE`` bit 8\ *s* + 2\ *c* + *b* is set when the macro of row
 bank *b* and column bank *c* in slice *s* failed. ``BIST_TOP`` bits 0 to 3
 are set when the matrix, LLR, histogram or pivot macro failed. Both are
 cleared when a test starts.
@@ -267,38 +298,90 @@ cleared when a test starts.
 A detector list is written as ``MAT_LOW`` then ``MAT_HIGH``. ``MAT_LOW``
 fills the low half of a holding register. ``MAT_HIGH`` completes the word,
 writes it to list ``MAT_ADDR`` and increments ``MAT_ADDR``, from 1,023 to 0.
-A write to ``MAT_ADDR`` empties the holding register. The matrix memory can
-be written only while the block is idle.
+``MAT_ADDR`` takes bits 9:0 of its write data. A write to ``MAT_ADDR`` is
+always accepted, during a window too, and empties the holding register.
+``MAT_LOW`` and ``MAT_HIGH`` are refused while ``BUSY``, ``INIT`` or
+``BIST_BUSY`` is set: a refused write sets ``ERROR.MAT_BUSY`` alone and leaves
+the holding register, ``MAT_ADDR`` and the memory unchanged.
 
 5 Memory test
 =============
 
 The memory test runs a March C- at speed on all 36 macros in parallel, with
-extra mask elements on the 64x64 slice macros, and takes about 21,000 cycles.
-It starts on a write of 1 to ``BIST_CTRL.START``, or when ``bist_en`` rises.
-While it runs, ``bp_ready`` is low and matrix writes are refused. When it
-ends, ``bist_done`` and ``STATUS.BIST_DONE`` are set, ``bist_fail`` and
-``STATUS.BIST_FAIL`` are set if any macro failed, and the histogram is
-cleared. The matrix must then be loaded again. ``bist_done`` and
-``bist_fail`` hold until the next test starts or reset.
+extra mask elements on the 64x64 slice macros (Crescentmoon-OSD memory
+test). It is requested by a write of 1 to ``BIST_CTRL.START`` while
+``BUSY``, ``INIT`` and ``BIST_BUSY`` are clear, or by a rising edge of
+``bist_en``. A request waits until no window is in progress and ``bp_ready``
+is low. While a test runs, ``bp_ready`` is low and matrix writes are
+refused. The test overwrites every macro, so the matrix must be loaded again
+after it, and the histogram is cleared.
+
+The timing of a test is given in the next table. *E* is the acknowledge edge
+of the ``BIST_CTRL`` write. For ``bist_en``, *E* is the third edge at which
+``bist_en`` is sampled high after a cycle in which it was sampled low, since
+it passes a two-stage synchronizer. *F* is the edge at which ``bist_done``
+rises.
+
+=================================================  ============================
+Event                                              Edge
+=================================================  ============================
+Request taken                                      *E*
+``bp_ready`` low (from the cycle after)            *E* + 1
+Test starts; ``bist_done`` and ``bist_fail``       *E* + 3
+fall; a ``STATUS`` read first sampled at
+*E* + 3 or later shows ``BIST_BUSY``
+``bist_done`` rises, ``bist_fail`` is set if       *F* = *E* + 20,487
+any macro failed
+``STATUS`` read first sampled at *F* + 1 or        ``BIST_BUSY`` 0,
+*F* + 2                                            ``BIST_DONE`` 1, ``INIT`` 0,
+                                                   ``PHASE`` 0
+``STATUS`` read first sampled at *F* + 3 to        ``BIST_BUSY`` 0,
+*F* + 260                                          ``BIST_DONE`` 1, ``INIT`` 1,
+                                                   ``PHASE`` 7
+``bp_ready`` rises                                 *F* + 261
+=================================================  ============================
+
+A first beat taken at *E* or *E* + 1, while ``bp_ready`` is still high,
+starts a window, and the test then waits until that window has ended.
+``bist_done`` and ``bist_fail`` are static levels. They hold until the next
+test starts or reset, as do ``BIST_SLICE`` and ``BIST_TOP``. A rising edge
+of ``bist_en`` is one that the synchronized copy shows after reset has
+ended. ``bist_en`` held high through reset is therefore not a rising edge,
+and neither is a rise while a test runs.
 
 6 Reset
 =======
 
 ``rst_n`` must be held low for at least 4 cycles of ``clk``, with ``clk``
-running. Its fall may be asynchronous. Reset returns every control register
-to its reset value, ends any window in progress without further output,
-stops a memory test and clears ``ERROR``, the counters and the test
-results. Memory contents are kept, except the histogram, which is cleared
-after reset.
+running. Its fall and rise may be asynchronous. Reset returns every control
+register to its reset value, ends any window in progress without further
+output, stops a memory test, and clears ``ERROR``, the counters, the results
+and the test results, with ``bist_done`` and ``bist_fail``. Memory contents
+are kept, except the histogram, which is cleared after reset. Detector lists
+loaded before the reset stay valid unless a memory test has run since.
 
-The block enters reset at most 3 edges after ``rst_n`` falls, and leaves it
-3 edges after ``rst_n`` rises. From the first cycle in which the logic is in
-reset until reset ends, ``bp_ready``, ``corr_valid`` and ``reg_ack`` are low,
-so no transfer takes place. A transfer that completed before that cycle has
-taken effect. The register port accepts a request in the first cycle after
-reset ends. ``bp_ready`` rises once the histogram clear, 260 cycles after
-reset ends, has finished.
+The edges of a reset are given in the next table. F1 is the first rising
+edge of ``clk`` at which ``rst_n`` is sampled low, and R1 the first at which
+it is sampled high again.
+
+=================================================  ============================
+Event                                              Edge
+=================================================  ============================
+Last edge at which a transfer can complete         F2
+``bp_ready``, ``corr_valid`` and ``reg_ack`` low   F2 to R2
+(in the cycles after these edges)
+Block in reset                                     F3 to R2 (slices F4 to R3)
+First edge that can sample a register request      R3
+(acknowledged in the cycle after it)
+``STATUS`` reads ``INIT`` 1 and ``PHASE`` 7        R3 to R260
+``bp_ready`` rises                                 R261
+=================================================  ============================
+
+No port completes a transfer from F3 until reset has ended. A transfer that
+completed at F2 or earlier has taken effect, and is then undone as far as
+reset clears its state. A register request held through reset is sampled at
+R3 and acknowledged in the cycle after it. The first beat of a window can be
+taken at R262.
 
 7 Requests that meet
 ====================
@@ -310,21 +393,33 @@ or resource.
 Case                                           Outcome
 =============================================  ==============================
 ``MAT_LOW`` or ``MAT_HIGH`` written during a   Refused: no memory write,
-window, the histogram clear or a memory test   ``MAT_ADDR`` unchanged,
-                                               ``ERROR.MAT_BUSY`` set
+window, the histogram clear or a memory test   holding register and
+                                               ``MAT_ADDR`` unchanged,
+                                               ``ERROR.MAT_BUSY`` alone
+``MAT_ADDR`` written during a window, the      Accepted; the holding
+histogram clear or a memory test               register is emptied
 ``MAT_HIGH`` with no low half held             Ignored, ``ERROR.MAT_UNPAIRED``
 ``MAT_LOW`` twice                              The second replaces the first,
                                                ``ERROR.MAT_UNPAIRED``
 ``MAT_HIGH`` then ``MAT_LOW`` (reordered)      ``MAT_HIGH`` ignored and
                                                flagged; ``MAT_LOW`` is then
                                                held as a new low half
-``CONFIG`` written during a window             Ignored, ``ERROR.BUSY_WRITE``
-``BIST_CTRL.START`` during a window            Ignored, ``ERROR.BUSY_WRITE``
+``CONFIG`` written during a window, the        Ignored, ``ERROR.BUSY_WRITE``
+histogram clear or a memory test, in range     alone
+or not
+``BIST_CTRL.START`` during a window, the       Ignored, ``ERROR.BUSY_WRITE``
+histogram clear or a memory test
+``BIST_CTRL.START`` while idle, and a first    The window runs first; the test
+beat taken at the acknowledge edge or the      starts after the window has
+edge after it                                  ended
 ``bist_en`` rises during a window              The test starts when the window
                                                has ended
 ``bist_en`` rises during a test                No effect
-A read of ``CYCLES`` or ``DECODES`` while it   Value at the edge at which the
-counts                                         request was first sampled
+``bist_en`` held high through reset            No test is started
+``ERROR`` written at the edge of an event      The event's flag is set
+A read of ``CYCLES`` or ``DECODES`` while it   Value in the cycle before the
+counts                                         edge at which the request was
+                                               first sampled
 ``bp_last`` before beat *B* - 1                The window fails: one failure
                                                beat, ``ERROR.STREAM_SHORT``
 No ``bp_last`` on beat *B* - 1                 Later beats up to and including
@@ -337,5 +432,5 @@ Sorted position at or above ``COLUMNS``        The window fails,
 ``corr_ready`` low                             The beat holds; the next window
                                                waits
 Any request while in reset                     Not acknowledged
-A request in the first cycle after reset       Served as usual
+A request in the first cycle after reset       Sampled at R3, served as usual
 =============================================  ==============================

@@ -18,7 +18,8 @@ alone, from its first input beat to its last output beat.
 
 The ports, beat formats, register map and the result of a decode are given
 in the interface document (Crescentmoon-OSD interface). This document gives
-the structure, the timing of each phase and the reasons for the main sizes.
+the structure, the timing of each phase as built and the reasons for the
+main sizes.
 
 1 Structure
 ===========
@@ -28,7 +29,8 @@ The units of the design are listed in the next table.
 ======================  ========  ===============================================
 Module                  Level     Function
 ======================  ========  ===============================================
-``osd_top``             top       Ports, reset synchronizer, memory multiplexers
+``osd_top``             top       Ports, reset synchronizer, phase sequencing,
+                                  memory multiplexers
 ``osd_regs``            top       Register port, configuration, matrix loading
 ``osd_ingress``         top       BP stream, LLR memory, histogram counts
 ``osd_sort``            top       Prefix sums, scatter, histogram clear
@@ -37,7 +39,7 @@ Module                  Level     Function
 ``osd_score``           top       Candidate scores and winner
 ``osd_egress``          top       Correction stream
 ``osd_bist_seq``        top       Memory test sequencer and top macro tests
-``osd_bist_march``      both      March engine for one macro
+``osd_bist_march``      both      March engine for one macro or macro group
 ``osd_sync``            top       Two-stage synchronizer
 ``osd_clock_gate``      both      Clock gate with test enable (ASAP7 ICG)
 ``osd_ram_*``           both      Macro wrappers with the test multiplexer
@@ -57,7 +59,7 @@ simulation.
 =====================  ==================  =====  =======================================
 Wrapper                Macro               Count  Instance
 =====================  ==================  =====  =======================================
-``osd_ram_rf64x64``   fakeregfile_64x64   32     ``u_slice{s}.u_collar{c}.u_bank{b}.u_ram.u_macro``
+``osd_ram_rf64x64``    fakeregfile_64x64   32     ``u_slice{s}.u_collar{c}.u_bank{b}.u_ram.u_macro``
 ``osd_ram_2048x39``    fakeram7_2048x39    1      ``u_ram_matrix.u_macro``
 ``osd_ram_256x32``     fakeram7_256x32     1      ``u_ram_llr.u_macro``
 ``osd_ram_256x32``     fakeram7_256x32     1      ``u_ram_hist.u_macro``
@@ -69,65 +71,142 @@ with the data valid after the next edge, and write the whole word on a cycle
 with both high. ``rd_out`` is not defined after a write. The 64x64 macro
 reads at ``rclk`` when ``ren_in`` is high and writes the bits whose
 ``wmask_in`` bit is high at ``wclk`` when ``wen_in`` is high. A read and a
-write of the same word in one cycle are not allowed.
+write of the same word in one cycle are not allowed, and no unit issues one.
 
-2 Phases
+2 Data formats and placement
+============================
+
+2.1 Memory words
+----------------
+
+The contents of the top memories are given in the next table.
+
+=========================  ===========  ==============================================
+Memory                     Words        Word
+=========================  ===========  ==============================================
+Matrix, lists              0 to 1,023   Detector list of original column *j*, as
+                                        in the interface document
+Matrix, map                1,024 to     Original index of sorted position *p* in
+                           2,047        bits 9:0 of word 1,024 + *p*
+LLR                        0 to 255     LLRs of columns 4\ *a* to 4\ *a* + 3,
+                                        column 4\ *a* in bits 7:0
+Histogram                  0 to 255     Count of key *k* in bits 10:0, then its
+                                        running offset
+Pivot table                0 to 63      Original index of the pivot column of
+                                        row *a* in bits 9:0 and of row *a* + 64
+                                        in bits 19:10
+=========================  ===========  ==============================================
+
+2.2 Column placement
+--------------------
+
+Sorted positions are dealt to the slices in blocks of eight. Block
+*q* = *p* / 8 goes to slice *q* mod 4, at local column
+8 (*q* / 4) + *p* mod 8, so the slice is ``p[4:3]`` and the local column is
+``{p[9:5], p[2:0]}``. Each slice holds 256 local columns. Local column *l*
+lies in column bank *l* / 64 (collar ``u_collar``\ *c*) at bit *l* mod 64,
+and row *r* lies in row bank *r* / 64 (``u_bank``\ *b*) at word *r* mod 64.
+Ownership of the elimination loop therefore moves to the next slice every
+eight positions, and a run of equal keys is spread over all four slices
+during the scatter.
+
+3 Phases
 ========
 
-A decode passes through the phases in the next table, in order. The cycle
-counts are for ``COLUMNS`` = 1,024, with the BP stream never stalled.
+A decode passes through the phases in the next table, in order. Each phase
+is the time for which ``STATUS.PHASE`` holds its value, so the phases add up
+to the decode cycles of section 5.6. The figures are at ``COLUMNS`` = 1,024
+with the BP stream never stalled, as measured by the testbench runs
+``+test=workload +seed=1`` and ``+test=heavy +seed=1``.
 
-=============  ==============  =====================================================  =======
-Phase          Unit            Work                                                   Cycles
-=============  ==============  =====================================================  =======
-Ingress        ``osd_ingress`` Syndrome beats, then LLR words written and keys        2,060
-                               counted, two cycles a key; slice macros cleared
-Prefix         ``osd_sort``    Counts replaced by running offsets                     520
-Scatter        ``osd_sort``    For each original column: position taken, map word     2,100
-                               written, detector list read and sent to its slice
-Window load    slices          First window of each slice                             70
-Elimination    ``osd_hub``     Pivot steps, dependent steps, background refills       see 4
-Scoring        ``osd_score``   37 candidate scores, row-serial                        160
-Egress         ``osd_egress``  Winner's indices, one a beat                           140
-=============  ==============  =====================================================  =======
+=============  ===============  ============================================  ==================
+Phase          Unit             Work                                          Cycles
+=============  ===============  ============================================  ==================
+Ingress        ``osd_ingress``  Syndrome beats, then LLR words written and    2,054 to 2,055
+                                keys counted, two cycles a key; slice
+                                macros cleared
+Prefix         ``osd_sort``     Counts replaced by running offsets            514
+Scatter        ``osd_sort``     Position taken, map word written, detector    2,067 (2,785 with
+                                list read and queued to its slice, two        one slice holding
+                                cycles a column                               the scatter)
+Elimination    ``osd_hub``,     Window load, pivot and dependent steps,       section 5.6
+               slices           background refills, histogram clear
+Scoring        ``osd_score``    37 candidate scores, row-serial               198 (182 on
+                                                                              failure)
+Egress         ``osd_egress``   Correction beats                              2 + *f* + 3\ *n* +
+                                                                              *g* (3 for a
+                                                                              single empty or
+                                                                              failure beat)
+=============  ===============  ============================================  ==================
 
-The histogram is cleared after the scatter, while elimination runs, after
-reset and after a memory test. Before a clear, and before each phase that
-reads the slices, every slice is idle: no clear, scatter write, pass, window
-load or refill is pending.
+In the egress, *f* is the number of flipped dependents (0 to 2), *n* the
+number of pivot-row beats, and *g* the index (0 to 15) of the group of eight
+rows that holds the last pivot-row beat. The egress walks the groups of eight
+rows in order and spends one cycle leaving each group, empty or not, before
+the group of the last beat. The figures assume ``corr_ready`` high.
 
-2.1 Ingress
+Before each phase that reads the slices, and before the elimination starts,
+every slice must be idle: no clear, scatter write, pass, window load or
+refill pending. The top takes the slices' ``ctl_idle`` as valid only 8 cycles
+after its last command, so that the command has crossed both port registers.
+
+3.1 Ingress
 -----------
 
-The syndrome is held in the hub. Each LLR beat gives two LLR memory words
-(four LLRs a word, column 4\ *a* in bits 7:0 of word *a*). Each key is
-counted by a read and a write of its histogram word. The count of the key in
-flight is forwarded, and a run of equal keys is counted in a register and
-written once, so a key that follows itself is never read stale. The slice
-macros are cleared in 64 cycles when the first beat is taken.
+The syndrome is held in the hub. Each LLR beat gives two LLR memory words.
+Each key is counted by a read and a write of its histogram word, with reads
+in even cycles and writes in odd cycles of the single port. The count of
+the key in flight is forwarded, so a key that follows itself is never read
+stale. ``bp_ready`` is computed from the state that the next edge leaves,
+which limits the stream to one LLR beat about every 16 cycles. The slice
+macros are cleared in 64 cycles, starting two edges after the first beat is
+taken.
 
-2.2 Prefix and scatter
+3.2 Prefix and scatter
 ----------------------
 
 The prefix pass replaces each count by the sum of the counts of all lower
-keys. The scatter then reads the LLRs in original order. For column *j* with
-key *k* it takes position *p* = offset[*k*] and writes offset[*k*] + 1 back,
-with the same forwarding as the ingress, writes *j* to map word 1,024 + *p*,
-reads detector list *j*, and sends the list to the slice that owns *p*.
+keys, one key in each two-cycle slot. The scatter then reads the LLRs in
+original order. For column *j* with key *k* it takes position
+*p* = offset[*k*] and writes offset[*k*] + 1 back, with the same forwarding
+as the ingress, writes *j* to map word 1,024 + *p*, reads detector list *j*,
+and queues the list for the slice that owns *p*. The top queue holds four
+lists, and a column is issued only when every column already in the
+pipeline is sure of an entry, so the pipeline never stalls.
 
-Sorted positions are dealt to the slices in blocks of eight: block
-*q* = *p* / 8 goes to slice *q* mod 4, at local column
-8 (*q* / 4) + *p* mod 8. Each slice holds 256 local columns, of which local
-column *l* lies in column bank *l* / 64 at bit *l* mod 64. Row *r* lies in
-row bank *r* / 64 at word *r* mod 64.
+A slice takes one list a cycle while its registered ``sc_ready`` is high.
+The list enters a 16-entry queue, read by each row bank at its own pace,
+and each row bank writes one bit a cycle (one-hot data and mask). ``sc_ready``
+falls when either bank has more than 10 lists waiting, which leaves room for
+the lists already on their way. The scatter then waits, so no write is lost.
+A position at or above ``COLUMNS`` sets ``ERROR.POSITION`` and fails the
+window.
 
-A slice takes one detector list a cycle while ``sc_ready`` is high, and
-queues its rows by row bank. Each row bank writes one bit a cycle (one-hot
-data and mask). A slice that cannot keep up lowers ``sc_ready``, and the
-scatter waits. A position at or above ``COLUMNS`` sets ``ERROR.POSITION`` and
-fails the window.
+3.3 Histogram clear
+-------------------
 
-3 Slice interface
+The clear writes 0 to the 256 histogram words in 256 cycles. It runs when
+the elimination starts (the scatter has then finished with the histogram),
+after reset and after a memory test, and in the failure path of an aborted
+window. After reset and after a memory test it shows as ``STATUS.PHASE`` 7
+with ``STATUS.INIT`` set, and ``bp_ready`` stays low until it ends. During a
+decode it runs in the background, under ``STATUS.PHASE`` 4.
+
+3.4 Scoring and egress
+----------------------
+
+Scoring takes 136 row steps over the pivot table (rows *a* and *a* + 64 in
+one word) and the LLR of each pivot column, and for each row adds the
+weight to every candidate whose syndrome is set there. A candidate with its
+syndrome set at an unpivoted row, or naming a dependent not held, is
+invalid. The dependents' own LLRs are added for the candidates that name
+them. After a 5-cycle drain, 37 cycles select the winner, ties going to the
+earlier candidate, and 16 cycles form the winner's syndrome, a group of eight
+rows a cycle. The egress then sends the flipped dependents and the pivot
+columns of the winner's rows in ascending row order, as the interface
+document states.
+
+4 Slice interface
 =================
 
 The slice's ports face the spine and are registered on both sides. They are
@@ -143,7 +222,7 @@ Port                    Dir    Width  Function
 ``bc_pivot``            in     1      Pivot broadcast valid
 ``bc_row``              in     7      Pivot row
 ``bc_col``              in     128    Pivot column as found
-``bc_len``              in     7      Pass length *L*
+``bc_len``              in     7      Pass length *L* (checked by an assertion)
 ``bc_search``           in     1      The owner of ``bc_pos`` starts a search run
 ``bc_pos``              in     10     Sorted position of the search
 ``own_valid``           out    1      Search result valid (owner only)
@@ -174,117 +253,271 @@ Port                    Dir    Width  Function
 Outputs of a slice that does not own the search are 0, so the hub takes the
 OR of the four slices.
 
-4 Elimination
+5 Elimination
 =============
 
-4.1 Windows
------------
+5.1 Windows and refill
+----------------------
 
-Every slice caches its next ``WINDOW_DEPTH`` (*W*, 4, 8 or 16, planned 8)
-unprocessed local columns as 128-bit vectors in flops, with the local column
-of the first one (the base). *W* divides 64, so a window lies in one column
-bank. After ``ctl_start`` each slice loads local columns 0 to *W* - 1. A
-window whose columns have all been searched is empty, and the slice then
-refills it with the next *W* local columns, until local column 255.
+Every slice caches its next ``WINDOW_DEPTH`` (*W*, 8) unprocessed local
+columns as 128-bit vectors in flops, with the local column of the first one
+(the base). *W* divides 64, so a window lies in one column bank, and at
+*W* = 8 a window is exactly one block of eight positions. After
+``ctl_start`` each slice loads local columns 0 to *W* - 1. The refill of the
+next *W* columns starts in the cycle that searches the window's last column,
+unless the window is the last (local columns 248 to 255) or the elimination
+is stopping.
 
-A load or refill reads rows *r* and *r* + 64 of the window's column bank, in
-both row banks at once, for *r* = 0 to 63, and captures the window's *W*
-bits of each word. It uses read cycles that passes leave free, and never
-reads a row whose pass write is still pending. A row is pending from the
-cycle after its pivot broadcast reaches the slice until its write is issued.
+A load or refill reads all 64 rows of the window's column bank in both row
+banks at once. Each bank issues, one a cycle, the lowest row that it has not
+yet requested and that is not pending, on cycles when the bank has no pass
+read and no broadcast in the slice input register. The word is captured two
+cycles after its read, and the window takes its *W* bits. A read that the
+collar refuses is put back and chosen again. The window is complete when
+every row of both banks has been captured. Without passes a load or refill
+takes 70 cycles from its start to the first cycle in which the window can
+be searched.
 
-4.2 Search
+Refills run while other slices own the loop, and the following rules keep a
+window consistent with the macros:
+
+1. A target row is pending from cycle 3 of its pass until the cycle that
+   presents its write, and a refill never reads a pending row. A row read
+   after its write is current.
+2. A window that is complete when a broadcast reaches it is updated in
+   cycle 3: each cached column with bit *r* set is XORed with the targets.
+3. A window still loading when the broadcast reaches it is updated in
+   cycle 5 from the pivot word, which is then in the bank's read register:
+   each cached column whose bit in the pivot word is set is XORed with the
+   targets among the rows captured by then.
+4. No refill read is granted in cycle 3, so no row is captured in cycle 5,
+   while that update is applied. Rows captured from cycle 6 on are either not
+   targets or were read after their write.
+
+5.2 Search
 ----------
 
 A search on the column at sorted position *p* takes one cycle (cycle 0) in
-the owning slice: the column is masked with the unpivoted rows and the
-lowest set bit is found. The result is registered at the slice outputs. A
-search run starts when ``bc_search`` names a position that the slice owns
-and its window holds that column and is ready. A window is ready when it is
-complete and no update of it is pending. After a dependent result at *p*,
-with *p* mod 8 < 7, the owner searches *p* + 1 in the next cycle without a
-new ``bc_search``. A run ends at a pivot, at the end of the block of eight,
-or at ``ctl_stop``.
+the owning slice: the head column is masked with the unpivoted rows and the
+lowest set bit is found. The result is registered at the slice outputs.
+The search runs in the cycle after the edge that loads ``bc_search`` into the
+slice input register, if the slice owns ``bc_pos`` and its window holds that
+column and is ready. Otherwise the slice keeps the request and searches as
+soon as the window is ready.
 
-4.3 Pivot pass
+A window is ready when it is complete, no cycle-5 update is pending, no
+broadcast is in the input register, and at least two cycles have passed
+since its last change (an update or a captured row). The head popcounts are
+registered two cycles behind the vectors, so the window can be searched
+from the third cycle after a change.
+
+After a dependent at *p* with *p* mod 8 < 7, the owner searches *p* + 1 in
+the next cycle without a new ``bc_search``. A run ends at a pivot, at the end
+of the block of eight, or at ``ctl_stop``.
+
+5.3 Pivot pass
 --------------
 
 For a pivot on row *r* with column *v*, the targets are the rows set in *v*
 other than *r*. The pass length *L* is the larger count of targets in the
 two row banks, computed by the hub from ``own_count0``, ``own_count1`` and
-the row. The pass runs as in the next table. Cycle *n* ends at the edge that
-registers its result.
+the row. Every collar of every slice runs the same pass on the same rows, as
+in the next table. Cycle *n* ends at the edge that registers its result.
 
-=======  ==============  =====================================================
-Cycle    Place           Action
-=======  ==============  =====================================================
-0        Owner slice     Masked 128-bit find-first, registered at ``own_*``
-1        Hub             Broadcast register (``bc_*``), *L* computed
-2        Every slice     Input register; targets marked pending
-3        Every slice     Window update (complete windows); pivoted rows
-                         updated; pivot row read in its bank; target masks
-4        Collar          Pivot word captured; first target read in both banks
-4 + i    Collar          Target *i* read, for *i* = 0 to *L* - 1
-5 + i    Collar          Target *i* word captured, no logic before the flop
-5        Slice           Window update (refilling windows) from the pivot word
-6 + i    Collar          Word XOR pivot word into the write register
-7 + i    Collar          Write with all-ones mask, taken at the edge ending it
-=======  ==============  =====================================================
+==========  ==============  =====================================================
+Cycle       Place           Action
+==========  ==============  =====================================================
+0           Owner slice     Masked 128-bit find-first, registered at ``own_*``
+1           Hub             OR of the slices, *L* computed, broadcast register
+                            (``bc_*``)
+2           Every slice     Input register takes the broadcast
+3           Every slice     Targets marked pending, pivoted row recorded,
+                            complete windows updated, target sequencers
+                            loaded, pivot row read in its bank, refill reads
+                            held off in both banks
+4           Collar          Pivot word taken into the bank read register
+4 + *i*     Collar          Target *i* read, *i* = 0 to *L* - 1, in ascending
+                            row order in each bank
+5           Collar, slice   Pivot word copied to the collar's pivot register;
+                            loading windows updated from it
+5 + *i*     Collar          Target *i* word taken into the bank read
+                            register, no logic before the flop
+6 + *i*     Collar          Word XOR pivot word into the write register
+7 + *i*     Collar          Write with all-ones mask, taken at the edge
+                            ending the cycle
+==========  ==============  =====================================================
 
-The first write in every slice, the farthest included, is issued in cycle 7
-and taken at the edge that ends it, within the nine cycles allowed from the
-start of the search. The hub raises ``bc_search`` for the next position so
-that it is registered at the slice in cycle *L* + 3, and the next search
-runs in cycle *L* + 4. Its pivot row read, in cycle *L* + 7, then follows the
-last write of the pass, in cycle *L* + 6. A collar therefore never holds two
-passes and never reads and writes one word in the same cycle. After a
-dependent at the end of a block the next search runs in cycle 3.
+The first write in every slice, the farthest included, is presented in
+cycle 7 and taken at the edge that ends it, within the nine cycles allowed
+from the start of the search. The last write of the pass is in cycle
+*L* + 6.
 
-A complete window is updated in cycle 3: each cached column *u* with bit *r*
-set is XORed with the targets. A window that is being loaded or refilled
-when the broadcast arrives is updated in cycle 5 instead, from the pivot
-word: each cached column whose bit in the pivot word is set is XORed with
-the targets that have already been captured. Rows captured later are read
-after their write and are current. Writes of one pass are in ascending row
-order in each bank.
+5.4 Next search
+---------------
 
-4.4 Hub
+The cost of each step, from its search to the next search, is given in the
+next table.
+
+=================================  ===============  ================================
+Step                               Cycles           Path of the next search
+=================================  ===============  ================================
+Dependent, *p* mod 8 < 7           1                Owner continues its run
+Dependent, *p* mod 8 = 7           3                Hub raises ``bc_search`` in
+                                                    cycle 1
+Pivot, *L* of 2 or more            *L* + 4          Hub timer, ``bc_search`` at the
+                                                    slice in cycle *L* + 3
+Pivot, *L* of 0 or 1               6                Window of the next owner ready
+                                                    after the cycle-3 update
+=================================  ===============  ================================
+
+After a pivot, the next pivot row read comes in cycle *L* + 7 or later, after
+the last write in cycle *L* + 6, so a collar never holds two passes and never
+reads and writes one word in the same cycle. For *L* of 0 or 1 the hub
+raises ``bc_search`` earlier, but the search waits until the next owner's
+window has settled from the cycle-3 update. A step takes longer only when
+the next owner's window is not yet ready, which happens when a run of
+dependents outpaces the refills (section 5.6).
+
+5.5 Hub
 -------
 
 The hub starts the run at position 0 after the scatter, and counts pivots
 and dependents. For a pivot it marks the row, updates the syndrome
-(s ^= targets when s[*r*] is set) and writes the original column index
-(from map word 1,024 + *p*) into the pivot table by read-modify-write:
-word *r* mod 64, bits 9:0 for rows below 64 and bits 19:10 above. It keeps
-the first eight dependents with their vectors and original indices.
-Results at positions at or above ``COLUMNS``, and after the stop, are
-ignored. Elimination stops when the rank equals ``ROWS`` and eight
-dependents are held, or when all ``COLUMNS`` positions have been searched.
-The hub then raises ``ctl_stop`` and waits until every slice is idle and the
-pivot table writes are done.
+(s ^= targets when s[*r*] is set) and writes the original column index into
+the pivot table by read-modify-write: word *r* mod 64, bits 9:0 for rows
+below 64 and bits 19:10 above. The index comes from map word 1,024 + *p*,
+which the hub reads eight positions ahead so that a dependent can arrive
+every cycle. It keeps the first eight dependents with their vectors and
+original indices. Results at positions at or above ``COLUMNS``, and after
+the stop, are ignored. Elimination stops when the rank equals ``ROWS`` and
+eight dependents are held, or at the result for position ``COLUMNS`` - 1.
+The hub then raises ``ctl_stop``, waits four cycles, and then waits until
+every slice is idle and the pivot table write is done.
 
-5 Scoring and egress
-====================
+5.6 Decode-cycle bound
+----------------------
 
-Scoring reads the pivot table word by word (rows *a* and *a* + 64) and the
-LLR of each pivot column, and for each row adds the weight to every
-candidate whose syndrome is set there. A candidate with its syndrome set at
-an unpivoted row, or naming a dependent not held, is invalid. The dependents'
-own LLRs are added for the candidates that name them. The egress then reads
-the winner's rows in ascending order and sends the indices as the interface
-document states.
+The decode cycles of a window, from the edge that takes its first beat to
+the edge that takes its last correction beat, are the sum of its phases:
+
+   *T* = *I* + *P* + *S* + *E* + *C* + *G*
+
+with *I*, *P*, *S*, *C* and *G* from section 3. The elimination phase is
+
+   *E* = 74 + sum of the step costs of section 5.4 + *R* + *t*
+
+where 74 covers the hub start, the first window load and the phase change,
+*R* is the time that searches wait for refills, and *t* is the time after the
+last step until the last pass and pivot table write are done (at most 73
+cycles measured, after a 64-row pass). The model's bound
+(``cycle_bound`` in the reference model) has the same form but uses the
+planning figures (prefix 520, scoring 160, egress 140, *L* + 4 for every
+pivot) and no refill wait. The next table compares the step costs, taken
+from the pass lengths that the hub computed, with the measured decode
+cycles of the bench runs ``+test=workload +seed=1`` and
+``+test=heavy +seed=1``.
+
+=========  ===============  ======  =====  ======  =====  ========  ======
+Case       Window           Sum of  Steps  Step    *R*    Decode    Model
+                            *L*            costs          measured  bound
+=========  ===============  ======  =====  ======  =====  ========  ======
+workload   0 Faults         1,659   138    2,201   0      7,138     7,345
+workload   1 Late rank      1,331   1,024  2,975   1,030  9,151     8,228
+workload   2 Random         1,389   158    1,951   36     7,155     7,170
+workload   3 Tied, weight   2,496   230    3,134   111    8,215     9,477
+           five
+workload   4 Faults, noise  1,788   194    2,394   81     7,611     7,643
+heavy      0 Long passes    6,048   1,024  7,679   1,099  13,974    12,957
+heavy      1 One-slice      2,084   184    2,671   64     8,622     8,693
+           scatter
+=========  ===============  ======  =====  ======  =====  ========  ======
+
+The bench prints the longest decode of ``+test=workload`` as
+``FIGURE decode_cycles`` (9,151). The refill wait *R* comes almost wholly
+from runs of dependents. A slice's window is ready again 77 cycles after its
+block began, while a block of eight dependents takes only 10 cycles, so four
+blocks of dependents take about 77 cycles instead of 40. Across the 112
+blocks of dependents of a late-rank window this adds about 1,030 cycles.
+
+For a full-rank window of column weight five whose rank is reached at its
+last column, every one of the 1,024 positions is searched: 128 pivots and
+896 dependents. The fixed phases give *I* + *P* = 2,569, *S* = 2,067 while no
+slice holds the scatter, 74 + *t* at most 147, *C* = 198, and *G* at most
+403 (two flips, 128 rows and 15 group steps). The dependents cost at most
+1,120 cycles by the step table and about 1,036 more in refill waits, and
+each pivot costs *L* + 4, or 6 when *L* is 0 or 1. So
+
+   *T* <= 8,052 + sum of *L* + 2 *N*
+
+where *N* counts the passes of 0 or 1 rows. This gives 9,415 for the
+late-rank workload window (9,151 measured) and 14,104 for the long-pass
+window (13,974 measured). The limit of 15,000 cycles holds while the passes
+of the whole elimination total at most about 6,900 rows. Every window measured meets it. A pass holds at most 64 rows, so a
+window whose 128 passes all approach 64 rows (8,192 in all) could take up to
+about 16,250 cycles. Such a window is not in the tests and the bound is not
+met for it. Refill waits behind long passes in the same bank, and a scatter
+held by one slice (718 cycles more in the one-slice window), add to the
+figure above and were measured only in the windows of the table.
+
+5.7 Window depth
+----------------
+
+``WINDOW_DEPTH`` is 8, because at 4 each slice refills in the middle of its
+own block and the late-rank window takes 16,917 cycles, while 8 meets the
+limit in every measured window (Window depth choice, section 1).
 
 6 Reset
 =======
 
-``rst_n`` passes a two-stage synchronizer (``osd_sync``) and is distributed
-as a synchronous reset, registered once more at each slice input. Only
-control state is reset. ``bp_ready``, ``corr_valid`` and ``reg_ack`` are
-ANDed with the synchronized reset after their flops, and every clock gate is
-open while reset is asserted. The minimum of 4 cycles covers up to one cycle
-for an asynchronous fall to be sampled, two synchronizer stages and the
-slice input register, so that every control flop sees at least one cycle of
-reset.
+``rst_n`` passes a two-stage synchronizer (``u_sync_reset``) and is
+distributed as a synchronous reset, registered once more at each slice
+input. Reset returns all control state to its reset value: the phase
+sequencer, the register file (``CONFIG``, ``ERROR``, ``MAT_ADDR`` and the
+holding flag, counters, results and test results), the stream, sort, hub,
+score and egress control, the slice control and the memory test. Memory
+contents and data registers (syndrome, dependents, queues, window vectors)
+are not reset, because each is written before it is read. The histogram is
+cleared by the 256-cycle clear that follows every reset. ``bp_ready``,
+``corr_valid`` and ``reg_ack`` are ANDed with the synchronized reset after
+their flops, and every clock gate is open while reset is asserted.
+
+The edges at which reset takes effect are given in the next table. F1 is the
+first rising edge of ``clk`` at which ``rst_n`` is sampled low, and R1 the
+first at which it is sampled high again.
+
+==============================================  ==============  ==============
+Event                                           Fall            Rise
+==============================================  ==============  ==============
+Synchronizer first stage                        F1              R1
+Synchronized reset changes; port gating         F2              R2
+(``bp_ready``, ``corr_valid``, ``reg_ack``)
+changes after this edge
+Top control flops reset (first and last edge)   F3              R2
+Slice input reset register changes              F3              R3
+Slice control flops reset (first and last       F4              R3
+edge)
+==============================================  ==============  ==============
+
+A transfer can complete at F2 or earlier, and none completes from F3 until
+reset ends. The top runs from R3, where it can sample a register request,
+and the slices from R4. A command that the top issues at R3 reaches the slice
+input register at R4, so none is lost.
+
+The minimum reset length is 4 cycles of ``clk``. It follows from the
+registers between the pin and the slowest consumer of a slice output:
+
+1. The top acts on slice outputs through registers of its own (for example
+   the idle flags), which take the slices' reset values one edge after the
+   slices are reset. The slices are first reset at F4, so these registers hold
+   reset values from F5, and the top must stay in reset through F5.
+2. The top is reset at F3 and later while ``rst_n`` is sampled low, so three
+   edges (F1 to F3) must sample it low.
+3. An asynchronous fall or rise near an edge may be missed at that edge, so
+   one more cycle is needed for three clean samples.
+
+Held for 4 cycles, reset therefore gives every control flop at both levels
+at least one reset edge, and the top never acts on a slice output from
+before the reset. The clock must run while ``rst_n`` is low.
 
 7 Test
 ======
@@ -292,15 +525,50 @@ reset.
 Clock gates (``osd_clock_gate``) take ``scan_en`` as their test enable. Scan
 is full scan in 24 chains of at most 1,500 flops: chains 0 to 3 in the top,
 and chains 4 + 5\ *s* to 8 + 5\ *s* in slice *s*. The RTL carries the scan
-ports with ``scan_out`` tied low; the flops are replaced and stitched by
-placement.
+ports with ``scan_out`` tied low, and the flow replaces and stitches the flops
+after the floorplan (Crescentmoon-OSD floorplan and clocks, section 4).
 
-The memory test has one sequencer in the top (``osd_bist_seq``) that starts
-a controller in each slice (``osd_bist_ctrl``) and the top's four March
-engines, and collects the per-macro results. Each macro has its own
-``osd_bist_march`` engine, running March C-
-(up: w0; up: r0 w1; up: r1 w0; down: r0 w1; down: r1 w0; up: r0). The 64x64
-macros add two mask elements that write inverted data under the masks
-0x5555... and 0xAAAA... and read back, so a mask bit stuck enabled or
-stuck disabled is found. A macro input passes exactly one test multiplexer,
-in the wrapper, and read data goes straight to its first flop.
+The memory test runs a March C- at speed on all 36 macros in parallel, with
+two mask elements on the 64x64 macros, and gives each macro its own result.
+A macro input passes exactly one test multiplexer, in the wrapper, and read
+data goes straight to its first flop. The algorithm, engines, run time and
+fault injection are given in the memory test document (Crescentmoon-OSD
+memory test).
+
+8 Floorplan and clocking
+========================
+
+The slice outline, macro places, collar width, channel widths, pins and
+power grids of both levels are derived in the floorplan document
+(Crescentmoon-OSD floorplan and clocks, sections 1 and 2). The slice is
+130.032 by 96.660 um at 54 % utilization, the collars are 17.28 um wide,
+no channel is wider than 12.0 um, and the die is 338.580 by 212.220 um
+(1.60:1).
+
+One clock domain serves both levels. The tree runs from the pin at the
+southwest corner along the south channel to the spine and up to the centre,
+and then as a matched H-tree to the four slice clock pins (same document,
+section 3). Macro clock pins are balanced with their collar flops. The
+budget is derived in the next table.
+
+=======================================  =========  ===========================
+Segment                                  Budget     Reason
+=======================================  =========  ===========================
+Pin to slice clock pins                  250 ps     Trunk of 274 um and the
+                                                    H-tree of 92.5 um a branch
+Spread between slice clock pins          10 ps      Matched H-tree
+Slice clock pin to slice sinks           200 ps     Routed slice: 186.5 ps
+Skew inside a slice                      40 ps      Routed slice: 19.9 ps
+Top sinks from the mean slice sink       25 ps
+Insertion, both levels                   450 ps     250 + 200, under 600 ps
+Skew, both levels                        75 ps      Slice sinks within 10 + 40,
+                                                    top sinks 25 beyond their
+                                                    mean, under 100 ps
+=======================================  =========  ===========================
+
+The skew across both levels is the widest span of all sinks. The slice sinks
+lie within 50 ps of each other and contain their mean, and the top sinks lie
+within 25 ps of that mean, so the span is at most 50 + 25 ps. The routed
+slice figures are from the clock check of the routed slice (Crescentmoon-OSD
+project checks, section 9). Insertion and skew across both levels are
+measured by the flat timing check once the top is routed.
