@@ -58,7 +58,7 @@
       "+test=bist_fault +fault=1234",
       "+test=bist_fault +fault=1400",
       "+test=bist_fault +fault=755",
-      "+test=bist_fault +fault=2299",
+      "+test=bist_fault +fault=2299 +mask_fault=2937",
       "+test=heavy"
     ]
   },

@@ -299,6 +299,121 @@ def rank_deficient_window(rng, rows=16, columns=40):
     return model.Window(rows, columns, lists, syndrome, llrs)
 
 
+def pivot_sum_syndrome(window):
+    """Sum of every pivot column, so the order-zero solution names every pivot row."""
+    plain = model.decode(model.Window(window.rows, window.columns, window.lists, 0, window.llrs))
+    syndrome = 0
+    for column in plain.pivot_column.values():
+        syndrome ^= model.list_vector(window.lists[column], window.rows)
+    return syndrome
+
+
+def pivots_first_keys(rng, pivots, columns):
+    """Negative keys for the first pivots positions and positive ones after, so order zero wins."""
+    low = sorted(rng.randint(0, 127) for _ in range(pivots))
+    high = sorted(rng.randint(129, 255) for _ in range(columns - pivots))
+    return low + high
+
+
+def staircase_window(rng):
+    """Full size; block k pivots on a new row at its first column, so pivots reach position 1,016."""
+    order = [block // 2 + model.BANK_ROWS * (block % 2) for block in range(FULL_ROWS)]
+    weights = [0, 1, 2, 3, 4, 5, 0]
+    built = []
+    for block in range(FULL_ROWS):
+        earlier = order[:block]
+
+        # Weight-one pivots in every other block of slice 3
+        extra = 0 if block % 8 == 3 else rng.randint(0, 4)
+        built.append(sorted([order[block]] + rng.sample(earlier, min(len(earlier), extra))))
+
+        # The first eight dependents are empty, so every candidate keeps every pivot
+        for mate in range(1, model.BLOCK):
+            if block == 0 or (block == 1 and mate == 1):
+                built.append([])
+                continue
+            pool = order[:block + 1]
+            weight = weights[(block + mate) % len(weights)]
+            built.append(sorted(rng.sample(pool, min(len(pool), weight))))
+
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    lists, llrs = arrange(rng, sorted_lists, sorted_keys(rng, FULL_COLUMNS))
+    window = model.Window(FULL_ROWS, FULL_COLUMNS, lists, 0, llrs)
+    window.syndrome = pivot_sum_syndrome(window)
+    return window
+
+
+def paired_pivot_sum_window(rng, shift):
+    """Rows a and a + 64 pivot on consecutive steps, the last pivot ends the elimination, and the
+    correction names all 128 pivots.
+
+    Eight empty lists come first and are the dependents held. Most passes are empty, and every third
+    pair starts with a pass of one row, so the steps move against the table's own timing. The first
+    pivot of the last pair has a pass of shift rows.
+    """
+    built = [[] for _ in range(model.HELD_LIMIT)]
+    for row in range(model.BANK_ROWS):
+        first = [row]
+        if row == model.BANK_ROWS - 1:
+            first += rng.sample(range(row), shift)
+        elif row > 0 and row % 3 == 0:
+            first.append(rng.randrange(row))
+        built.append(sorted(first))
+        built.append([row + model.BANK_ROWS])
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    lists, llrs = arrange(rng, sorted_lists, sorted_keys(rng, len(built)))
+    window = model.Window(FULL_ROWS, len(built), lists, 0, llrs)
+    window.syndrome = pivot_sum_syndrome(window)
+    return window
+
+
+def first_row_window(rng, rows=16, columns=40):
+    """Slice 0 searches a column whose free rows in rows 0 to 7 are exactly 6 and 7."""
+    built = []
+    for row in range(rows):
+        if row == 6:
+            built.append([6, 7])
+        elif row == 7:
+            built.append([3, 7])
+        else:
+            built.append(sorted([row] + rng.sample(range(row), min(row, rng.randint(0, 2)))))
+    while len(built) < columns:
+        built.append(random_column(rng, rows))
+    sorted_lists = [model.encode_list(detectors) for detectors in built]
+    keys = pivots_first_keys(rng, rows, columns)
+    lists, llrs = arrange(rng, sorted_lists, keys)
+    window = model.Window(rows, columns, lists, 0, llrs)
+    window.syndrome = pivot_sum_syndrome(window)
+    return window
+
+
+def empty_dependent_window(rng, rows=24, columns=40):
+    """Slice 3 holds the first eight dependents, d0 an empty list that the winner names."""
+    built = [sorted([row] + rng.sample(range(row), min(row, rng.randint(0, 3)))) for row in range(rows)]
+    built.append([])
+    while len(built) < columns:
+        built.append(random_column(rng, rows))
+    sorted_lists = [model.encode_list(detectors) for detectors in built]
+    keys = pivots_first_keys(rng, rows + 1, columns)
+    lists, llrs = arrange(rng, sorted_lists, keys)
+    window = model.Window(rows, columns, lists, 0, llrs)
+    window.syndrome = pivot_sum_syndrome(window)
+    return window
+
+
+def row_limit_window(rng, rows, extra=12):
+    """Full rank below ROWS; every syndrome bit set, and one list in four with a row at or above ROWS."""
+    columns = rows + extra
+    lists = full_rank_lists(rng, rows, columns)
+    for column in range(columns):
+        detectors = model.list_rows(lists[column], rows)
+        if len(detectors) < 5 and column % 4 == 0:
+            detectors.append(rng.randrange(rows, FULL_ROWS))
+            lists[column] = model.encode_list(detectors)
+    llrs = random_llrs(rng, columns, -60, 127)
+    return model.Window(rows, columns, lists, model.row_mask(FULL_ROWS), llrs)
+
+
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
@@ -392,24 +507,43 @@ def heavy():
     return case
 
 
+def directed():
+    rng = random.Random(0x4406)
+    case = CaseFile("directed")
+
+    # ROWS of 16g + 8 separate every row from the row eight above or below it
+    for group in range(FULL_ROWS // 16):
+        rows = 16 * group + 8
+        case.add(f"ROWS {rows}", row_limit_window(rng, rows))
+
+    case.add("first free rows 6 and 7", first_row_window(rng))
+    case.add("empty dependent in slice 3", empty_dependent_window(rng))
+    for shift in range(8):
+        case.add(f"paired pivots, shift {shift % 4}", paired_pivot_sum_window(rng, shift % 4))
+    case.add("staircase", staircase_window(rng))
+    return case
+
+
+# Case file name, builder and the bench run that reads it
 CASES = [
-    ("smoke", smoke),
-    ("workload", workload),
-    ("review", review),
-    ("stream", stream),
-    ("heavy", heavy),
+    ("smoke", smoke, "smoke"),
+    ("workload", workload, "workload"),
+    ("review", review, "review"),
+    ("stream", stream, "stream"),
+    ("heavy", heavy, "heavy"),
+    ("directed", directed, "review"),
 ]
 
 
 def generate(directory=CASE_DIRECTORY, report=True):
     os.makedirs(directory, exist_ok=True)
     index = []
-    for name, builder in CASES:
+    for name, builder, run in CASES:
         case = builder()
         with open(os.path.join(directory, f"{name}.hex"), "w") as handle:
             handle.write("// Generated by model/gen_cases.py from fixed seeds; do not edit\n")
             handle.write(case.text())
-        index.append(f"{name}.hex {name}\n")
+        index.append(f"{name}.hex {run}\n")
         if report:
             for number, label, result, bound in case.bounds:
                 figure = bound["total"] if bound else "-"

@@ -121,6 +121,7 @@ module osd_tb;
   string       test_name = "smoke";
   int unsigned seed = 1;
   int          fault = -1;
+  int          mask_fault = -1;
   int          edge_count = 0;
   int          watchdog_cycles = 400000;
   int          errors = 0;
@@ -1510,21 +1511,42 @@ module osd_tb;
   task automatic test_bist_fault();
     int          macro_number;
     int          cycles;
+    string       faulty;
+    string       stuck;
     logic [31:0] slice_expected;
     logic [3:0]  top_expected;
 
-    if (fault < 0)
-      give_up("+test=bist_fault needs +fault=K");
-    macro_number = fault % 36;
-    slice_expected = macro_number < 32 ? 32'h1 << macro_number : 32'h0;
-    top_expected = macro_number >= 32 ? 4'h1 << (macro_number - 32) : 4'h0;
-    $display("fault %0d: macro %0d, bit %0d", fault, macro_number, fault / 36);
+    if (fault < 0 && mask_fault < 0)
+      give_up("+test=bist_fault needs +fault=K or +mask_fault=K");
+    slice_expected = 32'h0;
+    top_expected = 4'h0;
+    faulty = "";
+    if (fault >= 0) begin
+      macro_number = fault % 36;
+      if (macro_number < 32)
+        slice_expected[macro_number] = 1'b1;
+      else
+        top_expected[macro_number - 32] = 1'b1;
+      faulty = $sformatf("macro %0d", macro_number);
+      $display("fault %0d: macro %0d, bit %0d", fault, macro_number, fault / 36);
+    end
+
+    // Only the slice macros have a write mask
+    if (mask_fault >= 0) begin
+      macro_number = mask_fault % 36;
+      if (macro_number >= 32)
+        give_up($sformatf("+mask_fault=%0d names macro %0d, which has no write mask", mask_fault, macro_number));
+      slice_expected[macro_number] = 1'b1;
+      faulty = {faulty, faulty.len() > 0 ? " and " : "", $sformatf("macro %0d", macro_number)};
+      stuck = (mask_fault / 2304) % 2 == 1 ? "enabled" : "disabled";
+      $display("mask fault %0d: macro %0d, mask bit %0d stuck %s", mask_fault, macro_number, (mask_fault / 36) % 64, stuck);
+    end
 
     wait_ready("after reset");
     reg_write(ADDR_BIST_CTRL, 32'h1);
     wait_bist_start("memory test with a fault");
     wait_bist_done("memory test with a fault", cycles);
-    check_bist_results($sformatf("memory test with a fault in macro %0d", macro_number), slice_expected, top_expected);
+    check_bist_results($sformatf("memory test with a fault in %s", faulty), slice_expected, top_expected);
 
     // Reset clears the results and the pins
     apply_reset(4, reset_fraction());
@@ -1544,6 +1566,7 @@ module osd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fault=%d", fault));
+    void'($value$plusargs("mask_fault=%d", mask_fault));
     foreach (random_state[i])
       random_state[i] = (seed + 1) * 32'h9E37_79B9 + i * 32'h7F4A_7C15 + 1;
     foreach (matrix_copy[i])

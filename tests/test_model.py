@@ -183,7 +183,7 @@ class Cases(unittest.TestCase):
                                             os.path.join(CASE_DIRECTORY, name), shallow=False), name)
 
     def test_replay(self):
-        for name, _ in gen_cases.CASES:
+        for name, _, _ in gen_cases.CASES:
             for number, window, result, beats, registers in model.run_case(
                     os.path.join(CASE_DIRECTORY, f"{name}.hex")):
                 self.assertEqual(beats, result.beats, f"{name} window {number}")
@@ -206,6 +206,32 @@ class Cases(unittest.TestCase):
         order = windows[1][2].order
         slices = {model.place(order.index(column))[0] for column in range(256)}
         self.assertEqual(slices, {0})
+
+    def test_directed(self):
+        windows = list(model.run_case(os.path.join(CASE_DIRECTORY, "directed.hex")))
+        self.assertEqual([window.rows for _, window, _, _, _ in windows[:8]], [16 * group + 8 for group in range(8)])
+
+        # Slice 0 pivots row 6 at position 6 with row 7 also free
+        step = windows[8][2].steps[6]
+        self.assertEqual((model.place(step.position)[0], step.pivot, step.row), (0, True, 6))
+        self.assertTrue(step.column >> 7 & 1)
+
+        # The first eight dependents lie in slice 3 and d0 is an empty list
+        result = windows[9][2]
+        positions = [step.position for step in result.steps if not step.pivot][:8]
+        self.assertEqual({model.place(position)[0] for position in positions}, {3})
+        self.assertEqual(result.dependents[0][1], 0)
+
+        # The elimination ends on the pivot of row 127, and every pivot is named
+        for number in range(10, 18):
+            result = windows[number][2]
+            rows = [step.row for step in result.steps if step.pivot]
+            self.assertEqual(rows, [row + half for row in range(64) for half in (0, 64)])
+            self.assertTrue(result.steps[-1].pivot)
+            self.assertEqual(len(result.beats), model.ROW_LIMIT + 2)
+
+        pivots = [step.position for step in windows[18][2].steps if step.pivot]
+        self.assertEqual(pivots, list(range(0, model.COLUMN_LIMIT, model.BLOCK)))
 
 
 if __name__ == "__main__":

@@ -18,6 +18,8 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [0:63];
   logic [63:0] fault_mask;
+  logic [63:0] mask_stuck_on;
+  logic [63:0] mask_stuck_off;
   logic [63:0] read_word;
   logic        read_clash;
   logic [5:0]  read_address;
@@ -71,14 +73,26 @@ module fakeregfile_64x64 (
     return 8 * slice + 2 * collar + bank;
   endfunction
 
+  // A mask fault K names macro K mod 36 and mask bit (K / 36) mod 64. The
+  // bit is stuck disabled when (K / 2304) is even and stuck enabled when odd.
   initial begin
     string path;
     int    fault;
-    path       = $sformatf("%m");
-    fault_mask = '0;
+    int    mask_fault;
+    path           = $sformatf("%m");
+    fault_mask     = '0;
+    mask_stuck_on  = '0;
+    mask_stuck_off = '0;
     if ($value$plusargs("fault=%d", fault))
       if (fault >= 0 && fault % 36 == macro_number(path))
         fault_mask[(fault / 36) % WIDTH] = 1'b1;
+    if ($value$plusargs("mask_fault=%d", mask_fault))
+      if (mask_fault >= 0 && mask_fault % 36 == macro_number(path)) begin
+        if ((mask_fault / 2304) % 2 == 1)
+          mask_stuck_on[(mask_fault / 36) % WIDTH] = 1'b1;
+        else
+          mask_stuck_off[(mask_fault / 36) % WIDTH] = 1'b1;
+      end
   end
 
   // Read and write of one word at one edge
@@ -102,9 +116,13 @@ module fakeregfile_64x64 (
     end
   end
 
+  logic [63:0] write_mask;
+
+  assign write_mask = (wmask_in | mask_stuck_on) & ~mask_stuck_off;
+
   always @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= (memory[waddr_in] & ~write_mask) | (wdata_in & write_mask);
       if (read_time == $realtime && read_address == waddr_in)
         clash_time <= $realtime;
       write_time    = $realtime;
