@@ -217,22 +217,33 @@ module osd_bank #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks are armed by two edges of reset, because a random start state
+  // before the first reset is not a state that the design can reach. The
+  // counter has no other reader, so synthesis drops it.
+  logic [1:0] reset_edges = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // The first write of a pass is presented four cycles after the broadcast
   // leaves the slice input register, which is cycle 7 of the search. The
   // history is compared with !== so that the cycles before reset, which are
   // unknown in a four-state run, do not count as a pass.
   first_write_in_cycle_7 : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     ($past(pass_start && (|targets), 4) !== 1'b1) || pass_write
   );
 
   write_sources_exclusive : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !(word_valid && (clear_write || scatter_write))
   );
 
   no_read_of_written_word : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !(read_enable && write_enable && read_row == write_row)
   );
 

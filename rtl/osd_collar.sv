@@ -153,8 +153,19 @@ module osd_collar (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks are armed by two edges of reset, because a random start state
+  // before the first reset is not a state that the design can reach. The
+  // counter has no other reader, so synthesis drops it.
+  logic [1:0] reset_edges = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   one_pass_at_a_time : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !(pass_start && busy)
   );
 

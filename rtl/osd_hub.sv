@@ -463,8 +463,19 @@ module osd_hub (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks are armed by two edges of reset, because a random start state
+  // before the first reset is not a state that the design can reach. The
+  // counter has no other reader, so synthesis drops it.
+  logic [1:0] reset_edges = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   one_owner_at_a_time : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     (own_valid & (own_valid - 4'd1)) == 4'd0
   );
 
@@ -473,22 +484,22 @@ module osd_hub (
   assign search_sources = {start_search, block_search, pivot_search, timer_fire};
 
   one_search_source : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     (search_sources & (search_sources - 4'd1)) == 4'd0
   );
 
   results_in_position_order : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !event_valid || {1'b0, event_pos} == consume_pos
   );
 
   map_word_ready : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !event_valid || map_ready[event_pos[2:0]]
   );
 
   table_keeps_up : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !(bc_pivot && table_pending)
   );
 

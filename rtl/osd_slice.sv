@@ -384,13 +384,24 @@ module osd_slice #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks are armed by two edges of reset, because a random start state
+  // before the first reset is not a state that the design can reach. The
+  // counter has no other reader, so synthesis drops it.
+  logic [1:0] reset_edges = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   logic [127:0] pass_targets;
 
   assign pass_targets = in_col & ~(128'd1 << in_row);
 
   // Every collar runs the same pass, so their write schedules match
   collars_in_step : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || reset_edges != 2'd2)
     pass_write == {4{pass_write[1:0]}}
     && (!pass_write[0] || pass_write_row[5:0] == pass_write_row[17:12]
                          && pass_write_row[5:0] == pass_write_row[29:24]
@@ -402,7 +413,7 @@ module osd_slice #(
 
   // The hub's pass length is the larger target count of the two row banks
   pass_length_matches : assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || reset_edges != 2'd2)
     !in_pivot || in_len == (($countones(pass_targets[63:0]) > $countones(pass_targets[127:64]))
                             ? $countones(pass_targets[63:0]) : $countones(pass_targets[127:64]))
   );

@@ -446,18 +446,29 @@ module osd_slice_ctrl #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The checks are armed by two edges of reset, because a random start state
+  // before the first reset is not a state that the design can reach. The
+  // counter has no other reader, so synthesis drops it.
+  logic [1:0] reset_edges = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   scatter_queue_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !sc_valid || ((occupancy[0] < 5'(LISTS)) && (occupancy[1] < 5'(LISTS)))
   );
 
   one_search_run_at_a_time : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !(new_request && request_valid)
   );
 
   search_never_behind_window : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !(search_valid && active && !window_empty) || search_column >= head_column
   );
 
