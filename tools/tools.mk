@@ -69,14 +69,16 @@ define export_layout
 endef
 
 # $(call write_views,LEVEL,STAGE,OUT): abstract LEF and one Liberty view a
-# corner. Each corner gets a session of its own, because with several loaded
-# the fast view takes the slow clock-to-output. The stage's SDC is copied
+# corner, on the stage's extracted parasitics where it has them. Each corner
+# gets a session of its own, because with several loaded the fast view takes
+# the slow clock-to-output. The stage's SDC is copied
 # without its driving cells, which name the slow library and would otherwise
 # be counted into every arc.
 define write_views
 	rm -rf $(3)
 	mkdir -p $(3)/work/logs
 	cp $(call layout_results,$(1))/$(2).odb $(3)/work/
+	[ ! -f $(call layout_results,$(1))/$(2).spef ] || cp $(call layout_results,$(1))/$(2).spef $(3)/work/
 	grep -v '^set_driving_cell' $(call layout_results,$(1))/$(2).sdc > $(3)/work/$(2).sdc
 	for corner in slow fast typical; do \
 	    $(call layout_flow,$(1)) RESULTS_DIR=$(3)/work LOG_DIR=$(3)/work/logs \
