@@ -72,8 +72,11 @@ $(BUILD)/$(1)/layout/installed: $(BUILD)/$(1)/synth/$(1).v
 	$$(call install_netlist,$(1))
 	touch $$@
 
+# The flow's own make sees no change in the level's scripts, so its stages
+# after synthesis are removed first. The top shares the slice's hooks.
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/layout/installed $(PROJECT)/flow/$(1)/config.mk \
-                              $(wildcard $(PROJECT)/flow/$(1)/*.tcl)
+                              $(wildcard $(PROJECT)/flow/$(1)/*.tcl $(PROJECT)/flow/osd_slice/*.tcl)
+	rm -f $$(call layout_results,$(1))/[2-6]_*
 	$$(call layout_flow,$(1)) place
 	$$(call export_layout,$$(call layout_results,$(1))/3_place.odb,$$(@D),$(1))
 

@@ -50,6 +50,7 @@ export MACRO_ROWS_HALO_Y   = 0.54
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(SLICE_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/ci_check.tcl
 
 # The stock flow drops SDC_FILE after the floorplan, so the gate gets its own.
@@ -60,6 +61,27 @@ export SCAN_DESCRIPTION ?= $(PROJECT)/build/osd_slice/scan/osd_slice_scan.json
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# SLVT buffers keep the insertion delay inside the slice's 200 ps budget. The
+# tree holds about 1 % of the cells, well inside the SLVT limit.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
+export PRE_CTS_TCL  = $(SLICE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/cts_finish.tcl
+
+# Timing is repaired in the hook, after the SDC is read again with the tree
+# built, because the port budgets count from the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+
+# Hold margin in ps, for the few ps that flat timing reads worse than the
+# slice alone
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
 
 # ------------------------------------------------------------------------------
 # Routing

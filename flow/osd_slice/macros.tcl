@@ -22,6 +22,14 @@ set macro_height 28.000
 set collar_width 17.280
 set pair_width   [expr {2 * $macro_width + $collar_width}]
 
+# The regfile pins are M4 bars at 0.012 mod 0.048 from the macro origin. Each
+# macro row is moved inward to a multiple of the M4 pitch, so that every pin
+# lies on an M4 track and the router finds an access point for it.
+set tracks   [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_pitch [expr {[lindex [$tracks getGridPatternY 0] 2] / double($dbu)}]
+set south_y  [expr {ceil($core_bottom / $m4_pitch - 1e-6) * $m4_pitch}]
+set north_y  [expr {floor(($core_top - $macro_height) / $m4_pitch + 1e-6) * $m4_pitch}]
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -36,7 +44,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 911 "Macro $name is not under a collar and bank"
     }
     set x [expr {$core_left + ($column_bank % 2) * $pair_width + $row_bank * ($macro_width + $collar_width)}]
-    set y [expr {$column_bank < 2 ? $core_bottom : $core_top - $macro_height}]
+    set y [expr {$column_bank < 2 ? $south_y : $north_y}]
     set orientation [expr {$row_bank == 0 ? "MY" : "R0"}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     incr placed

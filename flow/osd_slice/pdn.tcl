@@ -40,8 +40,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ------------------------------------------------------------------------------
 
-# The regfile rails are M4 bars across the macro, tapped by the M5 straps
-# that pass over it.
+# The regfile rails are M4 bars across the macro. The core straps, one pair
+# a macro at the 5.4 um pitch, left the east macros 1.46 % down on VSS, so
+# each macro gets its own M5 pairs at a third of that pitch, which rise to
+# the M6 straps above it. The grid has no halo, because a halo cut the core
+# straps back from the rails of the rows beside the macro.
 define_pdn_grid -name banks -voltage_domains CORE -macro \
-    -cells fakeregfile_64x64 -orient {R0 MY} -halo {1.0 0.54 1.0 0.54}
+    -cells fakeregfile_64x64 -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 1.800 -offset 0.600
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

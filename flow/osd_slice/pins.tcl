@@ -108,8 +108,10 @@ foreach y $free_tracks {
 }
 
 set x [expr {$die_right - $pin_length / 2.0}]
+# The clock pin has the width of the others. A double-width pin is no width
+# of the M6 width table and failed the router's check.
 place_pin -pin_name clk -layer M6 -location [list $x $clock_track] \
-    -pin_size [list $pin_length [expr {2 * $pin_width}]] -force_to_die_boundary
+    -pin_size [list $pin_length $pin_width] -force_to_die_boundary
 foreach {name y} [concat [spread $south_pins $south_tracks] [spread $north_pins $north_tracks]] {
     place_pin -pin_name $name -layer M6 -location [list $x $y] \
         -pin_size [list $pin_length $pin_width] -force_to_die_boundary

@@ -140,15 +140,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
     }
+    # The port buffer stands at the pin, so the long wire from the last flop
+    # is driven by the flop's own net, which the repair can buffer.
     set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    set box [[lindex $cells end] getBBox]
-    place_at $buffer [$box xMin] [$box yMin]
+    set pin_box [[$block findBTerm scan_out\[$chain\]] getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $dbu)}]
+    place_at $buffer $x $y
 
     # Scan enable: one root a chain, one leaf for each run of neighbours
+    # Nets and cells get different names, since a netlist cannot hold a wire
+    # and an instance of the same name.
     set root [odb::dbInst_create $block $root_buffer scan_enable_root_$chain]
-    set root_net [odb::dbNet_create $block scan_enable_root_$chain]
+    set root_net [odb::dbNet_create $block scan_enable_$chain]
     [$root findITerm A] connect $scan_enable
     [$root findITerm Y] connect $root_net
     set root_x 0
@@ -156,7 +162,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set leaves 0
     for {set start 0} {$start < [llength $cells]} {incr start $leaf_fanout} {
         set leaf [odb::dbInst_create $block $leaf_buffer scan_enable_leaf_${chain}_$leaves]
-        set leaf_net [odb::dbNet_create $block scan_enable_leaf_${chain}_$leaves]
+        set leaf_net [odb::dbNet_create $block scan_enable_${chain}_$leaves]
         [$leaf findITerm A] connect $root_net
         [$leaf findITerm Y] connect $leaf_net
         set sum_x 0
