@@ -56,6 +56,15 @@ gds   = "build/osd_slice/final/osd_slice.gds"
 lib   = { slow = "build/osd_slice/views/osd_slice_slow.lib", fast = "build/osd_slice/views/osd_slice_fast.lib", typical = "build/osd_slice/views/osd_slice_typical.lib" }
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each slice is a load on the top's grid: its eight macros and its cells, as
+# its own sign-off run measured them (runs/signoff.csv, power_mw)
+[power]
+macro_mw.osd_slice = 56.4
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
