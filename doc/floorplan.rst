@@ -48,27 +48,30 @@ the outline holds for either depth.
 The two row banks of a column bank face a shared collar, with their pins on
 it. Row bank 0 is mirrored (MY) and row bank 1 is not (R0), so the pinless
 edges of neighbouring pairs abut. The four pairs form a 2 x 2 grid flush
-with the west, south and north core edges. The places are given in the next
-table, as lower-left corners in the core of the R0 slice.
+with the west core edge and lie within 0.04 of the south and north core
+edges. Each row of macros is moved inward to a multiple of the M4 pitch
+(0.048), because the regfile pins are M4 bars that must lie on M4 tracks to
+be reached by the router. The places are given in the next table, as
+lower-left corners in the R0 slice.
 
 =========================  ======  =======  ======  ==================
 Macro                      Orient  x        y       Collar
 =========================  ======  =======  ======  ==================
-``u_collar0.u_bank0``      MY      0.216    0.270   8.576 to 25.856
-``u_collar0.u_bank1``      R0      25.856   0.270
-``u_collar1.u_bank0``      MY      34.216   0.270   42.576 to 59.856
-``u_collar1.u_bank1``      R0      59.856   0.270
-``u_collar2.u_bank0``      MY      0.216    68.390  as column bank 0
-``u_collar2.u_bank1``      R0      25.856   68.390
-``u_collar3.u_bank0``      MY      34.216   68.390  as column bank 1
-``u_collar3.u_bank1``      R0      59.856   68.390
+``u_collar0.u_bank0``      MY      0.216    0.288   8.576 to 25.856
+``u_collar0.u_bank1``      R0      25.856   0.288
+``u_collar1.u_bank0``      MY      34.216   0.288   42.576 to 59.856
+``u_collar1.u_bank1``      R0      59.856   0.288
+``u_collar2.u_bank0``      MY      0.216    68.352  as column bank 0
+``u_collar2.u_bank1``      R0      25.856   68.352
+``u_collar3.u_bank0``      MY      34.216   68.352  as column bank 1
+``u_collar3.u_bank1``      R0      59.856   68.352
 =========================  ======  =======  ======  ==================
 
 The macro region is 4 x 8.36 + 2 x 17.28 = 68.0 wide, which leaves 61.6 for
 the spine-side region. The collars are 17.28 (320 sites) wide rather than
 13, because rows stop 1.0 short of a macro on each side and a row under
 14.0 gets no tap. A collar row is then 15.28 long. The channel between the
-two macro rows is 40.12 high and runs the full width, so collar logic that
+two macro rows is 40.06 high and runs the full width, so collar logic that
 does not fit between the macros spreads into it, next to its pins.
 
 Rows stop 1.0 from a macro in x and two rows (0.54) in y. This strip keeps
@@ -95,9 +98,11 @@ Group                                                Pins   Place
 ``bc_*``                                             154    48.9 to 95.6
 ===================================================  =====  ==================
 
-The broadcast bus stands alone in the north half because it fans out to all
-four collars and the window. ``own_*`` ends next to the clock, so the owner
-result and the broadcast meet the hub side of the spine edge in the middle.
+The clock pin has the width of the other pins (0.032), since a double-width
+pin is not in the M6 width table. The broadcast bus stands alone in the
+north half because it fans out to all four collars and the window.
+``own_*`` ends next to the clock, so the owner result and the broadcast
+meet the hub side of the spine edge in the middle.
 
 1.4 Power grid
 --------------
@@ -115,11 +120,13 @@ M5     vertical    0.120  0.072    5.40   0.300   Straps, macro taps
 M6     horizontal  0.288  0.096    5.40   0.513   Straps, supply pins
 =====  ==========  =====  =======  =====  ======  ==========================
 
-The regfile rails are M4 bars across each macro, and the M5 straps that pass
-over a macro connect to them. An M5 strap that lands on the 0.096 margin at a
-macro edge gets no via, which the grid step reports and which leaves every
-macro with full straps on both rails. The static drop is shared as 1 % in the
-slice and 2 % in the top.
+The regfile rails are M4 bars across each macro. Each macro has a grid of
+its own, with M5 strap pairs at a pitch of 1.8 (width 0.120, spacing 0.072,
+offset 0.600) that tap the M4 bars and rise to the M6 straps above the macro.
+With only the core straps, one or two pairs a macro, ``u_collar1.u_bank1``
+and ``u_collar3.u_bank1`` dropped 1.46 % on VSS. The macro grid has no halo, so the
+core straps still reach the rails of the rows beside the macro. The static
+drop is shared as 1 % in the slice and 2 % in the top.
 
 2 Top
 =====
@@ -224,49 +231,156 @@ M1     horizontal  0.018           0.54   0       Rails
 M2     horizontal  0.018           0.54   0       Rails
 M5     vertical    0.120  0.072    5.40   0.300   Straps, memory taps
 M7     vertical    0.544  0.480    10.80  2.000   Over the slices only
-M8     horizontal  1.600  1.600    21.60  4.000   Straps
+M8     horizontal  1.600  1.600    10.80  1.000   Straps
 M9     vertical    1.600  23.400   50.00  24.200  Bump straps, supply pins
 =====  ==========  =====  =======  =====  ======  ============================
 
 M5 reaches M8 through stacked vias, which leaves M6 and M7 to signals in the
-spine. Over each slice, M7 straps cross the slice's M6 supply pins. The cuts
+spine. The stacks keep their cuts at a 0.078 pitch in six rows at most,
+because the default stack under a 1.6 M8 strap had V6 cuts 0.034 apart and
+M6 pads 1.6 tall. Stacks of single cuts met the rules as well, but their
+resistance left the pivot RAM 7 % down on VDD. Over each slice, M7 straps cross the slice's M6 supply pins. The cuts
 between M6 and M7 are spread to a 0.078 pitch and those between M8 and M9 to
 0.114, because the default via arrays break the V6 spacing rule and the
 stream of the wires. The platform gives M8 and M9 no resistance, so the final
 report sets 8.4e-3 and 8.9e-3 ohm/um on them.
 
+The M8 pitch and offset keep every M8 strap at least 0.6 clear of a slice
+edge. Modulo 21.6 the slice edges lie at 7.28, 8.38, 17.54 and 18.64, and
+the M8 pairs cover 0.47 to 5.27 and 11.27 to 16.07. An M8 strap across the
+south edge of ``u_slice3`` took stacked vias of the core grid and M7 vias of
+the slice grid at the same places, and their V7 cuts collided (252 router
+markers). The same pattern puts VSS straps along the south and north edges
+of the pivot RAM and a VDD strap across it.
+
+The core grid makes no vias from M5 to M8 over a memory. Each memory
+therefore has a grid of its own, with M5 pairs at a 1.35 pitch (offset 0.600)
+that tap its M4 rails and rise straight to the M8 straps above. It has no
+halo, so the core straps still reach the rails of the rows beside it.
+Without it, the pivot RAM was fed through 11 of M5 from beyond its edge and
+dropped 3.0 % on VSS.
+
 Each rail has its bumps on a 50 grid: VDD on the M9 straps centred at
 x = 25.2 + 50 k and VSS at x = 50.2 + 50 k, at y = 25, 75, 125 and 175. These
 are the supply sources for the static drop of the top.
 
-3 Clock tree plan
-=================
+With each slice drawing the 56.4 mW of its own sign-off run, the top grid
+drops 4.46 % on VDD and 3.31 % on VSS at the slices, against the top's share
+of 2 %. Most of it is lateral conduction on M8 (0.40 ohm a square) over the
+25 between M9 straps of one rail. In a trial analysis, M7 straps at a 5.4
+pitch over the slices and M8 straps 2.0 wide brought the drop to 3.5 % on
+VDD and 2.6 % on VSS, which does not close the gap either. The bump pitch
+of the power plan sets this figure, and it is an open item.
 
-The clock enters at the southwest corner and runs east in the south channel
-to the spine, north up the spine's free column west of the LLR RAM, and east
-into the 4.0 split between the LLR and histogram RAMs. The centre of the tree
-lies at (169.3, 110.2), in the pin channel east of that split. From there a matched H-tree reaches the four
-slice clock pins, each 39.0 across and 53.4 up or down. The distances are
-given in the next table.
+3 Clock trees
+=============
+
+One clock, ``clk``, serves both levels. The tree of each slice is built
+with the slice, and the top drives the four slice clock pins from a trunk
+and H-tree of its own, so that the registers of both levels are clocked
+alike. The budgets are given in the next table.
+
+=================================  ============================================
+Item                               Budget
+=================================  ============================================
+Top pin to each slice clock pin    250 ps, at most 10 ps between the four pins
+Slice pin to slice sinks           200 ps, at most 40 ps of skew
+Top sinks                          within 25 ps of the mean slice sink
+Whole tree, both levels            600 ps of insertion, 100 ps of skew
+=================================  ============================================
+
+3.1 Slice
+---------
+
+The tree builder grows one tree from the clock pin at mid-height on the
+spine edge, with SLVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``) on M4 and
+above. The 29 clock gates are sinks of that tree, and their gated branches
+are balanced against the free-running registers.
+
+Memory clock pins are taken off the clock net before the tree is built,
+because the builder would put them on a tree of their own, clocked well
+ahead of the registers. After the tree is built each macro gets one
+``BUFx12f`` that drives its ``rclk`` and ``wclk``. The buffer hangs on the
+parent net of the nearest leaf buffer of the free-running tree, so the
+macro is clocked with the collar flops around it. A leaf behind a clock gate
+is never used, because its gate would stop the macro clock. The two pins
+load 50 fF together, so hanging them on a leaf net itself made the macro
+20 ps later than its flops.
+
+The root net from the clock pin keeps the default routing rule. The
+double-width rule that the tree gives its upper nets broke the width table
+where the wire met the M6 pin.
+
+3.2 Top
+-------
+
+The trunk and the H-tree to the slices are placed by the flow as a chain of
+``BUFx12f`` cells, one every 45 along the path in the next table. The tree
+builder then grows only the top's register tree below them.
 
 =============================  =========  =====================================
 Segment                        Length     Path
 =============================  =========  =====================================
-Pin to spine                   167.6      (1.7, 0) to (169.3, 4) in the south
+Pin to riser                   144        (1.7, 4) to (145.6, 4) in the south
                                           channel
-Spine to centre                106.2      up the spine to (169.3, 110.2)
-Centre to each slice pin       92.5       to (130.2, 56.7), (208.3, 56.7),
-                                          (130.2, 163.6) and (208.3, 163.6)
+Riser to centre                130        north at x = 145.6, west of the LLR
+                                          RAM, then east through the split to
+                                          (169.3, 110.2)
+Centre to each slice pin       92.5       13.7 east or west to an arm at
+                                          x = 155.6 or 183.0, 53.4 north or
+                                          south, and 25.3 to the pin
 =============================  =========  =====================================
 
-The plan gives the tree 250 ps to the slice pins with at most 10 ps between
-them, at most 200 ps and 40 ps of skew inside a slice, and top sinks within
-25 ps of the mean slice sink, so insertion stays under 600 ps and skew across
-both levels under 100 ps. Macro clock pins are balanced with their collar
-flops, not on a tree of their own: the flow takes them off the clock net
-before the tree is built and hangs them on the register tree after it.
+The arm of the east slices stops in the pin channel west of the matrix RAM,
+because the 3.0 gap beside the east slices has no rows. The west arm is its
+mirror about the centre, so all four branches have the same length and the
+same cells.
 
-4 Scan
+The top's own registers hang on a root buffer at the centre, behind three
+``BUFx4`` delay buffers. The delay holds the top's registers back to the
+arrival of the slice registers, which sit behind the slice's own tree. The
+two clock gates tap the delay chain one stage earlier, which makes up for
+the gate and the deeper tree behind it. The four memories are hung on the
+register tree as in the slice.
+
+3.3 Arrivals
+------------
+
+The clock arrivals of the routed levels are given in the next table, with
+extracted parasitics and the late derate. A slice register's arrival at the
+top is the arrival at its slice pin plus the arrival inside the slice.
+
+=================================  =============  =============
+Sinks                              Slow corner    Fast corner
+=================================  =============  =============
+Slice registers, from slice pin    145 to 165 ps  88 to 107 ps
+Slice memories, from slice pin     148 to 157 ps  96 to 105 ps
+Slice clock pins                   190 to 193 ps  130 to 132 ps
+Slice registers, from top pin      335 to 358 ps  219 to 239 ps
+Slice registers, mean              344 ps         229 ps
+Top registers                      317 to 350 ps  204 to 229 ps
+Top registers, mean                338 ps         218 ps
+Top memories                       328 to 342 ps  211 to 225 ps
+=================================  =============  =============
+
+The table adds the two levels' own arrivals. By that sum the top's
+registers come 6 ps (slow) and 11 ps (fast) ahead of the mean slice
+register. The flat timing run of both levels, which is the check of record,
+reads 383 ps of insertion and 46 ps of skew at the slow corner, and 249 ps
+and 37 ps at the fast corner, over every register and macro clock pin.
+
+4 Routing
+=========
+
+The slice routes signals on M2 to M6 and the top on M2 to M7, with clock
+nets on M4 and above at both levels. The tree builder gives the upper clock
+nets a double-width rule, and the leaf nets and the clock pin's own net keep
+the default rule. Each level is routed by the flow's global and detailed
+router, filled, and streamed to GDS with the kit's cell layouts. The
+regfile and fakeram macros have no layout. The top's GDS takes the routed
+slice GDS as the layout of its four ``osd_slice`` instances.
+
+5 Scan
 ======
 
 Every flop is swapped for its scan twin after the floorplan (DFFHQN to SDFH
@@ -288,4 +402,13 @@ chain ends on a synchronizer flop. ``scan_en`` drives one BUFx8 a chain and
 one BUFx4 for each run of 32 neighbouring flops, and the clock gates keep
 their SE on ``scan_en``. The stitching writes the scan description
 (``build/<level>/scan/<level>_scan.json``) with each chain's ports, length,
-inversions and ordered cells.
+inversions and ordered cells. Each ``scan_out`` is driven by a ``BUFx2`` at
+its pin, so that the wire from the last flop is repaired as any other net.
+
+The flow buffers every input that switches in its mode. Inputs held by case
+analysis in the functional mode, the scan inputs and ``bist_en`` at the top,
+get a ``BUFx2`` at their pin after global placement. The flow also times the
+functional mode alone, in which ``scan_en`` held low turns the scan paths
+off. After the clock tree the case values on ``scan_en`` and ``scan_in``
+are lifted for one hold repair, with the scan inputs arriving at the mean
+clock arrival, so that the shift mode gets its hold buffers too.

@@ -6,13 +6,15 @@
 Runs
 ==========
 
-Every run below is at full size, on the current RTL at ``WINDOW_DEPTH`` = 8,
-and stops after detailed placement with the clock tree not built. Slack is at
-the slow corner and hold at the fast corner, both with ideal clocks.
-Overflow is the global router's total congestion (gcell edges over capacity)
-on the placed design. No run was routed in detail, so the DRC column is
-empty. The
-records are in the slice and top placement files beside this one.
+Every run below is at full size at ``WINDOW_DEPTH`` = 8. Slice runs 1 to 5
+and top runs 1 to 3 stop after detailed placement with ideal clocks. The
+later runs build the clock tree and route, and their slack is with the
+propagated tree: the flow's figure at the stage reached, or the sign-off
+figure of the timing and layout groups where that was run. Slack is at the
+slow corner and hold at the fast corner. Overflow is the number of gcell
+edges over capacity after global routing, and DRC the router's markers
+after detailed routing. The records are in the placement and route files
+beside this one.
 
 ========  ===  ==================  =======  =======  =======  ========  ====  =========
 Level     Run  Stage               WNS ps   TNS ps   Hold ps  Overflow  DRC   Area um2
@@ -22,11 +24,30 @@ Slice     2    Detailed placement  -27.0    -98.7    +4.9     not run   --    6,
 Slice     3    Detailed placement  -53.5    -910.4   +3.3     10        --    6,327
 Slice     4    Detailed placement  +57.8    0        +3.5     not run   --    6,305
 Slice     5    Detailed placement  +57.8    0        +3.5     14        --    6,305
+Slice     6    Clock tree          -64.3    --       --       not run   --    --
+Slice     7    Clock tree          +71.6    0        +9.7     not run   --    6,574
+Slice     8    Detailed route      +111.3   0        +10.0    14        2     6,426
+Slice     9    Sign-off            +125.9   0        +6.9     7         0     6,468
+Slice     10   Detailed route      +80.1    0        +9.1     11        0     6,481
+Slice     11   Sign-off            +141.8   0        +6.0     18        0     6,544
 Top       1    Detailed placement  +61.3    0        +12.0    not run   --    57,558
 Top       2    Detailed placement  +33.7    0        +13.6    838       --    57,550
 Top       3    Detailed placement  +92.8    0        +8.3     0         --    57,554
+Top       4    Clock tree          +57.8    0        +10.0    not run   --    --
+Top       5    Clock tree          +49.6    0        +10.1    not run   --    --
+Top       8    Detailed route      +119.9   0        +11.9    0         254   --
+Top       9    Sign-off            +82.4    0        -63.8    0         0     57,970
+Top       10   Sign-off            +125.7   0        +10.0    0         0     57,960
+Top       11   Sign-off            +128.9   0        +5.2     0         0     57,969
+Top       12   Sign-off            +100.9   0        +9.9     0         0     57,932
+Top       13   Sign-off            +89.9    0        +12.7    0         0     57,969
+Top       14   Sign-off            +106.4   0        +10.0    0         0     57,932
 ========  ===  ==================  =======  =======  =======  ========  ====  =========
 
-Area is that of the placed cells and macros, the slices included at the top.
-Slice run 4 used a trial copy of the constraints with ``slice_id`` timed as a
-static tie.
+Area is that of the placed cells and macros, fill and taps left out, the
+slices included at the top. Slice run 4 used a trial copy of the constraints
+with ``slice_id`` timed as a static tie. Top runs 6 and 7 only tried the
+length of the register tree's delay chain and are given in the route record.
+Slice run 11 and top run 14 are the runs of record. Top run 14 misses the
+static drop limit once the slices count with their own power, as its record
+states.

@@ -27,6 +27,10 @@ export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asa
 export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(memory).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
+# The routed slice is merged into the top's GDS
+SLICE_FINAL ?= $(PROJECT)/build/osd_slice/final
+export ADDITIONAL_GDS = $(SLICE_FINAL)/osd_slice.gds
+
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/osd_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/osd_slice_fast.lib
@@ -56,6 +60,7 @@ export MACRO_ROWS_HALO_Y   = 0.54
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(SLICE_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/ci_check.tcl
 
 # The stock flow drops SDC_FILE after the floorplan, so the gate gets its own.
@@ -67,6 +72,23 @@ export SCAN_DESCRIPTION ?= $(PROJECT)/build/osd_top/scan/osd_top_scan.json
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
+# The trunk and the H-tree to the slices are built by hand, and the tree
+# builder grows only the register tree below them.
+export PRE_CTS_TCL  = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/cts_finish.tcl
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
 
 # ------------------------------------------------------------------------------
 # Routing and reports

@@ -59,12 +59,24 @@ set middle     [expr {($south_row + $slice_height + $north_row) / 2.0}]
 set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
 set m4_pitch [expr {[lindex [$tracks getGridPatternY 0] 2] / double($dbu)}]
 
+# The macro sits inside its wrapper, whose name is joined to the macro's by a
+# dot in a flat netlist and by a slash where synthesis kept the wrapper.
+proc memory_name {block wrapper} {
+    foreach separator {/ .} {
+        if {[$block findInst $wrapper${separator}u_macro] ne "NULL"} {
+            return $wrapper${separator}u_macro
+        }
+    }
+    utl::error FLW 913 "No memory macro under $wrapper"
+}
+
 set memories [dict create \
-    u_ram_matrix.u_macro [list $matrix_x [expr {$top - 166.600}] R0 down] \
-    u_ram_llr.u_macro    [list [expr {$matrix_x - $pin_channel - 8.360}] [expr {$middle - $memory_split - 42.000}] MY down] \
-    u_ram_hist.u_macro   [list [expr {$matrix_x - $pin_channel - 8.360}] [expr {$middle + $memory_split}] MY up] \
-    u_ram_pivot.u_macro  [list [expr {$left + $slice_width + $pivot_offset}] $bottom R0 up]]
-dict for {name place} $memories {
+    u_ram_matrix [list $matrix_x [expr {$top - 166.600}] R0 down] \
+    u_ram_llr    [list [expr {$matrix_x - $pin_channel - 8.360}] [expr {$middle - $memory_split - 42.000}] MY down] \
+    u_ram_hist   [list [expr {$matrix_x - $pin_channel - 8.360}] [expr {$middle + $memory_split}] MY up] \
+    u_ram_pivot  [list [expr {$left + $slice_width + $pivot_offset}] $bottom R0 up]]
+dict for {wrapper place} $memories {
+    set name [memory_name $block $wrapper]
     lassign $place x y orientation direction
     set steps [expr {$y / $m4_pitch}]
     set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]

@@ -40,7 +40,12 @@ strap core M9
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+
+# The stacks from M5 to M8 keep their cuts 0.078 apart in six rows at most.
+# The default stack under a 1.6 um M8 strap had V6 cuts 0.034 apart and M6
+# pads 1.6 um tall, which break V6.S.1-2-3 and M6.W.2. Stacks of single cuts
+# met the rules but left the pivot RAM 7 % down on VDD.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # The default via array between M8 and M9 breaks the stream of the wires,
 # so the cuts are spread to a 0.114 um pitch.
@@ -63,8 +68,15 @@ add_pdn_connect -grid slices -layers {M7 M8}
 # Memory grid
 # ------------------------------------------------------------------------------
 
-# The fakeram rails are M4 bars across the macro, tapped by the core M5 straps
+# The fakeram rails are M4 bars across the macro. The core straps make no
+# vias up to M8 over a macro, so the pivot RAM was fed through 11 um of M5
+# from beyond its edge and dropped 3 % on VSS. Each memory has M5 pairs of
+# its own at a quarter of the core pitch, which tap the rails and rise
+# straight to the M8 straps above. The grid has no halo, so the core straps still reach
+# the rails of the rows beside the memory.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeram7_2048x39 fakeram7_256x32 fakeram7_64x21} \
-    -orient {R0 MY} -halo {1.0 0.54 1.0 0.54}
+    -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 1.350 -offset 0.600
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl   Layout picture of a placed level
+# picture.tcl   Layout picture of a placed or routed level
 # ==============================================================================
 
 # Run under openroad -gui with QT_QPA_PLATFORM=offscreen. PICTURE_LEFS lists
@@ -28,9 +28,13 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9} {
 set grid [expr {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID)}]
 gui::set_display_controls "Nets/Power" visible $grid
 gui::set_display_controls "Nets/Ground" visible $grid
+# A routed level shows its clock nets, drawn over the cells.
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
 gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Nets/Clock" visible $routed
 gui::set_display_controls "Instances/*" visible true
+# Fill cells hide the logic, so physical cells are left out.
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
 # The eight largest modules of the first hierarchy level get a highlight

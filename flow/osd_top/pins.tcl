@@ -112,8 +112,10 @@ set pivot_left  [expr {$spine_west + $pivot_offset - 1.0}]
 set pivot_right [expr {$spine_west + $pivot_offset + $pivot_width + 1.0}]
 set y [expr {$die_bottom + $pin_length / 2.0}]
 set clock_track [lindex [free_tracks $block M5 [expr {$core_left + 1.5}] [expr {$core_left + 4.0}] $straps $strap_clearance] 0]
+# The clock pin has the width of the others, because a double-width M5 pin
+# is no width of the width table and failed the router's check.
 place_pin -pin_name clk -layer M5 -location [list $clock_track $y] \
-    -pin_size [list [expr {2 * $pin_width}] $pin_length] -force_to_die_boundary
+    -pin_size [list $pin_width $pin_length] -force_to_die_boundary
 
 set south [pins_of $block {rst_n bist_* reg_* corr_* scan_*}]
 set tracks {}
