@@ -214,10 +214,14 @@ ci:
 	    equiv-slice floorplan-check
 
 # Both levels to GDS, the sign-off runs, then the project checks
+# Every level and every own check runs even after a failure, and the target
+# fails at the end if any of them did.
 signoff: final-slice views-slice final-top
-	signoff run signoff/osd_slice.toml --out $(BUILD)/signoff/osd_slice -j $(THREADS)
-	signoff run signoff/osd_top.toml --out $(BUILD)/signoff/osd_top -j $(THREADS)
-	scripts/ci_steps.sh $(CHECKS)
+	status=0; \
+	signoff run signoff/osd_slice.toml --out $(BUILD)/signoff/osd_slice -j $(THREADS) || status=1; \
+	signoff run signoff/osd_top.toml --out $(BUILD)/signoff/osd_top -j $(THREADS) || status=1; \
+	scripts/ci_steps.sh $(CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/osd_slice $(BUILD)/osd_top $(BUILD)/signoff
