@@ -201,10 +201,10 @@ check-flat-timing:
 
 # The sign-off groups lock, design and bench take the place of make bench here
 bench-ci-slice:
-	signoff run signoff/osd_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
+	signoff run signoff/osd_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
 
 bench-ci-top:
-	signoff run signoff/osd_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
+	signoff run signoff/osd_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
 
 floorplan-check: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py
