@@ -78,7 +78,9 @@ reason = "scan flops are swapped and stitched after the floorplan"
 # Crossings
 # ------------------------------------------------------------------------------
 
+# bist_en also passes a synchronizer, but every searched mode holds it by
+# case analysis, so it crosses nothing there
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_n", "bist_en"]
-reason = "reset falls asynchronously; the test request is a static pin"
+from   = ["rst_n"]
+reason = "reset falls asynchronously and passes the two-stage reset synchronizer"
