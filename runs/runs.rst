@@ -51,3 +51,15 @@ length of the register tree's delay chain and are given in the route record.
 Slice run 11 and top run 14 are the runs of record. Top run 14 misses the
 static drop limit once the slices count with their own power, as its record
 states.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 50d28bc, after the full sign-off runs of both
+levels had been read. The last changes before it were each called for by a
+report: the correction beat register reset (four-state reset check), the
+scatter row packing (mutant run on the RTL as synthesis reads it), the
+``bp_ready`` hold-off after a memory test (four-state probe) and the
+assertion arming (gate simulation from random starts). Any later RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit.

@@ -9,30 +9,37 @@ scores 37 order-two candidates and streams the winning correction. The top,
 `osd_top`, holds four copies of `osd_slice` and 36 SRAM macros, with memory
 BIST and full scan.
 
-![Placed top level](runs/osd_top-place.png)
+![Routed top level](runs/osd_top-route.png)
 
-**Status: not signed off.** Both levels are synthesized with scan and
-clock gates and placed at 1.176 ns. Clock trees, routing, GDS and the full
-sign-off runs are in progress; see `signoff/pending` and `runs/`.
+**Status: not signed off.** `osd_slice` gives SIGNOFF PASS in a full run
+(runs/signoff/osd_slice.txt). `osd_top` passes timing in every mode and
+corner, routing, LVS, gate simulation, coverage and mutants, but misses its
+static IR-drop share, which stands in `signoff/pending` with its figure.
+RTL freeze is declared at commit 50d28bc ("Assertions armed by two edges of
+reset"); later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and measured results
 
-Every figure names the run that gave it. Figures from placement use ideal
-clocks and typical-only macro views and are estimates.
+Every figure names the run that gave it. Macro views are typical only, so
+figures that touch a macro pin are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 1.176 ns at SS, 0.63 V, 100 C | slice WNS +57.8 ps, top WNS +92.8 ps (placed, ideal clocks) | runs/runs.rst, slice run 5, top run 3 |
+| Clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.176 ns, slack >= 0 | slice +141.8 ps, top +106.4 ps, flat +96.2 ps | slice sign-off; top run 14; check_flat_timing |
+| Hold at FF | slack >= 0 | slice +6.0 ps, top +10.0 ps, flat +10.7 ps | as above |
 | Decode cycles, first beat in to last index out | at most 15,000 | 9,151 (workload), 13,974 (heavy) | bench `+test=workload`, `+test=heavy` |
-| Cells | slice 40,000, top 36,000 planned | slice 26,460, top 17,874 synthesized | runs/synthesis.rst |
-| SLVT share | at most 25% | slice 4.3%, top 1.9% (placed) | runs/synthesis.rst |
-| Scan | 24 chains of at most 1,500 flops | 5 x 1,223 per slice, 4 x about 1,050 in the top | sim_scan_shift on the placed top |
-| Memory test | all 36 macros at speed, failing macro named | 36 of 36 named in netlist simulation; 20,485 cycles | sim_bist_netlist |
-| Clock insertion and skew | 600 ps, 100 ps | not yet measured on a routed top | |
-| Hold buffers | under 8% of cell area | not yet measured on a routed top | |
-| Macro paths | one test mux in, none out, 60 ps slack | wrappers kept as modules; not yet measured routed | check_macro_paths |
-| Static IR drop | 1% slice, 2% top | not yet run | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench and coverage pass at the top | signoff --only |
+| Clock insertion, flat | at most 600 ps | 382.7 ps (SS), 249 ps (FF) | check_flat_timing, top run 14 |
+| Clock skew, both levels | at most 100 ps | 45.6 ps (SS), 37 ps (FF) | check_flat_timing, top run 14 |
+| Hold buffers | under 8% of cell area | slice 3.7%, top 0.6% | check_clocks |
+| SLVT share | at most 25% of cells | slice 5.2%, top 8.5% | check_clocks |
+| Static IR drop | 1% slice, 2% top | slice 0.67% / 0.71%; top 4.46% / 3.31% (open) | slice sign-off; top run 14 |
+| Scan | 24 chains of at most 1,500 flops | 5 x 1,223 per slice, 4 top chains; all 24 shift | sim_scan_shift |
+| Memory test | March-class on all 36 macros, failing one named | 36 of 36 named alone in netlist simulation; 20,485 cycles | sim_bist_netlist |
+| Macro paths | one test mux in, none out, 60 ps slack at SS | pass; worst slack 96.2 ps (top), 96.9 ps (slice) | check_macro_paths |
+| Cells | slice 40,000, top 36,000 planned | slice 26,199, top 17,874 synthesized | slice sign-off; runs/synthesis.rst |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 15, slice 27 and 15 | signoff mutants |
+| Coverage | 90% lines and branches | 99.2% and 99.0% | signoff coverage |
 
 ## Use
 
@@ -45,18 +52,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, lint, the testbench on both levels, the early
-sign-off of both levels' constraints, the slice through placement with its
-gate, the equivalence check of the placed slice and the floorplan check.
+It runs the model tests, lint, the testbench with coverage and mutants on
+both levels, the early sign-off of both levels' constraints, the slice
+through placement with its gate, the equivalence check of the placed slice
+and the floorplan check (about 23 minutes at four threads).
 
 Other targets: `make synth-slice synth-top`, `make place-slice place-top`,
-`make checks` (the project's own sign-off scripts) and `make signoff`.
+`make checks` (the project's own sign-off scripts) and `make signoff`, which
+builds both levels from the sources to GDS and runs the sign-off command and
+the own checks on each.
 `build/` is the output folder and is never committed.
 
 ## Documents
 
 - `doc/specification.rst`: the design, phases, pivot loop and test
 - `doc/interface.rst`: ports, stream formats, register map and conflicts
+- `doc/integration.rst`: hand-off views, clock reference, power and test use
 - `doc/floorplan.rst`: floorplan, power grid and clock plan
 - `doc/memory_test.rst`: memory BIST
 - `doc/model.rst`: reference model, test cases and the cycle bound
