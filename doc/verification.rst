@@ -253,3 +253,33 @@ Script                 Data                                        Result
 The flat run of the routed slice with the placed top read every loaded net's
 parasitics and took 30 s for its six sessions. Flat timing with a routed top
 has not been run.
+
+10 Mutants that survive
+=======================
+
+The mutant draw of the top catches 26 of 30 over all modules and 15 of 20
+in control logic, and that of the slice 27 of 30 and 15 of 20, so both
+levels meet their bars. The survivors of the top that were traced are
+listed in the next table with the reason that no test at the ports
+reaches them. The slice's survivors in the window popcount, the group
+count and five control points were not traced.
+
+=========================================  ====================================================
+Survivor                                   Reason
+=========================================  ====================================================
+March element 6 entry (matrix engine)      The matrix engine has no mask elements and never
+                                           reaches element 6
+``count > 3`` bit stuck (scatter bank)     With that bit forced, the compare gives the same
+                                           result for every count
+Scatter list entry 15 clock inverted       Entry 15 loads half a cycle early with the same
+                                           data; it shows only at a queue occupancy that the
+                                           slice's own assertion excludes
+Pivot-table state skips a read             The stale write is rewritten four cycles later, and
+                                           no read of the table falls in between
+Read enables of the matrix and LLR RAMs    Reads whose data nothing uses
+``drain`` constant, ``ends_drop`` stuck    The first is set again before it is used; the second
+                                           changes ``bp_ready`` only while the beats after a late
+                                           ``bp_last`` are dropped, whose timing is not specified
+March address direction                    Needs a fault that hits a single address, which the
+                                           macro models do not inject
+=========================================  ====================================================
