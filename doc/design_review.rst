@@ -6,8 +6,8 @@
 Crescentmoon-OSD design review
 ==============================
 
-The plan was reviewed before design work by readers who had no part in it
-and worked concrete cases through it. A second reading of the plan added
+The design was reviewed before work began by readers who had no part in it
+and worked concrete cases through it. A second reading of the design added
 the cases R-12 to R-16, and a probe of the memory-test exit found R-17.
 Each finding gives the failing case, its severity, the fix taken or the
 reason for none, and the bench run, assertion, check script or layout run

@@ -149,7 +149,7 @@ Ports               *B*        Launch window for a neighbour (into the block)
 
 *A* is reported at each corner by the sign-off run of the routed top, which
 times the ports against it. That run has not been made, so *A* is not yet
-measured at either corner. The plan puts the top sinks within 25 ps of the
+measured at either corner. The clock budget puts the top sinks within 25 ps of the
 mean slice sink, which with 250 ps to the slice pins and the routed slice's
 insertion of 167 to 187 ps gives an estimate of about 430 ps at SS. The
 figures that are still to be measured on the routed top are *A* at SS and

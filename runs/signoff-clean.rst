@@ -22,7 +22,6 @@ printed are given below.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
@@ -58,7 +57,6 @@ printed are given below.
    PASS  record       15 of 15 items passed, 0 s
    SIGNOFF PASS osd_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 15 s

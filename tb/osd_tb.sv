@@ -957,7 +957,7 @@ module osd_tb;
   endfunction
 
   // ----------------------------------------------------------------------------
-  // Memory test helpers
+  // Memory test tasks
   // ----------------------------------------------------------------------------
 
   task automatic wait_bist_done(input string context_text, output int cycles);
