@@ -26,7 +26,8 @@ EQ_STAGE ?= place
 .PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice equiv-slice early-slice early-top \
         window-depths lint test test-model bench bench-ci-slice bench-ci-top floorplan-check ci \
         checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-clocks-slice \
-        check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing signoff clean
+        check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing check-bump-sources \
+        bump-sources signoff clean
 .DELETE_ON_ERROR:
 
 all: synth-slice synth-top
@@ -158,7 +159,8 @@ SLICE_BLOCK := --block-lef $(SLICE_VIEWS)/osd_slice.lef \
                --block-lib slow=$(SLICE_VIEWS)/osd_slice_slow.lib --block-lib fast=$(SLICE_VIEWS)/osd_slice_fast.lib
 
 CHECKS := check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist \
-          check-clocks-slice check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing
+          check-clocks-slice check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing \
+          check-bump-sources
 
 checks:
 	scripts/ci_steps.sh $(CHECKS)
@@ -194,6 +196,14 @@ check-flat-timing:
 	python3 scripts/check_flat_timing.py $(TOP_FINAL).v $(SLICE_FINAL).v \
 	    --top-spef slow=$(TOP_FINAL).spef --top-spef fast=$(TOP_FINAL).spef \
 	    --slice-spef slow=$(SLICE_FINAL).spef --slice-spef fast=$(SLICE_FINAL).spef --threads $(THREADS)
+
+# The top's drop analysis is fed at the bumps. Their feed points come from the
+# plan's bump sites and the routed top's M9 straps, and are committed.
+bump-sources: $(BUILD)/osd_top/final/osd_top.def
+	python3 scripts/bump_sources.py $< signoff/osd_top.bumps.toml
+
+check-bump-sources:
+	python3 scripts/bump_sources.py $(TOP_FINAL).def signoff/osd_top.bumps.toml --check
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -2,7 +2,7 @@
 # osd_top.toml   Top-level sign-off configuration
 # ==============================================================================
 
-include = "signoff/osd_top.limits.toml"
+include = ["signoff/osd_top.limits.toml", "signoff/osd_top.bumps.toml"]
 design  = "designs/osd_top.json"
 
 [files]

@@ -50,6 +50,7 @@ export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export TAPCELL_TCL         = $(SLICE_FLOW)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/pdn_trim.tcl
 
 export MACRO_PLACE_HALO    = 1.0 1.0
 export MACRO_ROWS_HALO_X   = 1.0

@@ -48,8 +48,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # The default via array between M8 and M9 breaks the stream of the wires,
-# so the cuts are spread to a 0.114 um pitch.
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# so the cuts are spread to a 0.114 um pitch. Six by six cuts at each of the
+# mesh's crossings keep the GDS small.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 6 -max_columns 6
 
 # ------------------------------------------------------------------------------
 # Slice grid

@@ -17,17 +17,31 @@ set memory_split 2.000
 set pivot_offset 20.000
 set pivot_width  5.510
 
-# Width, spacing between VDD and VSS, pitch and offset from the core edge, um.
-# M9 carries the bumps: each rail every 50 um, VSS 25 um east of VDD. The M8
-# pitch and offset keep every M8 strap 0.6 um or more clear of a slice edge,
-# and put one VSS strap along each long edge of the pivot RAM. A strap across
-# a slice edge took stacked vias from the core grid and M7 vias from the
-# slice grid in the same place, and their V7 cuts collided.
+# Width, spacing between VDD and VSS, pitch and offset of the first centre
+# line, um. M5, M8 and M9 count from the core edge and M7 from each slice's
+# origin. The drop analysis draws a slice's current from the slice's centre
+# line, so M7 puts one pair astride that line (65.016 um into the slice). M8
+# and M9 are meshes of the widest straps at their least spacing, because all
+# current across the die runs on M8 between bump columns.
 set straps [dict create \
     M5 {width 0.120 spacing  0.072 pitch  5.400 offset  0.300} \
-    M7 {width 0.544 spacing  0.480 pitch 10.800 offset  2.000} \
-    M8 {width 1.600 spacing  1.600 pitch 10.800 offset  1.000} \
-    M9 {width 1.600 spacing 23.400 pitch 50.000 offset 24.200}]
+    M7 {width 0.544 spacing  0.480 pitch  5.400 offset  5.104} \
+    M8 {width 2.000 spacing  1.000 pitch  6.000 offset  1.000} \
+    M9 {width 2.000 spacing  1.000 pitch  6.000 offset  1.000}]
+
+# Bump sites from the die origin, um. VDD and VSS share columns 50 um apart
+# and alternate every 25 um along them, so each rail lies on its own 50 um
+# grid. The columns pass 4 um from the centre lines of the west and east
+# slices.
+set bump_pitch  50.0
+set bump_column 19.3
+set bump_row    18.6
+set bump_pad    16.0
+
+# M8 keep-out at the north and south edges of a slice, um. An M8 strap across
+# such an edge took stacked vias from the core grid and M7 vias from the
+# slice grid in the same place, and their V7 cuts collided.
+set slice_edge_clearance 0.600
 
 # Keep-out beside a strap pair for signal pins on the same layer, um
 set strap_clearance 0.100
