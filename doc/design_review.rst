@@ -53,8 +53,8 @@ DR-9   A port completes a transfer while the       minor     bp_ready, corr_vali
 DR-10  The collar does not fit between its macros  minor     Macro region on the outer side of the       Slice placement record: utilization 51%,
                                                              slice, collars 17.3 um wide (13 um left     macro-path timing (``check_macro_paths``)
                                                              rows under 14 um, which get no taps)
-DR-11  Skew across both levels not bounded         minor     10 ps between slice clock pins, 40 ps in a  ``check_flat_timing`` (not yet run on a
-                                                             slice, top sinks within 25 ps of the mean   routed top)
+DR-11  Skew across both levels not bounded         minor     10 ps between slice clock pins, 40 ps in a  ``check_flat_timing`` on the routed
+                                                             slice, top sinks within 25 ps of the mean   levels: 45.6 ps of skew at SS (top run 14)
                                                              slice sink
 R-12   Long passes (64 targets in one bank from    serious   The owner continues through the dependents  ``heavy``: 13,974 cycles. Open for the
        pivot 22 on) and 896 early dependents take            of its block at one a cycle. The offset-    worst case: 128 passes of nearly 64 rows
@@ -67,12 +67,12 @@ R-14   The top's drop analysis has no load for     serious   The top's power tab
        the four slices                                       abstract its macro and cell power           routed top)
 R-15   Port delays have no stated clock reference  minor     Budgets count from the mean clock arrival   Integration notes, clock section; sign-off
                                                              at the port registers; the integration      clocks and sdc checks on the routed top
-                                                             notes give the latency that neighbours      (not yet run)
+                                                             notes give the latency that neighbours      (pass)
                                                              must build
 R-16   March C- does not exercise the bit masks    serious   Mask elements under 0x5555... and           Memory-test unit bench (eight stuck mask
-                                                             0xAAAA... on the 64x64 macros               bits, each found); a top-level run with a
-                                                                                                         mask fault is being added
-R-17   bp_ready high for one cycle after a memory  serious   The start condition also waits for the      Four-state probe run with a forced beat in
-       test ends; a beat taken then is lost and              end-of-test pulse                           that cycle; no bench check yet
-       BUSY stays set
+                                                             0xAAAA... on the 64x64 macros               bits, each found); ``bist_fault`` with
+                                                                                                         ``+mask_fault=2937``
+R-17   bp_ready high for one cycle after a memory  serious   The start condition also waits for the      ``bist``: the port monitor holds
+       test ends; a beat taken then is lost and              end-of-test pulse                           ``bp_ready`` low until F + 261, and a beat
+       BUSY stays set                                                                                    offered from F is taken at F + 262
 =====  ==========================================  ========  ==========================================  ==========================================

@@ -219,6 +219,19 @@ The faulty top netlist of the memory test is made with::
     sed "/u_bist.result_top\[1\]/,/);/s/\.D([^)]*)/.D(1'b0)/" \
         build/osd_top/synth/osd_top.v > build/checks/bist_faulty/osd_top.v
 
+The testbench's port monitor holds the end of every memory test to the
+interface. ``bp_ready`` must be low from the edge *F* at which ``bist_done``
+rises until it rises at *F* + 261, and high by *F* + 400 unless a new test
+or a reset holds it low. In ``+test=bist`` the test started by ``bist_en``
+also has a first beat offered from edge *F*, which must be taken at
+*F* + 262. That window has a zero syndrome and no negative LLR, so its
+correction is a single empty beat whatever the test left in the matrix
+memory. With ``rtl/osd_top.sv`` as it was before commit 560bbef, whose start
+condition did not wait for the end-of-test pulse, the run failed with
+``bp_ready high in cycle F + 2 after bist_done rose at edge F, expected low
+until F + 261`` after both memory tests. The offered beat was then taken at
+*F* + 3 and ``STATUS`` kept ``BUSY`` set.
+
 9 Runs so far
 =============
 

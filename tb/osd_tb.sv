@@ -9,6 +9,7 @@ module osd_tb;
   // ----------------------------------------------------------------------------
 
   localparam int CASE_WORDS   = 131072;
+  localparam int SPARE_START  = CASE_WORDS - 256;
   localparam int GROUP_LIMIT  = 256;
   localparam int JOB_LIMIT    = 64;
   localparam int REG_WAIT     = 64;
@@ -57,10 +58,12 @@ module osd_tb;
 
   localparam logic [15:0] CORR_LAST    = 16'h8000;
   localparam logic [15:0] CORR_FAILURE = 16'h4000;
+  localparam logic [15:0] CORR_EMPTY   = 16'h2000;
 
   localparam logic [31:0] RESULT_ALL     = 32'h000F_FFFF;
   localparam logic [31:0] RESULT_OUTCOME = 32'h000F_F000;
   localparam logic [31:0] RESULT_FAILED  = 32'h0007_F000;
+  localparam logic [31:0] RESULT_EMPTY   = 32'h0008_0000;
   localparam logic [31:0] SCORE_ALL      = 32'h00FF_FFFF;
 
   // ----------------------------------------------------------------------------
@@ -537,6 +540,30 @@ module osd_tb;
     return job;
   endfunction
 
+  // The group's window with a zero syndrome and no negative LLR, sent from
+  // spare words past the case. Its correction is empty whatever the matrix
+  // holds, because the empty candidate is valid with score 0 and no other
+  // candidate can score lower, so it can follow a memory test.
+  function automatic int empty_window_job(input int group, input string label);
+    int          job;
+    logic [63:0] word;
+    job = new_job(group, label);
+    for (int beat = 0; beat < job_listed[job]; beat++) begin
+      word = beat < 2 ? 64'h0 : case_words[job_offset[job] + beat];
+      for (int field = 0; field < 8; field++)
+        word[8 * field + 7] = 1'b0;
+      case_words[SPARE_START + beat] = word;
+    end
+    job_offset[job]      = SPARE_START;
+    job_expect[job]      = -1;
+    job_beats[job]       = 1;
+    job_beat[job]        = CORR_LAST | CORR_EMPTY;
+    job_result[job]      = RESULT_EMPTY;
+    job_result_mask[job] = RESULT_OUTCOME;
+    job_score[job]       = 32'h0;
+    return job;
+  endfunction
+
   task automatic launch(input int job);
     jobs_issued++;
     bp_jobs.push_back(job);
@@ -698,6 +725,9 @@ module osd_tb;
   bit          reg_ack_before = 1'b0;
   int          ready_rise_cycle = -1;
   bit          bist_running = 1'b0;
+  bit          bist_done_before = 1'b0;
+  int          bist_done_cycle = -1;
+  bit          bist_clear_open = 1'b0;
 
   // Ports are sampled at the falling edge, where all of them are settled.
   // Cycle k lies between rising edges k and k+1, so a handshake seen in cycle
@@ -736,6 +766,27 @@ module osd_tb;
         ready_rise_cycle = cycle;
         $display("bp_ready rose %0d cycles after reset ended", cycle - rise_cycle - 3);
       end
+
+      // Histogram clear after a memory test. bist_done rises at edge F and
+      // bp_ready must stay low until it rises at F + 261. A new test or a
+      // reset ends the watch, since either holds bp_ready low for its own reason.
+      if (bist_done === 1'b1 && !bist_done_before) begin
+        bist_done_cycle = cycle;
+        bist_clear_open = 1'b1;
+      end
+      if (bist_done !== 1'b1 || !rst_n)
+        bist_clear_open = 1'b0;
+      if (bist_clear_open && bp_ready === 1'b1) begin
+        bist_clear_open = 1'b0;
+        if (cycle < bist_done_cycle + 261)
+          fail($sformatf("bp_ready high in cycle F + %0d after bist_done rose at edge F, expected low until F + 261",
+                         cycle - bist_done_cycle));
+        else
+          $display("bp_ready rose at F + %0d after bist_done rose at edge F", cycle - bist_done_cycle);
+      end
+      if (bist_clear_open && cycle == bist_done_cycle + 400)
+        fail("bp_ready still low 400 cycles after bist_done rose");
+      bist_done_before = bist_done === 1'b1;
 
       // BP stream
       if (bp_ready === 1'b1 && awaiting_output > 0)
@@ -1456,6 +1507,7 @@ module osd_tb;
     int          cycles;
     int          group;
     int          job;
+    int          waited;
 
     wait_ready("after reset");
     fallback_case("bist");
@@ -1482,12 +1534,36 @@ module osd_tb;
     corr_mode = 1;
     run_groups(0, group);
 
-    // Through bist_en
+    // Through bist_en, with a first beat offered from the edge at which
+    // bist_done rises. The launch is made at that edge, ahead of the drive
+    // point, so the BP driver presents the beat in the same cycle.
     bist_en <= 1'b1;
     wait_bist_start("memory test from bist_en");
+    bp_gap_mode = 0;
+    job = empty_window_job(group, $sformatf("%s window %0d offered as bist_done rises", case_name, group));
+    fork
+      begin
+        @(posedge bist_done);
+        launch(job);
+      end
+    join_none
     wait_bist_done("memory test from bist_en", cycles);
     check_bist_results("memory test from bist_en", 32'h0, 4'h0);
     bist_en <= 1'b0;
+
+    // Taken as bp_ready rises at F + 261, so at edge F + 262
+    waited = 0;
+    while (window_starts.size() == 0 && waited < 1000) begin
+      next_cycle();
+      waited++;
+    end
+    if (window_starts.size() == 0)
+      give_up("window offered as bist_done rose not taken within 1000 cycles");
+    if (window_starts[0] != bist_done_cycle + 262)
+      fail($sformatf("window offered as bist_done rose taken at edge F + %0d, expected F + 262",
+                     window_starts[0] - bist_done_cycle));
+    wait_idle();
+    bp_gap_mode = 1;
     wait_ready("after the memory test from bist_en");
     run_groups(0, group);
 
