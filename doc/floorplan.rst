@@ -222,7 +222,8 @@ tracks clear of the M5 straps and of the pivot RAM.
 
 Signals route on M2 to M7, and M8 and M9 carry power only, as the locked
 top limits require (top layer M7, top supply layer M9). The straps are given
-in the next table.
+in the next table. Offsets are those of the first centre line, from the core
+edge, and for M7 from the origin of each slice.
 
 =====  ==========  =====  =======  =====  ======  ============================
 Layer  Direction   Width  Spacing  Pitch  Offset  Use
@@ -230,28 +231,27 @@ Layer  Direction   Width  Spacing  Pitch  Offset  Use
 M1     horizontal  0.018           0.54   0       Rails
 M2     horizontal  0.018           0.54   0       Rails
 M5     vertical    0.120  0.072    5.40   0.300   Straps, memory taps
-M7     vertical    0.544  0.480    10.80  2.000   Over the slices only
-M8     horizontal  1.600  1.600    10.80  1.000   Straps
-M9     vertical    1.600  23.400   50.00  24.200  Bump straps, supply pins
+M7     vertical    0.544  0.480    5.40   5.104   Over the slices only
+M8     horizontal  2.000  1.000    6.00   1.000   Mesh
+M9     vertical    2.000  1.000    6.00   1.000   Mesh, bump landing, pins
 =====  ==========  =====  =======  =====  ======  ============================
 
 M5 reaches M8 through stacked vias, which leaves M6 and M7 to signals in the
 spine. The stacks keep their cuts at a 0.078 pitch in six rows at most,
-because the default stack under a 1.6 M8 strap had V6 cuts 0.034 apart and
-M6 pads 1.6 tall. Stacks of single cuts met the rules as well, but their
-resistance left the pivot RAM 7 % down on VDD. Over each slice, M7 straps cross the slice's M6 supply pins. The cuts
-between M6 and M7 are spread to a 0.078 pitch and those between M8 and M9 to
-0.114, because the default via arrays break the V6 spacing rule and the
-stream of the wires. The platform gives M8 and M9 no resistance, so the final
-report sets 8.4e-3 and 8.9e-3 ohm/um on them.
+because the default stack under an M8 strap had V6 cuts 0.034 apart and M6
+pads as tall as the strap. Stacks of single cuts met the rules as well, but
+their resistance left the pivot RAM 7 % down on VDD. Over each slice, M7
+straps cross the slice's M6 supply pins. The cuts between M6 and M7 are
+spread to a 0.078 pitch and those between M8 and M9 to 0.114, six by six at
+a crossing, because the default via arrays break the V6 spacing rule and the
+stream of the wires. The platform gives M8 and M9 no resistance, so the
+final report sets 8.4e-3 and 8.9e-3 ohm/um on them.
 
-The M8 pitch and offset keep every M8 strap at least 0.6 clear of a slice
-edge. Modulo 21.6 the slice edges lie at 7.28, 8.38, 17.54 and 18.64, and
-the M8 pairs cover 0.47 to 5.27 and 11.27 to 16.07. An M8 strap across the
-south edge of ``u_slice3`` took stacked vias of the core grid and M7 vias of
-the slice grid at the same places, and their V7 cuts collided (252 router
-markers). The same pattern puts VSS straps along the south and north edges
-of the pivot RAM and a VDD strap across it.
+Every M8 strap is cut back over a slice where it comes within 0.6 of the
+slice's north or south edge, with the vias on the cut part
+(``pdn_trim.tcl``). An M8 strap across such an edge took stacked vias of the
+core grid and M7 vias of the slice grid at the same places, and their V7
+cuts collided (252 router markers). Three straps are cut.
 
 The core grid makes no vias from M5 to M8 over a memory. Each memory
 therefore has a grid of its own, with M5 pairs at a 1.35 pitch (offset 0.600)
@@ -260,17 +260,25 @@ halo, so the core straps still reach the rails of the rows beside it.
 Without it, the pivot RAM was fed through 11 of M5 from beyond its edge and
 dropped 3.0 % on VSS.
 
-Each rail has its bumps on a 50 grid: VDD on the M9 straps centred at
-x = 25.2 + 50 k and VSS at x = 50.2 + 50 k, at y = 25, 75, 125 and 175. These
-are the supply sources for the static drop of the top.
+The bumps stand in columns at x = 19.3 + 50 k. Along a column, VDD bumps
+lie at y = 18.6 + 50 j and VSS bumps 25 above them, so each rail has its
+own 50 grid. There are 28 bumps of each rail. A bump is a 16 pad that lands
+on the M9 straps of its rail beneath it. These pads are the supply sources
+of the top's static drop analysis, given to sign-off as feed points along
+those straps (``signoff/osd_top.bumps.toml``, written by
+``scripts/bump_sources.py`` from the plan and the routed M9 straps).
 
-With each slice drawing the 56.4 mW of its own sign-off run, the top grid
-drops 4.46 % on VDD and 3.31 % on VSS at the slices, against the top's share
-of 2 %. Most of it is lateral conduction on M8 (0.40 ohm a square) over the
-25 between M9 straps of one rail. In a trial analysis, M7 straps at a 5.4
-pitch over the slices and M8 straps 2.0 wide brought the drop to 3.5 % on
-VDD and 2.6 % on VSS, which does not close the gap either. The bump pitch
-of the power plan sets this figure, and it is an open item.
+The drop analysis draws each slice's current, 56.4 mW from the slice's own
+sign-off run, from the slice's centre line. That current reaches the line
+on M8 from the nearest bump column, because M8 is the only top layer that
+runs east and west. The grid is built around this path. The bump columns
+pass 4 from the centre lines of the west and east slices (x = 65.2 and
+273.3), M8 and M9 are meshes of the widest straps at the least spacing, and
+M7 places a VSS and VDD pair astride each slice's centre line, so that the
+slice's M6 pins carry its current less than 0.6 sideways. With the M9
+straps fed over their full length, the former grid (M8 1.6 at 10.8, M9 at
+50 per rail, M7 at 10.8) dropped 4.46 % on VDD and 3.31 % on VSS. Fed at the
+bumps it dropped 5.2 % and 4.2 % in a trial analysis on the placed top.
 
 3 Clock trees
 =============

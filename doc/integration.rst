@@ -186,12 +186,13 @@ interface, section 6).
 =======
 
 The block has one supply domain, ``VDD`` and ``VSS``. Both rails are fed
-from bump sites on a 50 um grid: ``VDD`` on the M9 straps at
-x = 25.2 + 50\ *k* um and ``VSS`` at x = 50.2 + 50\ *k* um, at y = 25, 75,
-125 and 175 um from the block's lower left corner. The static IR drop is at
-most 3 % of the supply on each rail, shared as 1 % inside the slice and 2 %
-in the top, because the drops of the two levels add. The drop analysis
-takes the macro powers in the next table.
+from bumps on M9, each rail on its own 50 um grid. The bumps stand in
+columns at x = 19.3 + 50\ *k* um from the block's lower left corner, with
+``VDD`` at y = 18.6 + 50\ *j* um and ``VSS`` 25 um above each ``VDD`` bump,
+28 of each. Each bump is a 16 um pad that lands on the M9 straps of its own
+rail. The static IR drop is at most 3 % of the supply on each rail, shared
+as 1 % inside the slice and 2 % in the top, because the drops of the two
+levels add. The drop analysis takes the macro powers in the next table.
 
 =====================  =====  ==========  =========
 Macro                  Count  Each        Total
