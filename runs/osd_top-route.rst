@@ -141,10 +141,64 @@ M7 at 5.4, M8 2.0 wide (the widest allowed)       24.6 mV   18.3 mV
 ================================================  ========  ========
 
 No trial reached the top's 2 % share (14 mV), so the grid of run 14 was
-kept and the drop stands open. A closer bump pitch than the power plan's
-50 um a rail is the remaining step.
+kept at first.
 
-6 Results
+6 Drop at the bumps
+===================
+
+Runs up to 14 fed each supply over the full length of its M9 straps, the
+top's supply pins. The power plan feeds the top at bump sites, so from run
+15 the analysis is fed at the bumps: 28 of each rail, 16 um pads, each rail
+on a 50 um grid. On the grid of run 14 that raised the drop to 36.1 mV on
+VDD and 29.4 mV on VSS in a trial analysis of the placed top.
+
+The sign-off analysis draws each slice's current from the slice's centre.
+Its worst node in run 14, ``u_slice3`` at (273.348, 164.869), is that
+centre, and the slice's supply pins are tied to it at the middle of each
+M6 pin. The current then runs sideways along the M6 pins to the nearest
+M7 strap of its rail (2.8 um away for VDD), and on M8 from the bump columns
+to the slice's centre line. Trials with one layer's resistance set near
+zero located the drop (VDD, bump feed):
+
+================================================  ========
+Resistance set near zero                          VDD
+================================================  ========
+None (grid of run 14)                             36.1 mV
+M6                                                22.0 mV
+M8                                                18.4 mV
+M8 and M9                                         15.7 mV
+M7, V7, M8, V8 and M9                             13.1 mV
+================================================  ========
+
+Each step of the next table adds to the one above it, on the placed top
+with bump feed.
+
+================================================  ========  ========
+Grid                                              VDD       VSS
+================================================  ========  ========
+Run 14, fed over the M9 straps                    31.2 mV   23.2 mV
+Run 14, fed at bumps in staggered columns         36.1 mV   29.4 mV
+M7 at 5.4, a pair astride each slice centre line  28.4 mV   22.2 mV
+M8 2.0 wide at 6.0 (1.0 spacing)                  18.5 mV   14.7 mV
+M9 mesh as M8, columns of both rails at 15.2      9.3 mV    8.2 mV
+M8 cut at the slice edges, V8 six by six          10.1 mV   9.7 mV
+Columns at 19.3, 4 um from both centre lines      8.9 mV    9.9 mV
+================================================  ========  ========
+
+The first column position put the west slices' centre line on a column and
+the east slices' 8.1 um from one. At 19.3 both lie 4 um from a column. Row
+phases of 8.6, 18.6 and 28.6 um moved the worst figure by about 2 mV and
+18.6 was kept. The last row uses the feed points that sign-off reads
+(``signoff/osd_top.bumps.toml``).
+
+Run 15 builds the top with this grid. Its router left no marker, and its
+sign-off gives 8.9 mV (1.27 %) on VDD and 9.9 mV (1.41 %) on VSS::
+
+    VDD at the 512 points of power.sources; VSS at the 544 points of power.sources
+    Percentage drop  : 1.27 %
+    Percentage drop  : 1.41 %
+
+7 Results
 =========
 
 The runs are compared in the next table.
@@ -162,23 +216,27 @@ Run  Change                              WNS ps  TNS ps  Hold ps  Overflow  DRC
 12   M8 pitch 10.8                       +100.9  0       +9.9     0         0
 13   Single-cut M5 to M8 stacks          +89.9   0       +12.7    0         0
 14   Six-row stacks, memory M5 at 1.35   +106.4  0       +10.0    0         0
+15   Bump feed, M8 and M9 meshes, M7 on  +113.5  0       +11.3    0         0
+     the slice centre lines
 ===  ==================================  ======  ======  =======  ========  ====
 
 Runs 4 and 5 give the flow's slack at the clock tree stage, run 8 its slack
-after routing, and runs 9 to 14 the sign-off figures of the timing and
-layout groups. Run 14 is the record. Its sign-off of the timing and layout
-groups passed every check but the static drop: setup +106.4 ps (func, SS),
-hold +10.0 ps (FF), no TNS in any mode, and 4.46 % on VDD and 3.31 % on VSS
-with the slices at their own power. Its DRC and LVS groups passed.
+after routing, and runs 9 to 15 the sign-off figures of the timing and
+layout groups. Run 15 is the record. Its sign-off passed the timing and
+layout groups with setup +113.5 ps (func, SS), hold +11.3 ps (FF), no TNS in
+any mode, and a drop of 1.27 % on VDD and 1.41 % on VSS at the bumps, with
+the slices at their own power. Run 14 missed the drop limit (4.46 % and
+3.31 %, fed over the M9 straps).
 
-The project checks on run 14 read the following. The flat timing of both
-levels gives setup +96.2 ps and hold +10.7 ps, with 382.7 ps of insertion
-and 45.6 ps of skew over every register and macro clock pin (slow corner).
-The top's own tree has 370.2 ps of insertion and 33.1 ps of skew, hold
-buffers take 0.6 % of the cell area and SLVT cells are 8.5 %. The four
-slice clock pins are reached within 3.2 ps of each other (190 to 193 ps).
-Every top memory pin keeps at least 96.2 ps of slack, and all 24 scan
-chains shift their pattern through the routed netlists of both levels.
+The project checks on run 15 read the following. The flat timing of both
+levels gives setup +106.1 ps and hold +11.4 ps, with 383.9 ps of insertion
+and 45.9 ps of skew over every register and macro clock pin (slow corner).
+The top's own tree has 377.1 ps of insertion and 39.0 ps of skew, hold
+buffers take 0.6 % of the cell area and SLVT cells are 8.3 %. Every top
+memory pin keeps at least 96.9 ps of slack, all 24 scan chains shift their
+pattern through the routed netlists of both levels, the memory test names
+each of the 36 faulty macros alone, and the committed bump feed points
+match the routed M9 straps.
 
 The drop of the pivot RAM in each run is given in the next table.
 

@@ -42,15 +42,17 @@ Top       11   Sign-off            +128.9   0        +5.2     0         0     57
 Top       12   Sign-off            +100.9   0        +9.9     0         0     57,932
 Top       13   Sign-off            +89.9    0        +12.7    0         0     57,969
 Top       14   Sign-off            +106.4   0        +10.0    0         0     57,932
+Top       15   Sign-off            +113.5   0        +11.3    0         0     58,025
 ========  ===  ==================  =======  =======  =======  ========  ====  =========
 
 Area is that of the placed cells and macros, fill and taps left out, the
 slices included at the top. Slice run 4 used a trial copy of the constraints
 with ``slice_id`` timed as a static tie. Top runs 6 and 7 only tried the
 length of the register tree's delay chain and are given in the route record.
-Slice run 11 and top run 14 are the runs of record. Top run 14 misses the
-static drop limit once the slices count with their own power, as its record
-states.
+Slice run 11 and top run 15 are the runs of record. Top run 14 missed the
+static drop limit once the slices counted with their own power. Run 15 is
+fed at the bumps of the power plan, with the grid rebuilt for it, and meets
+the limit, as the route record states.
 
 RTL freeze
 ==========
