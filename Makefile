@@ -27,7 +27,7 @@ EQ_STAGE ?= place
         window-depths lint test test-model bench bench-ci-slice bench-ci-top floorplan-check ci \
         checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-clocks-slice \
         check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing check-bump-sources \
-        bump-sources pictures signoff clean
+        bump-sources pictures scan-descriptions signoff clean
 .DELETE_ON_ERROR:
 
 all: synth-slice synth-top
@@ -204,6 +204,12 @@ bump-sources: $(BUILD)/osd_top/final/osd_top.def
 
 check-bump-sources:
 	python3 scripts/bump_sources.py $(TOP_FINAL).def signoff/osd_top.bumps.toml --check
+
+# Scan descriptions of both routed levels for runs/, as the stitching step
+# wrote them
+scan-descriptions: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def
+	mkdir -p runs/scan
+	cp $(SLICE_FINAL)_scan.json $(TOP_FINAL)_scan.json runs/scan/
 
 # Pictures of both routed levels for runs/, drawn from their GDS by KLayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

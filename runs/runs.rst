@@ -54,6 +54,25 @@ static drop limit once the slices counted with their own power. Run 15 is
 fed at the bumps of the power plan, with the grid rebuilt for it, and meets
 the limit, as the route record states.
 
+Scan descriptions
+=================
+
+The stitching step of placement writes each level's scan description: for
+every chain its scan input and output, length, number of inverting stages
+and the ordered cells. Those of slice run 11 and top run 15 are kept in
+``runs/scan/`` (``make scan-descriptions`` copies them from the build). The
+chains are given in the next table. Every stage of a chain inverts, because
+the scan flops have only an inverted output.
+
+=========  ======  ================  ==========================  =====
+Level      Chains  Scan inputs       Lengths                     Flops
+=========  ======  ================  ==========================  =====
+osd_slice  5       ``scan_in[0:4]``  1,223 each                  6,115
+osd_top    4       ``scan_in[0:3]``  1,050, 1,050, 1,050, 1,048  4,198
+=========  ======  ================  ==========================  =====
+
+The top's other 20 scan inputs feed the chains of its four slices.
+
 RTL freeze
 ==========
 

@@ -13,16 +13,16 @@ osd_slice,synth_cells,26199
 osd_slice,timed_endpoints,40695
 osd_slice,wire_length_um,223199
 osd_top,bench_decode_cycles,9151
-osd_top,cell_area_um2,3505.78
+osd_top,cell_area_um2,3499.7
 osd_top,core_area_um2,71579.2
 osd_top,die_area_um2,71853.4
 osd_top,excepted_endpoints,116
 osd_top,exceptions,11
-osd_top,hold_slack_ns,0.009954
+osd_top,hold_slack_ns,0.011328
 osd_top,max_delays_ns,1.176
 osd_top,period_ns,1.176
-osd_top,power_mw,247.194
-osd_top,setup_slack_ns,0.106445
+osd_top,power_mw,247.199
+osd_top,setup_slack_ns,0.113523
 osd_top,synth_cells,17200
 osd_top,timed_endpoints,28315
-osd_top,wire_length_um,257213
+osd_top,wire_length_um,257666
