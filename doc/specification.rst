@@ -557,8 +557,8 @@ Segment                                  Budget     Reason
 Pin to slice clock pins                  250 ps     Trunk of 274 um and the
                                                     H-tree of 92.5 um a branch
 Spread between slice clock pins          10 ps      Matched H-tree
-Slice clock pin to slice sinks           200 ps     Routed slice: 186.5 ps
-Skew inside a slice                      40 ps      Routed slice: 19.9 ps
+Slice clock pin to slice sinks           200 ps     Routed slice: 183.6 ps
+Skew inside a slice                      40 ps      Routed slice: 20.4 ps
 Top sinks from the mean slice sink       25 ps
 Insertion, both levels                   450 ps     250 + 200, under 600 ps
 Skew, both levels                        75 ps      Slice sinks within 10 + 40,
@@ -570,5 +570,6 @@ The skew across both levels is the widest span of all sinks. The slice sinks
 lie within 50 ps of each other and contain their mean, and the top sinks lie
 within 25 ps of that mean, so the span is at most 50 + 25 ps. The routed
 slice figures are from the clock check of the routed slice (Crescentmoon-OSD
-project checks, section 9). Insertion and skew across both levels are
-measured by the flat timing check once the top is routed.
+project checks, section 9). The flat timing check of both routed levels
+(top run 15) measures 383.9 ps of insertion and 45.9 ps of skew at the slow
+corner, with the slice clock pins reached at 212.5 to 214.7 ps.

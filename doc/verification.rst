@@ -7,10 +7,11 @@ Crescentmoon-OSD project checks
 ==================================
 
 The sign-off command judges the bench, equivalence, timing per level, the
-layout and the decks. Six scripts in ``scripts/`` cover the targets that it
-does not measure: scan shift through every chain, the four-state reset, the
-memory test on the netlist, the clock tree, the functional memory paths and
-timing across both levels. Each prints one verdict line, ``NAME: PASS`` or
+layout and the decks. Seven scripts in ``scripts/`` cover the targets that
+it does not measure: scan shift through every chain, the four-state reset,
+the memory test on the netlist, the clock tree, the functional memory paths,
+timing across both levels and the bump feed points of the top's drop
+analysis. Each prints one verdict line, ``NAME: PASS`` or
 ``NAME: FAIL`` with its figures, and exits with 1 on a miss. A file that
 cannot be read, a session that ends early or a report line that is missing
 is a failure. Scratch files go to ``build/checks/``. ``make checks`` runs
@@ -47,6 +48,9 @@ Script                 Measures                                     Limit
 ``check_flat_timing``  Both levels as one netlist, every slice      Setup and hold met, insertion
                        copy with its own parasitics                 600 ps and skew 100 ps over both
                                                                     levels
+``bump_sources``       Bump feed points of the top's drop           The committed points equal those
+                       analysis against the routed M9 straps        derived from the plan and the
+                                                                    routed top
 =====================  ===========================================  ==================================
 
 2 Scan shift
@@ -212,6 +216,8 @@ Script                 Bad input                               Printed
 ``check_flat_timing``  Placed top without a clock tree and     Setup, hold, insertion and skew missed
                        its estimated SPEF, with the routed
                        slice and its SPEF
+``bump_sources``       The committed points with one point     ``does not match the layout; run make
+                       moved by 1 um                           bump-sources``
 =====================  ======================================  ==========================================
 
 The faulty top netlist of the memory test is made with::
@@ -232,40 +238,35 @@ condition did not wait for the end-of-test pulse, the run failed with
 until F + 261`` after both memory tests. The offered beat was then taken at
 *F* + 3 and ``STATUS`` kept ``BUSY`` set.
 
-9 Runs so far
-=============
+9 Runs on the routed levels
+===========================
 
-The top was not routed when these checks were written, so only the slice
-was checked on a routed layout. The runs are listed in the next table.
-Figures on a placed top, whose clock has no tree yet, show that the check
-reads the data and are no measure of the design.
+The checks were run by ``make checks`` on slice run 11 and top run 15, with
+the final netlists, DEF and SPEF of both levels. The results are listed in
+the next table.
 
 =====================  ==========================================  ==========================================
 Script                 Data                                        Result
 =====================  ==========================================  ==========================================
 ``sim_scan_shift``     Routed slice                                PASS, 5 chains, 6,115 flops in order
-``sim_scan_shift``     Placed top with the placed slice            PASS, 24 chains, 28,658 flops in order
-``sim_reset_x``        RTL                                         FAIL, ``corr_data`` unknown in every
-                                                                   cycle after reset (the egress output
-                                                                   register has no reset); the other six
-                                                                   outputs are known
-``sim_bist_netlist``   Synthesized top with the slice RTL          PASS, 36 of 36
-``sim_bist_netlist``   Placed top with the placed slice            PASS, 36 of 36
-``check_clocks``       Routed slice and its SPEF                   PASS, insertion 186.5 ps, skew 19.9 ps,
-                                                                   hold buffers 3.2 %, SLVT 1.0 %
-``check_clocks``       Placed top, estimated wires                 FAIL, no clock tree yet
-``check_macro_paths``  Routed slice and its SPEF                   FAIL, 56 inputs (``raddr_in`` and
-                                                                   ``ren_in`` of all 8 macros) read the
-                                                                   test select in two cells in series;
-                                                                   read data clean; worst slack 97.4 ps
-``check_macro_paths``  Placed top, estimated wires                 FAIL, no clock tree yet, and 42 inputs
-                                                                   read the test select in two cells
-``check_flat_timing``  Placed top and routed slice                 FAIL, no clock tree in the top yet
+``sim_scan_shift``     Routed top with the routed slice            PASS, 24 chains, 28,658 flops in order
+``sim_reset_x``        RTL                                         PASS, no unknown or early output over 432
+                                                                   cycles after reset
+``sim_bist_netlist``   Routed top with the routed slice            PASS, 36 of 36 faulty macros named alone
+``check_clocks``       Routed slice and its SPEF                   PASS, insertion 183.6 ps, skew 20.4 ps,
+                                                                   hold buffers 3.7 %, SLVT 5.2 %
+``check_clocks``       Routed top and its SPEF                     PASS, insertion 377.1 ps, skew 39.0 ps,
+                                                                   slice clock pins at 212.5 to 214.7 ps,
+                                                                   hold buffers 0.6 %, SLVT 8.3 %
+``check_macro_paths``  Routed slice and its SPEF                   PASS, worst slack 96.9 ps over 1,648 pins
+``check_macro_paths``  Routed top and its SPEF                     PASS, worst slack 96.9 ps over 289 pins
+``check_flat_timing``  Both routed levels, each slice copy with    PASS, setup 106.1 ps, hold 11.4 ps,
+                       the slice SPEF                              insertion 383.9 ps, skew 45.9 ps (SS)
+``bump_sources``       Routed top                                  PASS, 512 VDD and 544 VSS points
 =====================  ==========================================  ==========================================
 
-The flat run of the routed slice with the placed top read every loaded net's
-parasitics and took 30 s for its six sessions. Flat timing with a routed top
-has not been run.
+Insertion and skew are at the slow corner. The flat run at the fast corner
+gives 250.1 ps of insertion and 38.0 ps of skew.
 
 10 Mutants that survive
 =======================
