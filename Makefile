@@ -23,7 +23,7 @@ TOP_PLACED    := $(BUILD)/osd_top/place/osd_top.def
 # Equivalence runs on the placed slice, or on the synthesized one with EQ_STAGE=synth
 EQ_STAGE ?= place
 
-.PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice equiv-slice early-slice early-top \
+.PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice views-top equiv-slice early-slice early-top \
         window-depths lint test test-model bench bench-ci-slice bench-ci-top floorplan-check ci \
         checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-clocks-slice \
         check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing check-bump-sources \
@@ -108,6 +108,14 @@ $(SLICE_VIEWS)/osd_slice.lef: $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),$(SLICE
 	$(call write_views,osd_slice,$(SLICE_VIEW_STAGE),$(SLICE_VIEWS))
 
 $(TOP_PLACED): $(SLICE_VIEWS)/osd_slice.lef
+
+# Hand-off views of the routed top for chip integration
+TOP_VIEWS := $(BUILD)/osd_top/views
+
+views-top: $(TOP_VIEWS)/osd_top.lef
+
+$(TOP_VIEWS)/osd_top.lef: $(BUILD)/osd_top/final/osd_top.def
+	$(call write_views,osd_top,6_final,$(TOP_VIEWS))
 $(BUILD)/osd_top/final/osd_top.def: $(BUILD)/osd_slice/final/osd_slice.def
 
 # ------------------------------------------------------------------------------
@@ -239,7 +247,7 @@ ci:
 # Both levels to GDS, the sign-off runs, then the project checks
 # Every level and every own check runs even after a failure, and the target
 # fails at the end if any of them did.
-signoff: final-slice views-slice final-top
+signoff: final-slice views-slice final-top views-top
 	status=0; \
 	signoff run signoff/osd_slice.toml --out $(BUILD)/signoff/osd_slice -j $(THREADS) || status=1; \
 	signoff run signoff/osd_top.toml --out $(BUILD)/signoff/osd_top -j $(THREADS) || status=1; \

@@ -45,15 +45,17 @@ SDC of the layout   both      ``final-*``        ``build/<level>/final/<level>.s
 SDC by mode         both      source             ``flow/<level>/<level>.sdc`` with ``MODE``
                                                  set to ``func``, ``bist`` or ``shift``
 Scan description    both      ``final-*``        ``build/<level>/final/<level>_scan.json``
-Abstract LEF,       top       none yet
-Liberty
+Abstract LEF        top       ``views-top``      ``build/osd_top/views/osd_top.lef``
+Liberty             top       ``views-top``      ``build/osd_top/views/osd_top_slow.lib``,
+                                                 ``_fast.lib``, ``_typical.lib``
 ==================  ========  =================  ==============================================
 
 The per-mode constraints are one Tcl file a level, which reads ``MODE`` from
-a Tcl variable or the environment. The abstract and timing views of the top
-have no make target yet, and the integrator must build them from the final
-database in the same way as the slice's (one corner a session, from the SDC
-without its ``set_driving_cell`` lines).
+a Tcl variable or the environment. The abstract and timing views of both
+levels are written from the final database, one corner a session, from the
+layout's SDC without its ``set_driving_cell`` lines. The top's timing views
+leave out the path exceptions that name ``-through`` or ``-to`` pins, so
+they can be tighter than the top's own constraints.
 
 2 Slice abstract
 ================
@@ -203,9 +205,18 @@ fakeram7_256x32        2      1.0 mW      2.0 mW
 fakeram7_64x21         1      0.4 mW      0.4 mW
 =====================  =====  ==========  =========
 
-The standard-cell power has not been estimated yet. The bench run
-``+test=workload`` gives the activity for it. The drop of the top, with the
-slice abstract carrying its macro and cell power, has not been run.
+The sign-off runs measure power on the bench run ``+test=workload`` at the
+typical corner, and the drop at that power, as given in the next table.
+The slice is fed over its M6 supply pins, and the top at its bumps with
+each slice drawing its own measured power.
+
+==========  ==========  ===========  ===========  ==========================
+Level       Power       Drop VDD     Drop VSS     Run
+==========  ==========  ===========  ===========  ==========================
+osd_slice   56.4 mW     0.67 %       0.71 %       Slice run 11
+osd_top     247.2 mW    1.27 %       1.41 %       Top run 15, slices included
+Sum         --          1.94 %       2.12 %       Limit 3 %
+==========  ==========  ===========  ===========  ==========================
 
 7 Scan
 ======
