@@ -63,8 +63,8 @@ R-12   Long passes (64 targets in one bank from    serious   The owner continues
 R-13   Scatter sends 256 consecutive columns to    serious   Per-row-bank queues and a registered        ``heavy`` (one-slice scatter window, 8,622
        one slice; a queue overflows silently                 sc_ready; the scatter waits, so no write    cycles, results checked); assertion
                                                              is lost                                     ``scatter_queue_never_overflows``
-R-14   The top's drop analysis has no load for     serious   The top's power table gives the slice       Top drop analysis (not yet run: needs the
-       the four slices                                       abstract its macro and cell power           routed top)
+R-14   The top's drop analysis has no load for     serious   The top's power table gives the slice       Top sign-off drop of run 15, fed at the
+       the four slices                                       abstract its macro and cell power           bumps: 1.27 % (VDD) and 1.41 % (VSS)
 R-15   Port delays have no stated clock reference  minor     Budgets count from the mean clock arrival   Integration notes, clock section; sign-off
                                                              at the port registers; the integration      clocks and sdc checks on the routed top
                                                              notes give the latency that neighbours      (pass)
