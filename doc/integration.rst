@@ -15,9 +15,9 @@ southwest corner. The ports and registers are specified in the interface
 document (Crescentmoon-OSD interface), and the layout in the floorplan
 document (Crescentmoon-OSD floorplan and clocks).
 
-The block is not signed off. Figures marked as estimates rest on placement
-or on the typical-only SRAM views, and the figures still to be measured are
-named where they are used.
+Both levels pass sign-off, built from a clean checkout (Sign-off from a
+clean checkout, in the run records). Figures marked as estimates rest on the
+typical-only SRAM views.
 
 1 Hand-off views
 ================
