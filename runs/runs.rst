@@ -54,6 +54,16 @@ static drop limit once the slices counted with their own power. Run 15 is
 fed at the bumps of the power plan, with the grid rebuilt for it, and meets
 the limit, as the route record states.
 
+Pictures
+========
+
+The pictures of the routed levels, ``osd_slice-route.png`` (slice run 11)
+and ``osd_top-route.png`` (top run 15), are drawn from each level's GDS by
+``make pictures``, with M1 to M7 shown. The pictures of the placed levels,
+``osd_slice-place.png`` (slice run 5) and ``osd_top-place.png`` (top run 3),
+were drawn by the layout viewer during those runs, and the script that drew
+them was not kept.
+
 Scan descriptions
 =================
 
