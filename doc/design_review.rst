@@ -34,9 +34,10 @@ DR-3   Equal keys take one sorted position         serious   The in-flight key's
                                                              forwarded, runs of equal keys combined, in  keys)
                                                              ingress and scatter
 DR-4   Histogram never cleared between windows or  serious   Cleared after the scatter, after reset and  ``workload`` and ``review`` (back-to-back
-       after reset                                           after a memory test; a position at or       windows with different key sets); gate
-                                                             above COLUMNS fails the window              simulation from random memory contents
-                                                                                                         (not yet run)
+       after reset                                           after a memory test; a position at or       windows with different key sets); sign-off
+                                                             above COLUMNS fails the window              gate simulation of every run from three
+                                                                                                         random starts, macro model contents
+                                                                                                         included
 DR-5   Candidates use dependents that were not     serious   The hub counts dependents held; a           ``review`` (COLUMNS = rank + 0, 1 and 7)
        found                                                 candidate naming one not held is invalid
 DR-6   Decode-cycle bound exceeded for late-rank   serious   Blocks of eight dealt to the slices,        ``workload`` prints FIGURE decode_cycles
