@@ -106,6 +106,13 @@ The project checks printed::
 
    ci: 10 passed, 0 failed
 
+The release bars were then run on the working tree at commit 2e3b30e with
+the same layouts (``signoff run ... --release``). Both levels passed, the
+lock check included::
+
+   SIGNOFF PASS osd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS osd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 An earlier clean run, on commit 64b35cd, had passed the slice and every
 finished check of the top but the static drop, which was then open, and
 ended with the session before the top's mutants and the project checks had

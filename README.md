@@ -13,7 +13,8 @@ BIST and full scan.
 
 **Status.** `osd_slice` and `osd_top` each give SIGNOFF PASS in a full
 run (runs/signoff/osd_slice.txt and osd_top.txt), and `make signoff` from a
-clean checkout rebuilt both levels to GDS and passed (runs/signoff-clean.rst).
+clean checkout rebuilt both levels to GDS and passed. Both levels also pass
+the release bars (runs/signoff-clean.rst).
 The worst-case decode bound of the specification stays open in
 `signoff/pending` (decode_bound_worst). RTL freeze is declared at commit
 50d28bc ("Assertions armed by two edges of reset"); later RTL changes need
