@@ -39,3 +39,13 @@ uncertainty_ns = [0.008, 0.035]
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 54% utilization of the frozen slice (6,544 um2 of cells and macros), with
+# up to 700 um2 more for the complement-pass offset words, plus the core inset
+[[goal]]
+figure = "die_area_um2"
+max    = 13500

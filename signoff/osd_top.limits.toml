@@ -88,3 +88,13 @@ macro_mw.fakeram7_64x21   = 0.4
 [[goal]]
 figure = "bench_decode_cycles"
 max    = 15000
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Two slice outlines and the 78 um spine across, two slice outlines and the
+# south and west channels up, with the slice at its 54% outline
+[[goal]]
+figure = "die_area_um2"
+max    = 76000
