@@ -13,7 +13,8 @@ export PLATFORM        = asap7
 # Inputs
 # ------------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/osd_slice/synth/osd_slice.v
+BUILD ?= $(PROJECT)/build
+export SYNTH_NETLIST_FILES ?= $(BUILD)/osd_slice/synth/osd_slice.v
 export SDC_FILE            ?= $(SLICE_FLOW)/osd_slice.sdc
 
 export ASAP7_USE_VT   = RVT LVT SLVT
@@ -56,7 +57,7 @@ export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/ci_check.tcl
 # The stock flow drops SDC_FILE after the floorplan, so the gate gets its own.
 export GATE_SDC_FILE = $(SDC_FILE)
 export SCAN_CHAINS       = 5
-export SCAN_DESCRIPTION ?= $(PROJECT)/build/osd_slice/scan/osd_slice_scan.json
+export SCAN_DESCRIPTION ?= $(BUILD)/osd_slice/scan/osd_slice_scan.json
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

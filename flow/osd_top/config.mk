@@ -14,11 +14,12 @@ export PLATFORM        = asap7
 # Inputs
 # ------------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/osd_top/synth/osd_top.v
+BUILD ?= $(PROJECT)/build
+export SYNTH_NETLIST_FILES ?= $(BUILD)/osd_top/synth/osd_top.v
 export SDC_FILE            ?= $(TOP_FLOW)/osd_top.sdc
 
 # The slice is read as a macro: its abstract LEF and a timing view a corner
-SLICE_VIEWS ?= $(PROJECT)/build/osd_slice/views
+SLICE_VIEWS ?= $(BUILD)/osd_slice/views
 MEMORIES     = fakeram7_2048x39 fakeram7_256x32 fakeram7_64x21
 
 export ASAP7_USE_VT    = RVT LVT SLVT
@@ -28,7 +29,7 @@ export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(FLOW_HOME)/platforms/asa
 export GDS_ALLOW_EMPTY = fake.*
 
 # The routed slice is merged into the top's GDS
-SLICE_FINAL ?= $(PROJECT)/build/osd_slice/final
+SLICE_FINAL ?= $(BUILD)/osd_slice/final
 export ADDITIONAL_GDS = $(SLICE_FINAL)/osd_slice.gds
 
 export CORNERS         = slow fast
@@ -68,7 +69,7 @@ export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/ci_check.tcl
 export GATE_SDC_FILE = $(SDC_FILE)
 
 export SCAN_CHAINS       = 4
-export SCAN_DESCRIPTION ?= $(PROJECT)/build/osd_top/scan/osd_top_scan.json
+export SCAN_DESCRIPTION ?= $(BUILD)/osd_top/scan/osd_top_scan.json
 
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

@@ -50,15 +50,6 @@ dict for {name place} $slices {
 # the slice pins leave their edge, since the RAM blocks M1 to M4. The LLR and histogram RAMs face it across the pin
 # channel, split at the height of the west channel so that the BP stream
 # crosses the spine between them.
-set spine_east [expr {$right - $slice_width}]
-set matrix_x   [expr {$spine_east - $slice_gap - 20.330}]
-set middle     [expr {($south_row + $slice_height + $north_row) / 2.0}]
-
-# Memory pins are M4 bars on the M4 track pattern inside the macro, so every
-# memory origin is put on a multiple of the M4 pitch.
-set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
-set m4_pitch [expr {[lindex [$tracks getGridPatternY 0] 2] / double($dbu)}]
-
 # The macro sits inside its wrapper, whose name is joined to the macro's by a
 # dot in a flat netlist and by a slash where synthesis kept the wrapper.
 proc memory_name {block wrapper} {
@@ -70,10 +61,26 @@ proc memory_name {block wrapper} {
     utl::error FLW 913 "No memory macro under $wrapper"
 }
 
+# Memory sizes from their masters
+foreach wrapper {u_ram_matrix u_ram_llr u_ram_hist u_ram_pivot} {
+    set master [[$block findInst [memory_name $block $wrapper]] getMaster]
+    dict set width  $wrapper [expr {[$master getWidth] / double($dbu)}]
+    dict set height $wrapper [expr {[$master getHeight] / double($dbu)}]
+}
+
+set spine_east [expr {$right - $slice_width}]
+set matrix_x   [expr {$spine_east - $slice_gap - [dict get $width u_ram_matrix]}]
+set middle     [expr {($south_row + $slice_height + $north_row) / 2.0}]
+
+# Memory pins are M4 bars on the M4 track pattern inside the macro, so every
+# memory origin is put on a multiple of the M4 pitch.
+set tracks [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_pitch [expr {[lindex [$tracks getGridPatternY 0] 2] / double($dbu)}]
+
 set memories [dict create \
-    u_ram_matrix [list $matrix_x [expr {$top - 166.600}] R0 down] \
-    u_ram_llr    [list [expr {$matrix_x - $pin_channel - 8.360}] [expr {$middle - $memory_split - 42.000}] MY down] \
-    u_ram_hist   [list [expr {$matrix_x - $pin_channel - 8.360}] [expr {$middle + $memory_split}] MY up] \
+    u_ram_matrix [list $matrix_x [expr {$top - [dict get $height u_ram_matrix]}] R0 down] \
+    u_ram_llr    [list [expr {$matrix_x - $pin_channel - [dict get $width u_ram_llr]}] [expr {$middle - $memory_split - [dict get $height u_ram_llr]}] MY down] \
+    u_ram_hist   [list [expr {$matrix_x - $pin_channel - [dict get $width u_ram_hist]}] [expr {$middle + $memory_split}] MY up] \
     u_ram_pivot  [list [expr {$left + $slice_width + $pivot_offset}] $bottom R0 up]]
 dict for {wrapper place} $memories {
     set name [memory_name $block $wrapper]

@@ -109,6 +109,7 @@ foreach {name y} [spread $stream $tracks] {
 
 # The pivot table stands on the south edge, so no pin is put under it.
 set pivot_left  [expr {$spine_west + $pivot_offset - 1.0}]
+set pivot_width [expr {[[[ord::get_db] findMaster fakeram7_64x21] getWidth] / double($dbu)}]
 set pivot_right [expr {$spine_west + $pivot_offset + $pivot_width + 1.0}]
 set y [expr {$die_bottom + $pin_length / 2.0}]
 set clock_track [lindex [free_tracks $block M5 [expr {$core_left + 1.5}] [expr {$core_left + 4.0}] $straps $strap_clearance] 0]

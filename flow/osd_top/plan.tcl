@@ -2,9 +2,10 @@
 # plan.tcl   Top floorplan dimensions and power straps
 # ==============================================================================
 
-# Slice abstract and channels, um
-set slice_width   130.032
-set slice_height  96.660
+# Slice abstract from its master, channels in um
+set slice_master  [[ord::get_db] findMaster osd_slice]
+set slice_width   [expr {[$slice_master getWidth] / double([[ord::get_db] getDbuPerMicron])}]
+set slice_height  [expr {[$slice_master getHeight] / double([[ord::get_db] getDbuPerMicron])}]
 set south_channel 8.100
 set west_channel  10.260
 
@@ -15,7 +16,6 @@ set pin_channel  16.200
 set slice_gap    3.000
 set memory_split 2.000
 set pivot_offset 20.000
-set pivot_width  5.510
 
 # Width, spacing between VDD and VSS, pitch and offset of the first centre
 # line, um. M5, M8 and M9 count from the core edge and M7 from each slice's
