@@ -240,9 +240,11 @@ bench-ci-top:
 floorplan-check: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py
 
+# Two lanes side by side on the 15 cores: the top's bench, coverage and
+# mutants in one, everything else in the other
 ci:
-	scripts/ci_steps.sh test-model lint bench-ci-slice bench-ci-top early-top early-slice \
-	    equiv-slice floorplan-check
+	scripts/ci_steps.sh --lane 7 bench-ci-top \
+	    --lane 8 test-model lint bench-ci-slice early-top early-slice equiv-slice floorplan-check
 
 # Both levels to GDS, the sign-off runs, then the project checks
 # Every level and every own check runs even after a failure, and the target
