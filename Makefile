@@ -168,10 +168,13 @@ SLICE_BLOCK := --block-lef $(SLICE_VIEWS)/osd_slice.lef \
 
 CHECKS := check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist \
           check-clocks-slice check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing \
-          check-bump-sources
+          check-bump-sources check-floorplan-slice
 
 checks:
 	scripts/ci_steps.sh $(CHECKS)
+
+check-floorplan-slice:
+	python3 scripts/check_floorplan.py --stage final
 
 check-scan-shift-slice:
 	python3 scripts/sim_scan_shift.py $(SLICE_FINAL).v $(SLICE_FINAL)_scan.json

@@ -20,10 +20,15 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # ------------------------------------------------------------------------------
 
 # DEF orientations: N is R0, FN is MY, FS is MX, S is R180
+# The slice outline is set for 54% of the core in cells and macros once
+# routed, within one point. The placed slice lacks the clock tree, the hold
+# buffers and the repairs after placement, about two points, so it is held
+# two points lower.
 SLICE = {
     "utilization": "total",
-    "utilization_max": 0.54,
-    "utilization_min": 0.35,
+    "utilization_max": 0.55,
+    "utilization_min": 0.53,
+    "utilization_place_min": 0.51,
     "halo_x": 1.0,
     "halo_y": 0.54,
     "chains": 5,
@@ -90,7 +95,7 @@ def read_lef_sizes(paths):
             elif name and words[:1] == ["SIZE"]:
                 sizes[name] = (float(words[1]), float(words[3]))
             elif name and words[:1] == ["CLASS"]:
-                classes[name] = words[1]
+                classes[name] = " ".join(word for word in words[1:] if word != ";")
     return sizes, classes
 
 
@@ -172,7 +177,7 @@ def wanted_edge(name, edges):
     return None
 
 
-def check_level(level, def_path, scan_path, report):
+def check_level(level, def_path, scan_path, report, stage):
     targets = LEVELS[level]
     config = read_config(level)
     limits = tomllib.loads((PROJECT / "signoff" / f"{level}.limits.toml").read_text())
@@ -196,19 +201,25 @@ def check_level(level, def_path, scan_path, report):
     unknown = {c["master"] for c in components.values() if c["master"] not in sizes}
     report.check(not unknown, f"every master has a LEF size ({len(unknown)} unknown)")
     # The slice is held to its total utilization, the top to the cell density
-    # of the area that the slices and memories leave free.
+    # of the area that the slices and memories leave free. Taps, fill and decap are left out.
     def area(cell):
         width, height = sizes.get(cell["master"], (0.0, 0.0))
         return width * height
+    physical = ("CORE SPACER", "CORE WELLTAP")
     macro_area = sum(area(c) for c in components.values() if classes.get(c["master"]) == "BLOCK")
-    cell_area = sum(area(c) for c in components.values() if classes.get(c["master"]) != "BLOCK")
+    cell_area = sum(area(c) for c in components.values()
+                    if classes.get(c["master"]) not in ("BLOCK",) + physical)
     if targets["utilization"] == "total":
         utilization = (cell_area + macro_area) / core_area
     else:
         utilization = cell_area / (core_area - macro_area)
-    report.check(targets["utilization_min"] <= utilization <= targets["utilization_max"],
-                 f"{targets['utilization']} utilization {100 * utilization:.1f}% within "
-                 f"{100 * targets['utilization_min']:.0f} to {100 * targets['utilization_max']:.0f}%")
+    low = targets["utilization_min"]
+    if stage == "place":
+        low = targets.get("utilization_place_min", low)
+    report.check(low <= utilization <= targets["utilization_max"],
+                 f"{targets['utilization']} utilization {100 * utilization:.1f}% of the core "
+                 f"({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros) within "
+                 f"{100 * low:.0f} to {100 * targets['utilization_max']:.0f}% at {stage}")
 
     # Macros and orientation
     macros = {name: c for name, c in components.items() if classes.get(c["master"]) == "BLOCK"}
@@ -347,16 +358,17 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), default="osd_slice")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--scan")
+    parser.add_argument("--stage", choices=["place", "final"], default="place")
     args = parser.parse_args()
 
     level = args.level
-    def_path = args.def_path or PROJECT / "build" / level / "place" / f"{level}.def"
+    def_path = args.def_path or PROJECT / "build" / level / args.stage / f"{level}.def"
     scan_path = args.scan or PROJECT / "build" / level / "scan" / f"{level}_scan.json"
     report = Report(level)
     if not Path(def_path).exists():
         report.check(False, f"placed design {def_path} exists")
     else:
-        check_level(level, def_path, scan_path, report)
+        check_level(level, def_path, scan_path, report, args.stage)
     print(f"{level}: {report.failures} failed")
     return 1 if report.failures else 0
 
