@@ -222,12 +222,56 @@ scan-descriptions: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final
 	mkdir -p runs/scan
 	cp $(SLICE_FINAL)_scan.json $(TOP_FINAL)_scan.json runs/scan/
 
-# Pictures of both routed levels for runs/, drawn from their GDS by KLayout
+# Pictures drawn by KLayout: both routed levels from their GDS and both placed
+# levels from their DEF for runs/, and the top's floorplan for the README
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-pictures: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(SLICE_FINAL).gds runs/osd_slice-route.png
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TOP_FINAL).gds runs/osd_top-route.png
+pictures: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def $(SLICE_VIEWS)/osd_slice.lef
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py route $(SLICE_FINAL).gds runs/osd_slice-route.png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py route $(TOP_FINAL).gds runs/osd_top-route.png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py place $(SLICE_PLACED) runs/osd_slice-place.png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py place $(TOP_PLACED) runs/osd_top-place.png \
+	    --lef $(SLICE_VIEWS)/osd_slice.lef --block-def osd_slice=$(SLICE_PLACED)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py floorplan $(TOP_PLACED) doc/floorplan-top.png \
+	    --slice-def $(SLICE_PLACED) --lef $(SLICE_VIEWS)/osd_slice.lef
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# One folder for chip integration, built from the final layouts and views of
+# both levels. Trials give HANDOFF a folder of their own. A flat timing miss
+# fails the check of its own in make signoff, so here it is only reported,
+# but every mode and corner must leave a complete report.
+HANDOFF      ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF).work
+
+.PHONY: handoff
+
+handoff: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def \
+         $(SLICE_VIEWS)/osd_slice.lef $(TOP_VIEWS)/osd_top.lef
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc scan timing)
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(TOP_FINAL).gds $(SLICE_FINAL).gds $(HANDOFF)/gds/osd_top.gds
+	cp $(SLICE_VIEWS)/osd_slice.lef $(TOP_VIEWS)/osd_top.lef $(HANDOFF)/lef/
+	cp $(foreach corner,slow fast typical,$(SLICE_VIEWS)/osd_slice_$(corner).lib $(TOP_VIEWS)/osd_top_$(corner).lib) \
+	    $(HANDOFF)/lib/
+	cp $(SLICE_FINAL).v $(TOP_FINAL).v $(HANDOFF)/netlist/
+	cp $(SLICE_FINAL).spef $(TOP_FINAL).spef $(HANDOFF)/spef/
+	cp $(SLICE_FINAL)_scan.json $(TOP_FINAL)_scan.json $(HANDOFF)/scan/
+	python3 scripts/write_mode_sdc.py osd_slice --def $(SLICE_FINAL).def --spef $(SLICE_FINAL).spef --budget \
+	    --out $(HANDOFF)/sdc --work $(HANDOFF_WORK)/sdc --threads $(THREADS)
+	python3 scripts/write_mode_sdc.py osd_top --def $(TOP_FINAL).def --spef $(TOP_FINAL).spef $(SLICE_BLOCK) \
+	    --out $(HANDOFF)/sdc --work $(HANDOFF_WORK)/sdc --threads $(THREADS)
+	-python3 scripts/check_flat_timing.py $(TOP_FINAL).v $(SLICE_FINAL).v \
+	    --top-spef slow=$(TOP_FINAL).spef --top-spef fast=$(TOP_FINAL).spef \
+	    --slice-spef slow=$(SLICE_FINAL).spef --slice-spef fast=$(SLICE_FINAL).spef \
+	    --work $(HANDOFF_WORK)/flat_timing --threads $(THREADS) > $(HANDOFF)/timing/flat_timing.txt
+	tail -1 $(HANDOFF)/timing/flat_timing.txt
+	for log in $(HANDOFF_WORK)/flat_timing/*_*.log; do \
+	    if grep -q '^CHECK DONE' $$log; then cp $$log $(HANDOFF)/timing/flat_$$(basename $$log .log).rpt; fi; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) --top-gds $(TOP_FINAL).gds
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -249,7 +293,7 @@ ci:
 	scripts/ci_steps.sh --lane 7 bench-ci-top \
 	    --lane 8 test-model lint bench-ci-slice early-top early-slice equiv-slice floorplan-check
 
-# Both levels to GDS, the sign-off runs, then the project checks
+# Both levels to GDS, the sign-off runs, the project checks and the hand-off
 # Every level and every own check runs even after a failure, and the target
 # fails at the end if any of them did.
 signoff: final-slice views-slice final-top views-top
@@ -257,6 +301,7 @@ signoff: final-slice views-slice final-top views-top
 	signoff run signoff/osd_slice.toml --out $(BUILD)/signoff/osd_slice -j $(THREADS) || status=1; \
 	signoff run signoff/osd_top.toml --out $(BUILD)/signoff/osd_top -j $(THREADS) || status=1; \
 	scripts/ci_steps.sh $(CHECKS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 clean:
