@@ -134,9 +134,12 @@ the flipped dependent columns of the winning candidate in ascending
 dependent number, then the pivot columns of the pivot rows where the
 winning candidate's syndrome is set, in ascending row order.
 
+The block gives one beat a cycle while ``corr_ready`` is high: after each
+transfer the next beat of the window is presented in the following cycle.
 ``corr_valid`` may stay high for any number of cycles while ``corr_ready``
-is low. The beat and its fields then hold. The decode of the next window
-does not start until the last beat has been taken.
+is low. The beat and its fields then hold, and the beats after it keep
+their order. The decode of the next window does not start until the last
+beat has been taken.
 
 3 Decoding
 ==========
@@ -232,9 +235,12 @@ Bits    Field           Meaning
 ======  ==============  ======================================================
 
 ``BUSY`` is set at the edge that takes the first beat of a window and
-cleared at the edge that takes its last correction beat. ``PHASE`` shows 7
-during the clear after reset and after a memory test, and in a window that
-fails early, between the error and its failure beat. ``BIST_BUSY`` is set
+cleared at the edge that takes its last correction beat. In a window that
+decodes, ``PHASE`` steps through 1 to 6 in order, and then returns to 0
+(the histogram clear of a window runs in the background under ``PHASE``
+4). ``PHASE`` shows 7 for the 130 cycles of the clear after reset and after
+a memory test, and in a window that fails early, between the error and its
+failure beat. ``BIST_BUSY`` is set
 from the edge at which a requested test is started and reads 0 from the
 cycle after the sequencer's busy falls, together with ``BIST_DONE``.
 
@@ -336,9 +342,9 @@ any macro failed
 *F* + 2                                            ``BIST_DONE`` 1, ``INIT`` 0,
                                                    ``PHASE`` 0
 ``STATUS`` read first sampled at *F* + 3 to        ``BIST_BUSY`` 0,
-*F* + 260                                          ``BIST_DONE`` 1, ``INIT`` 1,
+*F* + 132                                          ``BIST_DONE`` 1, ``INIT`` 1,
                                                    ``PHASE`` 7
-``bp_ready`` rises                                 *F* + 261
+``bp_ready`` rises                                 *F* + 133
 =================================================  ============================
 
 A first beat taken at *E* or *E* + 1, while ``bp_ready`` is still high,
@@ -373,15 +379,15 @@ Last edge at which a transfer can complete         F2
 Block in reset                                     F3 to R2 (slices F4 to R3)
 First edge that can sample a register request      R3
 (acknowledged in the cycle after it)
-``STATUS`` reads ``INIT`` 1 and ``PHASE`` 7        R3 to R260
-``bp_ready`` rises                                 R261
+``STATUS`` reads ``INIT`` 1 and ``PHASE`` 7        R3 to R132
+``bp_ready`` rises                                 R133
 =================================================  ============================
 
 No port completes a transfer from F3 until reset has ended. A transfer that
 completed at F2 or earlier has taken effect, and is then undone as far as
 reset clears its state. A register request held through reset is sampled at
 R3 and acknowledged in the cycle after it. The first beat of a window can be
-taken at R262.
+taken at R134.
 
 7 Requests that meet
 ====================

@@ -125,7 +125,10 @@ and clears ``busy``, ``done``, ``fail`` and the test bus.
 macros, with ``MASK_TEST`` set. The eight macros share the test bus, and
 the read data of macro *m* = 2\ *c* + *b* (column bank *c*, row bank *b*)
 is compared on its own, at ``rdata[64*m +: 64]``, so a wrong bit in one
-macro fails that macro alone. ``test_sel`` is the engine's ``busy``.
+macro fails that macro alone. ``test_sel`` is the engine's ``busy``. The
+controller writes and reads the stored words of the macros and never
+applies the offset words of the row banks (Crescentmoon-OSD specification,
+section 5.1), so the test does not depend on what those hold.
 
 ``osd_bist_seq`` in the top takes a one-cycle ``start`` from ``osd_regs``.
 At that edge it starts its four engines (``u_march_matrix``,
@@ -197,7 +200,8 @@ Field or pin            Access    Use
 ======================  ========  ==========================================
 
 The test overwrites every macro. The matrix must be loaded again after it,
-and the histogram is cleared.
+and histogram words 0 to 127, the only ones that the design uses, are
+cleared. The test itself covers all 256 histogram words.
 
 7 Simulation models and fault injection
 =======================================

@@ -24,8 +24,9 @@ syndrome and the LLRs. The model computes, in order:
    placement of each sorted position *p* in slice *q* mod 4 at local column
    8 (*q* / 4) + *p* mod 8, with *q* = *p* / 8;
 2. the Gauss-Jordan elimination in sorted order, with each step's kind,
-   pivot row, pass length *L* and bank counts, the reduced syndrome, the
-   pivot column of each row and the first eight dependents;
+   pivot row, targets in each row bank, complement flags and pass length
+   *L*, the reduced syndrome, the pivot column of each row and the first
+   eight dependents;
 3. the 37 candidates with their validity and 16-bit signed scores, and the
    winner, ties going to the earlier candidate;
 4. the correction beats, the ``RESULT`` and ``SCORE`` register values and
@@ -83,10 +84,12 @@ File        Run          Windows
 ==========  ===========  ==================================================================
 smoke       smoke        Two random windows of 16 rows and 40 columns, one full-size window
                          with four faults
-workload    workload     Five full-size windows: two with faults of negative LLR among
+workload    workload     Six full-size windows: two with faults of negative LLR among
                          positive ones, one random with LLRs from -128, a late-rank window
-                         (the last row only in the least reliable column), and a tied-key
-                         window of weight five
+                         (the last row only in the least reliable column), a tied-key
+                         window of weight five, and a worst-case window of weight five
+                         (rank at the last column, long passes, the scatter held by every
+                         slice in turn)
 review      review       DR-1 chains in both row banks taken in turn; DR-2 rows *a* and
                          *a* + 64 on consecutive steps; DR-3 all keys equal and alternating
                          keys; DR-4 every LLR 0, every LLR +1, negative and positive key
@@ -97,7 +100,8 @@ review      review       DR-1 chains in both row banks taken in turn; DR-2 rows 
 stream      stream       ``bp_last`` one beat early and two beats late, each followed by a
                          normal window
 heavy       heavy        Long passes (a chain builds bank 0, then every pivot has 64
-                         targets in bank 0) with 896 dependents before the last pivot, and
+                         targets in bank 0, which runs complemented with nothing to
+                         write) with 896 dependents before the last pivot, and
                          a window whose original columns 0 to 255 all sort into slice 0
                          with five rows each in bank 0
 directed    review       ``ROWS`` of 16\ *g* + 8 for *g* = 0 to 7 with every syndrome bit
@@ -106,6 +110,11 @@ directed    review       ``ROWS`` of 16\ *g* + 8 for *g* = 0 to 7 with every syn
                          and *a* + 64 on consecutive steps that end on the pivot of row
                          127; a full-size staircase that pivots a new row at the first
                          position of every block
+complement  complement   Targets of 32 to 64 in each row bank with the pivot row in either
+                         bank; 64 targets in bank 1 while another slice's window loads;
+                         both banks complemented at the last pivot, then a window on
+                         another matrix; ``ROWS`` of 100 and 40; keys that share
+                         histogram words
 ==========  ===========  ==================================================================
 
 The generator checks each structured window while building it: the sort of
@@ -133,69 +142,89 @@ structure given above.
 
 ``tests/test_model.py`` is a unittest module that needs no other package. It
 holds a 4 by 6 window worked by hand in its comments (order, every step,
-reduced syndrome, dependents, scores, beats, registers and bound), tests of
+reduced syndrome, dependents, scores, beats, registers and bound), the checks
+of complement passes and of the bound in section 4, tests of
 sort ties, placement, candidate order, ties between scores, a failure, an
 empty correction, detector list fields and both stream errors, and a
 regeneration of every case file that must match the committed files byte
-for byte. It runs in about one second.
+for byte. It runs in about 15 seconds, most of them in the regeneration.
 
 4 Decode-cycle bound
 ====================
 
 The model's bound counts the cycles from the first input beat to the last
-correction beat at ``WINDOW_DEPTH`` = 8, with neither stream stalled. It is
-the sum of the phase costs in the next table, where *C* is ``COLUMNS``.
+correction beat at ``WINDOW_DEPTH`` = 8, with neither stream stalled. It
+uses the costs of the specification (Crescentmoon-OSD specification,
+sections 3, 5.4 and 5.6) and is the sum of the phase costs in the next
+table, where *C* is ``COLUMNS`` and *m* the number of correction beats.
 
 =============  ===================================================================
 Phase          Cycles
 =============  ===================================================================
-Ingress        2 *C* + 2
-Prefix         520
-Scatter        2 *C*, or more where a slice holds the scatter (below)
-Window load    70
-Elimination    *L* + 4 for each pivot, 1 for each dependent at *p* mod 8 < 7, and
-               3 for each dependent at *p* mod 8 = 7, up to the stop
-Scoring        160
-Egress         140 + the number of correction beats
+Ingress        2 *C* + 7
+Prefix         260
+Scatter        2 *C* + 19, or more where a slice holds the scatter (below)
+Elimination    74, the step costs up to the stop, the refill waits, and a tail
+               of 9 + *L* after the last pass
+Scoring        198
+Egress         4 + *m*
 =============  ===================================================================
+
+A pivot step costs *L* + 4, or 6 when *L* is 0 or 1. *L* is the larger
+written set of the two row banks under complement passes: a bank with
+*t* targets writes min(*t*, 64 - *t*) rows. A dependent costs 1, or 3 at the
+last position of a block.
 
 The scatter issues one list every two cycles in original order. A list
 with *k* rows in its busier row bank occupies that bank for *k* cycles, and
 the model lets a slice take its next list only once the writes of its last
 one are issued. This is the least buffering that the slice can have, so the
-figure is an upper bound for any deeper queue. With no back-pressure it is
-2 *C*.
+figure is an upper bound for the 16-entry queue, up to about 200 cycles
+above the specification's figure when every slice holds the scatter.
 
-The pass length *L* comes out of the elimination, so the bound is a function
-of the window that only the model can evaluate. Window refills are not
-counted, because they run on free read cycles while other slices own the
-loop. A run of dependents can outpace them: a slice needs about 70 cycles to
-refill its window and owns one block of eight in four, so a long run of
-dependents may stall the loop where this bound assumes none.
+The refill waits are counted step by step. A slice starts the refill of its
+next window at the search of the last column of a block, unless that window
+is its last. Every pass holds refill reads off from its cycle 2 to its
+cycle *L* + 3, and the slice can search its next block 8 cycles after the
+64th free read cycle. The search then waits if that comes later than the
+step costs allow. The 8 cycles are one more than the RTL takes, so that the
+model's waits stay at or above the measured waits of every window in the
+specification's table (Crescentmoon-OSD specification, section 5.6).
 
 The model's bound on the workload and heavy cases is given in the next
 table. These figures are the model's bound, not measurements. The bench
 measures the decode cycles and compares them with the specification's goal
 of 15,000.
 
-==========  ======  ===================  =======  =======  ===========  ======  =======
-Case        Window  Content              Scatter  Elim.    Beats        Total   Goal
-==========  ======  ===================  =======  =======  ===========  ======  =======
-workload    0       Faults                 2,217    2,183            5   7,345   15,000
-workload    1       Late rank              2,236    2,991           61   8,228   15,000
-workload    2       Random                 2,199    1,962           69   7,170   15,000
-workload    3       Tied weight five       3,365    3,169            3   9,477   15,000
-workload    4       Faults and noise       2,227    2,419           57   7,643   15,000
-heavy       0       Long passes            2,206    7,744           67  12,957   15,000
-heavy       1       One-slice scatter      2,979    2,708           66   8,693   15,000
-==========  ======  ===================  =======  =======  ===========  ======  =======
+==========  ======  ===================  =======  =====  =====  =====  =======  ======
+Case        Window  Content              Scatter  Steps  Waits  Tail   Beats    Total
+==========  ======  ===================  =======  =====  =====  =====  =======  ======
+workload    0       Faults                 2,236  2,188     72     32        5   7,124
+workload    1       Late rank              2,255  3,007  1,115     37       61   9,066
+workload    2       Random                 2,218  1,972     87     34       69   6,971
+workload    3       Tied weight five       3,384  3,091    196     40        3   9,305
+workload    4       Faults and noise       2,246  2,413    149     38       57   7,494
+workload    5       Worst case             5,130  5,534  1,119     41      130  14,545
+heavy       0       Long passes            2,225  2,788  1,103      9       67   8,783
+heavy       1       One-slice scatter      2,998  2,666    126     37       66   8,484
+==========  ======  ===================  =======  =====  =====  =====  =======  ======
 
-The other phases add 2,050 (ingress), 520 (prefix), 70 (load) and 160
-(scoring) to every full-size window. In the long-pass window the 128
-pivots have passes of 0 to 64 rows (6,112 rows in all), and the 896
-dependents take 1,120 cycles. In the tied-key window equal keys keep
-the original order, so eight consecutive columns of weight five go to one
-slice and the scatter waits.
+The other phases add 2,055 (ingress), 260 (prefix), 74 (start) and 198
+(scoring) to every full-size window. In the long-pass window the bank 0
+chain gives passes of up to 32 rows, and every later pivot of bank 1 has 64
+targets in bank 0, which then runs complemented with nothing to write
+(*L* of 0). In the tied-key window equal keys keep the original order, so
+eight consecutive columns of weight five go to one slice and the scatter
+waits.
+
+``tests/test_model.py`` checks the complement passes and the bound. It
+compares the targets, flags and *L* of seven pivots worked by hand, checks
+on 2,000 random columns that each written set is the targets or their
+complement with at most 32 rows, and replays 40 pivots of one column bank on
+stored words and offset words against plain row additions. For 24
+placements of 128 pivots with the largest passes (4, 8 and 16 rows, then
+32) among 896 dependents, the dependents and refill waits stay within the
+2,328 cycles of the specification's bound, and its terms add up to 14,569.
 
 5 Memory faults in the bench
 ============================

@@ -48,7 +48,8 @@ Module                  Level     Function
                                   clear
 ``osd_window``          slice     Cached columns and masked find-first
 ``osd_collar``          slice     Read-XOR-write of one column bank
-``osd_bank``            slice     One row bank's macro, read and write ports
+``osd_bank``            slice     One row bank's macro, offset word, read and
+                                  write ports
 ``osd_bist_ctrl``       slice     Memory test of the slice's eight macros
 ======================  ========  ===============================================
 
@@ -90,8 +91,10 @@ Matrix, map                1,024 to     Original index of sorted position *p* in
                            2,047        bits 9:0 of word 1,024 + *p*
 LLR                        0 to 255     LLRs of columns 4\ *a* to 4\ *a* + 3,
                                         column 4\ *a* in bits 7:0
-Histogram                  0 to 255     Count of key *k* in bits 10:0, then its
-                                        running offset
+Histogram                  0 to 127     Keys 2\ *a* (bits 10:0) and 2\ *a* + 1
+                                        (bits 26:16), each a count and then its
+                                        running offset. Words 128 to 255 are not
+                                        used.
 Pivot table                0 to 63      Original index of the pivot column of
                                         row *a* in bits 9:0 and of row *a* + 64
                                         in bits 19:10
@@ -115,9 +118,8 @@ during the scatter.
 
 A decode passes through the phases in the next table, in order. Each phase
 is the time for which ``STATUS.PHASE`` holds its value, so the phases add up
-to the decode cycles of section 5.6. The figures are at ``COLUMNS`` = 1,024
-with the BP stream never stalled, as measured by the testbench runs
-``+test=workload +seed=1`` and ``+test=heavy +seed=1``.
+to the decode cycles of section 5.6. The figures are at ``COLUMNS`` = 1,024,
+with the BP stream never stalled and ``corr_ready`` held high.
 
 =============  ===============  ============================================  ==================
 Phase          Unit             Work                                          Cycles
@@ -125,25 +127,22 @@ Phase          Unit             Work                                          Cy
 Ingress        ``osd_ingress``  Syndrome beats, then LLR words written and    2,054 to 2,055
                                 keys counted, two cycles a key; slice
                                 macros cleared
-Prefix         ``osd_sort``     Counts replaced by running offsets            514
+Prefix         ``osd_sort``     Counts replaced by running offsets, one       260
+                                word (two keys) a two-cycle slot
 Scatter        ``osd_sort``     Position taken, map word written, detector    2,067 (2,785 with
                                 list read and queued to its slice, two        one slice holding
-                                cycles a column                               the scatter)
+                                cycles a column                               the scatter, up to
+                                                                              4,939 with four)
 Elimination    ``osd_hub``,     Window load, pivot and dependent steps,       section 5.6
                slices           background refills, histogram clear
 Scoring        ``osd_score``    37 candidate scores, row-serial               198 (182 on
                                                                               failure)
-Egress         ``osd_egress``   Correction beats                              2 + *f* + 3\ *n* +
-                                                                              *g* (3 for a
-                                                                              single empty or
-                                                                              failure beat)
+Egress         ``osd_egress``   Correction beats, one a cycle                 4 + *m*
 =============  ===============  ============================================  ==================
 
-In the egress, *f* is the number of flipped dependents (0 to 2), *n* the
-number of pivot-row beats, and *g* the index (0 to 15) of the group of eight
-rows that holds the last pivot-row beat. The egress walks the groups of eight
-rows in order and spends one cycle leaving each group, empty or not, before
-the group of the last beat. The figures assume ``corr_ready`` high.
+In the egress, *m* is the number of correction beats: *f* flipped
+dependents (0 to 2) and *n* pivot-row beats, or the single empty or failure
+beat. At most 130 beats give 134 cycles.
 
 Before each phase that reads the slices, and before the elimination starts,
 every slice must be idle: no clear, scatter write, pass, window load or
@@ -154,10 +153,11 @@ after its last command, so that the command has crossed both port registers.
 -----------
 
 The syndrome is held in the hub. Each LLR beat gives two LLR memory words.
-Each key is counted by a read and a write of its histogram word, with reads
-in even cycles and writes in odd cycles of the single port. The count of
-the key in flight is forwarded, so a key that follows itself is never read
-stale. ``bp_ready`` is computed from the state that the next edge leaves,
+Each key *k* is counted by a read and a write of histogram word *k* / 2,
+with reads in even cycles and writes in odd cycles of the single port. The
+word of the key in flight is forwarded to the next key when both lie in one
+word (equal keys, or keys 2\ *i* and 2\ *i* + 1 back to back), so a word is
+never read stale. ``bp_ready`` is computed from the state that the next edge leaves,
 which limits the stream to one LLR beat about every 16 cycles. The slice
 macros are cleared in 64 cycles, starting two edges after the first beat is
 taken.
@@ -166,11 +166,13 @@ taken.
 ----------------------
 
 The prefix pass replaces each count by the sum of the counts of all lower
-keys, one key in each two-cycle slot. The scatter then reads the LLRs in
-original order. For column *j* with key *k* it takes position
-*p* = offset[*k*] and writes offset[*k*] + 1 back, with the same forwarding
-as the ingress, writes *j* to map word 1,024 + *p*, reads detector list *j*,
-and queues the list for the slice that owns *p*. The top queue holds four
+keys, one word of two keys in each two-cycle slot. Slot *w* reads word *w*
+and writes word *w* - 1, so the 128 words take 129 slots. The scatter then
+reads the LLRs in original order. For column *j* with key *k* it takes
+position *p* = offset[*k*] and writes offset[*k*] + 1 back with the other
+offset of the word unchanged, with the same forwarding as the ingress,
+writes *j* to map word 1,024 + *p*, reads detector list *j*, and queues the
+list for the slice that owns *p*. The top queue holds four
 lists, and a column is issued only when every column already in the
 pipeline is sure of an entry, so the pipeline never stalls.
 
@@ -185,7 +187,7 @@ window.
 3.3 Histogram clear
 -------------------
 
-The clear writes 0 to the 256 histogram words in 256 cycles. It runs when
+The clear writes 0 to histogram words 0 to 127 in 128 cycles. It runs when
 the elimination starts (the scatter has then finished with the histogram),
 after reset and after a memory test, and in the failure path of an aborted
 window. After reset and after a memory test it shows as ``STATUS.PHASE`` 7
@@ -204,7 +206,10 @@ them. After a 5-cycle drain, 37 cycles select the winner, ties going to the
 earlier candidate, and 16 cycles form the winner's syndrome, a group of eight
 rows a cycle. The egress then sends the flipped dependents and the pivot
 columns of the winner's rows in ascending row order, as the interface
-document states.
+document states. It issues one beat a cycle: the next row is found one cycle
+ahead by a 128-bit find-first, every beat passes the same two stages of the
+pivot table read, and a skid buffer of three beats holds every beat in
+flight when ``corr_ready`` falls.
 
 4 Slice interface
 =================
@@ -222,15 +227,15 @@ Port                    Dir    Width  Function
 ``bc_pivot``            in     1      Pivot broadcast valid
 ``bc_row``              in     7      Pivot row
 ``bc_col``              in     128    Pivot column as found
-``bc_len``              in     7      Pass length *L* (checked by an assertion)
+``bc_comp``             in     2      Bit *b*: row bank *b* runs complemented
 ``bc_search``           in     1      The owner of ``bc_pos`` starts a search run
 ``bc_pos``              in     10     Sorted position of the search
 ``own_valid``           out    1      Search result valid (owner only)
 ``own_pivot``           out    1      1 pivot, 0 dependent
 ``own_row``             out    7      Lowest unpivoted row set in the column
 ``own_col``             out    128    The column as searched
-``own_count0``          out    7      Set bits of ``own_col`` in rows 0 to 63
-``own_count1``          out    7      Set bits of ``own_col`` in rows 64 to 127
+``own_len``             out    6      Pass length *L* of the result, 0 to 32
+``own_comp``            out    2      Bit *b*: row bank *b* would run complemented
 ``own_pos``             out    10     Sorted position of the result
 ``sc_valid``            in     1      Scatter: a detector list
 ``sc_col``              in     8      Local column
@@ -250,8 +255,10 @@ Port                    Dir    Width  Function
 ``scan_out``            out    5      Scan chain outputs
 ======================  =====  =====  ===============================================
 
-Outputs of a slice that does not own the search are 0, so the hub takes the
-OR of the four slices.
+Outputs of a slice that does not own the search, and ``own_len`` and
+``own_comp`` of a dependent, are 0, so the hub takes the OR of the four
+slices. The ``bc_*`` ports are registered in the hub and ``bc_comp`` travels
+with the broadcast it belongs to.
 
 5 Elimination
 =============
@@ -268,31 +275,58 @@ next *W* columns starts in the cycle that searches the window's last column,
 unless the window is the last (local columns 248 to 255) or the elimination
 is stopping.
 
+Each row bank of each collar holds a 64-bit offset word *O* in flops beside
+its macro. The matrix row that the elimination works on is *R* = *M* ^ *O*,
+where *M* is the word stored in the macro. *O* is cleared by reset and by
+``ctl_clear``, so it is 0 through the clear and the scatter, and it changes
+only at the edge that ends cycle 5 of a pass (section 5.3). The memory test
+reads and writes *M* and never applies *O*.
+
 A load or refill reads all 64 rows of the window's column bank in both row
 banks at once. Each bank issues, one a cycle, the lowest row that it has not
 yet requested and that is not pending, on cycles when the bank has no pass
 read and no broadcast in the slice input register. The word is captured two
-cycles after its read, and the window takes its *W* bits. A read that the
-collar refuses is put back and chosen again. The window is complete when
-every row of both banks has been captured. Without passes a load or refill
-takes 70 cycles from its start to the first cycle in which the window can
-be searched.
+cycles after its read, from the bank read register XOR the bank's *O*, and
+the window takes its *W* bits. A read that the collar refuses is put back
+and chosen again. The window is complete when every row of both banks has
+been captured. Without passes a load or refill takes 70 cycles from its
+start to the first cycle in which the window can be searched.
+
+For a pivot on row *r* with pivot word *P* (the 64 bits of *R*\ :sub:`r` in
+the collar's column bank), the targets *T*\ :sub:`b` of row bank *b* are the
+rows of that bank set in the pivot column, other than *r*, and
+*t*\ :sub:`b` is their number. A bank with *t*\ :sub:`b` of 32 or less
+writes *M* ^ *P* to the rows of *T*\ :sub:`b`. A bank with *t*\ :sub:`b`
+above 32 runs complemented: its *O* takes *O* ^ *P*, and it writes *M* ^ *P*
+to the 64 - *t*\ :sub:`b` rows that are not in *T*\ :sub:`b`, the pivot row
+and the rows at or above ``ROWS`` included. A row outside *T*\ :sub:`b`
+then takes *P* twice and keeps its value, and a target takes it once, from
+*O*. The rows that a bank writes are its written set *W*\ :sub:`b`, which
+is *T*\ :sub:`b` or its complement, and the pass length is
+
+   *L* = max over *b* of min(*t*\ :sub:`b`, 64 - *t*\ :sub:`b`), at most 32.
 
 Refills run while other slices own the loop, and the following rules keep a
-window consistent with the macros:
+window consistent with the macros. Rules 2 and 3 use the targets
+*T*\ :sub:`b`, whatever a bank writes.
 
-1. A target row is pending from cycle 3 of its pass until the cycle that
-   presents its write, and a refill never reads a pending row. A row read
-   after its write is current.
+1. A row of a written set is pending from cycle 3 of its pass until the
+   cycle that presents its write, and a refill never reads a pending row. A
+   row read after its write is current. The targets of a complemented bank
+   are never written and never pending.
 2. A window that is complete when a broadcast reaches it is updated in
    cycle 3: each cached column with bit *r* set is XORed with the targets.
 3. A window still loading when the broadcast reaches it is updated in
-   cycle 5 from the pivot word, which is then in the bank's read register:
-   each cached column whose bit in the pivot word is set is XORed with the
-   targets among the rows captured by then.
+   cycle 5 from the pivot word, which then passes from the bank read
+   register through the XOR with the old *O*: each cached column whose bit
+   in the pivot word is set is XORed with the targets among the rows
+   captured by then.
 4. No refill read is granted in cycle 3, so no row is captured in cycle 5,
-   while that update is applied. Rows captured from cycle 6 on are either not
-   targets or were read after their write.
+   while that update is applied. A row captured from cycle 6 on is current.
+   It is either outside the written sets and the targets, or a written row
+   read after its write, or a target of a complemented bank, whose new *O*
+   already holds *P*. A complemented bank with nothing to write can grant a
+   refill read in cycle 4, and its capture in cycle 6 is of this last kind.
 
 5.2 Search
 ----------
@@ -307,9 +341,12 @@ soon as the window is ready.
 
 A window is ready when it is complete, no cycle-5 update is pending, no
 broadcast is in the input register, and at least two cycles have passed
-since its last change (an update or a captured row). The head popcounts are
-registered two cycles behind the vectors, so the window can be searched
-from the third cycle after a change.
+since its last change (an update or a captured row). The head column's
+popcounts in both row banks are registered two cycles behind the vectors,
+with the pass length and complement flags that follow from them for a pivot
+in either bank, so the window can be searched from the third cycle after a
+change. Cycle 0 then only selects ``own_len`` and ``own_comp`` by the bank
+of the row found.
 
 After a dependent at *p* with *p* mod 8 < 7, the owner searches *p* + 1 in
 the next cycle without a new ``bc_search``. A run ends at a pivot, at the end
@@ -318,39 +355,57 @@ of the block of eight, or at ``ctl_stop``.
 5.3 Pivot pass
 --------------
 
-For a pivot on row *r* with column *v*, the targets are the rows set in *v*
-other than *r*. The pass length *L* is the larger count of targets in the
-two row banks, computed by the hub from ``own_count0``, ``own_count1`` and
-the row. Every collar of every slice runs the same pass on the same rows, as
-in the next table. Cycle *n* ends at the edge that registers its result.
+The owner slice gives the pass length *L* and the complement flags of a
+pivot with its result (``own_len``, ``own_comp``). The hub registers the
+flags with the broadcast (``bc_comp``) and times the pass from *L*. Every
+collar of every slice runs the same pass on the same rows, as in the next
+table. Cycle *n* ends at the edge that registers its result.
 
 ==========  ==============  =====================================================
 Cycle       Place           Action
 ==========  ==============  =====================================================
 0           Owner slice     Masked 128-bit find-first, registered at ``own_*``
-1           Hub             OR of the slices, *L* computed, broadcast register
-                            (``bc_*``)
+                            with *L* and the flags for the bank of the row
+1           Hub             OR of the slices, broadcast register (``bc_*``),
+                            *L* registered for the timer
 2           Every slice     Input register takes the broadcast
-3           Every slice     Targets marked pending, pivoted row recorded,
-                            complete windows updated, target sequencers
-                            loaded, pivot row read in its bank, refill reads
-                            held off in both banks
-4           Collar          Pivot word taken into the bank read register
-4 + *i*     Collar          Target *i* read, *i* = 0 to *L* - 1, in ascending
-                            row order in each bank
-5           Collar, slice   Pivot word copied to the collar's pivot register;
-                            loading windows updated from it
-5 + *i*     Collar          Target *i* word taken into the bank read
+3           Every slice     Written rows marked pending, pivoted row recorded,
+                            complete windows updated, row sequencers loaded
+                            with the written sets, pivot row read in its
+                            bank, refill reads held off in both banks
+4           Collar          Stored pivot row *M*\ :sub:`r` taken into the bank
+                            read register
+4 + *i*     Collar          Written row *i* of each bank read, in ascending
+                            row order, *i* up to *L* - 1 at most
+5           Collar, slice   Bank read register XOR the bank's *O* taken into
+                            the collar's pivot register as *P*; loading
+                            windows updated from *P*; *O* of each
+                            complemented bank changes at the edge ending the
+                            cycle
+5 + *i*     Collar          Stored word of row *i* taken into the bank read
                             register, no logic before the flop
-6 + *i*     Collar          Word XOR pivot word into the write register
+6 + *i*     Collar          Word XOR *P* into the write register
 7 + *i*     Collar          Write with all-ones mask, taken at the edge
                             ending the cycle
 ==========  ==============  =====================================================
 
+At the edge that ends cycle 5, a complemented pivot bank loads *O* from its
+read register, which holds *M*\ :sub:`r`, because *O* ^ *P* =
+*M*\ :sub:`r`. A complemented bank of the other row bank loads *O* ^ *P*,
+with *P* the value entering the pivot register in the same cycle. A bank
+that is not complemented keeps its *O*. Refill captures up to cycle 4 apply
+the old *O* and are corrected by the cycle-5 update of a loading window
+(section 5.1, rule 3). No capture falls in cycle 5, and captures from
+cycle 6 on apply the new *O*. The pass write is always the stored word
+read in the pass XOR *P*, whatever *O* holds.
+
 The first write in every slice, the farthest included, is presented in
-cycle 7 and taken at the edge that ends it, within the nine cycles allowed
-from the start of the search. The last write of the pass is in cycle
-*L* + 6.
+cycle 7 in each bank that writes, and taken at the edge that ends it, within
+the nine cycles allowed from the start of the search. A bank with nothing to
+write (*t*\ :sub:`b` of 0 or 64) makes no write. The last write of the
+pass is in cycle *L* + 6. Assertions check that no bank writes more than 32
+rows in a pass and that the first write of a bank that writes comes in
+cycle 7.
 
 5.4 Next search
 ---------------
@@ -370,7 +425,8 @@ Pivot, *L* of 0 or 1               6                Window of the next owner rea
                                                     after the cycle-3 update
 =================================  ===============  ================================
 
-After a pivot, the next pivot row read comes in cycle *L* + 7 or later, after
+A pivot step takes at most 36 cycles, because *L* is at most 32. After a
+pivot, the next pivot row read comes in cycle *L* + 7 or later, after
 the last write in cycle *L* + 6, so a collar never holds two passes and never
 reads and writes one word in the same cycle. For *L* of 0 or 1 the hub
 raises ``bc_search`` earlier, but the search waits until the next owner's
@@ -408,11 +464,11 @@ with *I*, *P*, *S*, *C* and *G* from section 3. The elimination phase is
 
 where 74 covers the hub start, the first window load and the phase change,
 *R* is the time that searches wait for refills, and *t* is the time after the
-last step until the last pass and pivot table write are done (at most 73
-cycles measured, after a 64-row pass). The model's bound
-(``cycle_bound`` in the reference model) has the same form but uses the
-planning figures (prefix 520, scoring 160, egress 140, *L* + 4 for every
-pivot) and no refill wait. The next table compares the step costs, taken
+last step until the last pass and pivot table write are done (at most
+*L* + 9 cycles for a last pass of *L* rows). The model's bound
+(``cycle_bound`` in the reference model) has the same form and uses the
+same costs, with the refill waits counted step by step (Crescentmoon-OSD
+reference model, section 4). The next table compares the step costs, taken
 from the pass lengths that the hub computed, with the measured decode
 cycles of the bench runs ``+test=workload +seed=1`` and
 ``+test=heavy +seed=1``.
@@ -439,32 +495,86 @@ block began, while a block of eight dependents takes only 10 cycles, so four
 blocks of dependents take about 77 cycles instead of 40. Across the 112
 blocks of dependents of a late-rank window this adds about 1,030 cycles.
 
-For a full-rank window of column weight five whose rank is reached at its
-last column, every one of the 1,024 positions is searched: 128 pivots and
-896 dependents. The fixed phases give *I* + *P* = 2,569, *S* = 2,067 while no
-slice holds the scatter, 74 + *t* at most 147, *C* = 198, and *G* at most
-403 (two flips, 128 rows and 15 group steps). The dependents cost at most
-1,120 cycles by the step table and about 1,036 more in refill waits, and
-each pivot costs *L* + 4, or 6 when *L* is 0 or 1. So
+The worst window is a full-rank window of column weight five whose rank is
+reached at its last column. Every one of its 1,024 positions is searched,
+128 pivots and 896 dependents, and its terms are bounded as follows.
 
-   *T* <= 8,052 + sum of *L* + 2 *N*
+Scatter
+   The scatter issues in original order through an in-order queue, so only
+   the slice of the list at its head can hold it, one slice at a time. A
+   slice holds 256 columns and writes up to five rows of a list through one
+   row-bank port: 1,280 writes against 512 cycles of issue. Its queue takes
+   ten lists (50 writes) ahead, which drain while the next slice is served,
+   so one run holds the scatter for 1,280 - 512 - 50 = 718 cycles (718 were
+   measured in the one-slice window). A slice whose columns come in several
+   runs loses the 50 cycles in each, so one run a slice is the worst, and
+   *S* <= 2,067 + 4 x 718 = 4,939.
 
-where *N* counts the passes of 0 or 1 rows. This gives 9,415 for the
-late-rank workload window (9,151 measured) and 14,104 for the long-pass
-window (13,974 measured). The limit of 15,000 cycles holds while the passes
-of the whole elimination total at most about 6,900 rows. Every window measured meets it. A pass holds at most 64 rows, so a
-window whose 128 passes all approach 64 rows (8,192 in all) could take up to
-about 16,250 cycles. Such a window is not in the tests and the bound is not
-met for it. Refill waits behind long passes in the same bank, and a scatter
-held by one slice (718 cycles more in the one-slice window), add to the
-figure above and were measured only in the windows of the table.
+Pivots
+   The first pivot column has at most four targets, and a later one at most
+   four more than all pivots before it together. *L* is therefore at most 4,
+   8 and 16 for the first three pivots and 32 for the other 125, the sum of
+   *L* is at most 4,028, and the pivot steps cost at most
+   4,028 + 4 x 128 = 4,540 cycles.
+
+Dependents and refill waits
+   A refill of slice *s* starts at the search of the last column of its
+   block. Every pass holds refill reads off from its cycle 2 to its cycle
+   *L* + 3, so a pivot step leaves two read cycles to the refill, and a
+   dependent step all of its cycles. The bound lets *s* search its next
+   block 8 cycles after the 64th read cycle, which is 71 cycles after the
+   start without passes, one more than measured. With that figure the
+   reference model's waits are at or above the measured *R* of every
+   window in the table above.
+
+   The decode time is then the length of a chain of steps and refills. A
+   refill in the chain starts at the last step of one block of *s* and ends
+   at its next block, across the three blocks of the other slices. It
+   exceeds the steps that it spans by 71 - *d* - *D* - 2 *P*, where *D* and
+   *P* are the dependent cost and the pivots of those three blocks, and *d*
+   is 3 when the refill starts at a dependent and 2 at a pivot. A chain
+   holds at most 31 refills, one for each window after the first. The
+   dependent costs of the 93 blocks that they span cancel, so dependents and
+   waits together cost at most the dependent cost of the other 35 blocks
+   plus 71 - *d* for each refill. This is largest with all 128 pivots in
+   those 35 blocks and every one of them but the last ending in a
+   dependent, because a block that ends in a pivot gives its refill one
+   cycle and loses two. The 35 blocks then cost 152 + 2 x 34 = 220 cycles
+   and the refills 31 x 68 = 2,108, so dependents and waits come to at most
+   2,328 cycles.
+
+Tail
+   The last pass holds at most 32 rows, so *t* <= 41.
+
+The terms are summed in the next table.
+
+==================================================  ==========
+Term                                                Cycles
+==================================================  ==========
+Ingress *I*                                         2,055
+Prefix *P*                                          260
+Scatter *S*, four held runs                         4,939
+Hub start and first window load                     74
+Pivot steps, 128                                    4,540
+Dependent steps and refill waits, 896 dependents    2,328
+Tail *t*                                            41
+Scoring *C*                                         198
+Egress *G*, 130 beats                               134
+Total                                               14,569
+==================================================  ==========
+
+The worst window decodes in at most 14,569 cycles, 431 cycles (2.9 %) under
+the limit of 15,000. The held scatter (2,872 cycles over the unheld
+2,067) and the refill waits are the largest terms that depend on the
+window.
 
 5.7 Window depth
 ----------------
 
 ``WINDOW_DEPTH`` is 8, because at 4 each slice refills in the middle of its
 own block and the late-rank window takes 16,917 cycles, while 8 meets the
-limit in every measured window (Window depth choice, section 1).
+limit in every measured window and in the bound of section 5.6 (Window
+depth choice, section 1).
 
 6 Reset
 =======
@@ -474,10 +584,11 @@ distributed as a synchronous reset, registered once more at each slice
 input. Reset returns all control state to its reset value: the phase
 sequencer, the register file (``CONFIG``, ``ERROR``, ``MAT_ADDR`` and the
 holding flag, counters, results and test results), the stream, sort, hub,
-score and egress control, the slice control and the memory test. Memory
-contents and data registers (syndrome, dependents, queues, window vectors)
-are not reset, because each is written before it is read. The histogram is
-cleared by the 256-cycle clear that follows every reset. ``bp_ready``,
+score and egress control, the slice control, the offset words of the row
+banks and the memory test. Memory contents and data registers (syndrome,
+dependents, queues, window vectors) are not reset, because each is written
+before it is read. The histogram is cleared by the 128-cycle clear that
+follows every reset. ``bp_ready``,
 ``corr_valid`` and ``reg_ack`` are ANDed with the synchronized reset after
 their flops, and every clock gate is open while reset is asserted.
 
@@ -531,7 +642,10 @@ after the floorplan (Crescentmoon-OSD floorplan and clocks, section 4).
 The memory test runs a March C- at speed on all 36 macros in parallel, with
 two mask elements on the 64x64 macros, and gives each macro its own result.
 A macro input passes exactly one test multiplexer, in the wrapper, and read
-data goes straight to its first flop. The algorithm, engines, run time and
+data goes straight to its first flop. The test writes and reads the stored
+word *M* of a slice macro and never applies the offset word *O*, so no
+XOR lies on the compare path. The test covers all 256 histogram words, though the
+design uses words 0 to 127 only. The algorithm, engines, run time and
 fault injection are given in the memory test document (Crescentmoon-OSD
 memory test).
 

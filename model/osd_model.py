@@ -10,6 +10,8 @@ SLICES = 4
 BLOCK = 8
 BANK_ROWS = 64
 BANK_COLUMNS = 64
+BANK_MASK = (1 << BANK_ROWS) - 1
+HALF_BANK = BANK_ROWS // 2
 HELD_LIMIT = 8
 SYNDROME_BEATS = 2
 LLRS_PER_BEAT = 8
@@ -31,14 +33,27 @@ ERROR_STREAM_LONG = 1 << 5
 # ------------------------------------------------------------------------------
 
 INGRESS_CYCLES_PER_KEY = 2
-PREFIX_CYCLES = 520
+INGRESS_EXTRA_CYCLES = 7
+PREFIX_CYCLES = 260
 SCATTER_CYCLES_PER_COLUMN = 2
-WINDOW_LOAD_CYCLES = 70
+SCATTER_EXTRA_CYCLES = 19
+START_CYCLES = 74
 PIVOT_OVERHEAD_CYCLES = 4
+SHORT_PIVOT_CYCLES = 6
 DEPENDENT_CYCLES = 1
 BLOCK_END_DEPENDENT_CYCLES = 3
-SCORING_CYCLES = 160
-EGRESS_CYCLES = 140
+TAIL_CYCLES = 9
+SCORING_CYCLES = 198
+EGRESS_CYCLES = 4
+WINDOWS_PER_SLICE = 32
+
+# Refill reads are held off from cycle 2 to cycle L + 3 of every pass. The
+# search follows 8 cycles after the 64th read, one more than measured, so the
+# waits stay at or above those measured.
+REFILL_READS = BANK_ROWS
+REFILL_HOLD_FIRST = 2
+REFILL_HOLD_EXTRA = 3
+REFILL_SEARCH_DELAY = 8
 
 
 def popcount(value):
@@ -131,8 +146,8 @@ class Step:
     pivot: bool
     row: int
     column: int
-    count0: int
-    count1: int
+    targets: tuple
+    complement: tuple
     length: int
 
 
@@ -162,9 +177,25 @@ class Decode:
 # Elimination
 # ------------------------------------------------------------------------------
 
-def pass_length(column, row):
+def bank_targets(column, row):
     targets = column & ~(1 << row)
-    return max(popcount(targets & ((1 << BANK_ROWS) - 1)), popcount(targets >> BANK_ROWS))
+    return targets & BANK_MASK, (targets >> BANK_ROWS) & BANK_MASK
+
+
+def written_rows(column, row):
+    """Row masks written in each bank, and the complement flags, for a pivot on row."""
+    written = []
+    complement = []
+    for targets in bank_targets(column, row):
+        flipped = popcount(targets) > HALF_BANK
+        complement.append(flipped)
+        written.append(~targets & BANK_MASK if flipped else targets)
+    return tuple(written), tuple(complement)
+
+
+def pass_length(column, row):
+    written, _ = written_rows(column, row)
+    return max(popcount(rows) for rows in written)
 
 
 def eliminate(window, order):
@@ -179,15 +210,15 @@ def eliminate(window, order):
 
     for position, original in enumerate(order):
         column = vectors[position]
-        count0 = popcount(column & ((1 << BANK_ROWS) - 1))
-        count1 = popcount(column >> BANK_ROWS)
         free = column & ~pivoted & mask
 
         if free:
             row = lowest_bit(free)
             targets = column & ~(1 << row)
+            counts = tuple(popcount(bank) for bank in bank_targets(column, row))
+            _, complement = written_rows(column, row)
             length = pass_length(column, row)
-            steps.append(Step(position, original, True, row, column, count0, count1, length))
+            steps.append(Step(position, original, True, row, column, counts, complement, length))
 
             # Gauss-Jordan update of every later column and the syndrome
             for later in range(position + 1, len(vectors)):
@@ -199,7 +230,7 @@ def eliminate(window, order):
             pivot_column[row] = original
             rank += 1
         else:
-            steps.append(Step(position, original, False, 0, column, count0, count1, 0))
+            steps.append(Step(position, original, False, 0, column, (0, 0), (False, False), 0))
             if len(dependents) < HELD_LIMIT:
                 dependents.append((original, column))
 
@@ -379,32 +410,75 @@ def scatter_cycles(window, order):
         writes = max(low, len(detectors) - low)
         slice_free[slice_number] = start + writes
         issue = start + SCATTER_CYCLES_PER_COLUMN
-    return max([issue] + slice_free)
+    return max([issue] + slice_free) + SCATTER_EXTRA_CYCLES
+
+
+def step_cost(step):
+    if step.pivot:
+        if step.length >= 2:
+            return step.length + PIVOT_OVERHEAD_CYCLES
+        return SHORT_PIVOT_CYCLES
+    if step.position % BLOCK == BLOCK - 1:
+        return BLOCK_END_DEPENDENT_CYCLES
+    return DEPENDENT_CYCLES
+
+
+def refill_ready(start, holds):
+    """First cycle in which a refill started at start lets its slice search."""
+    cycle = start
+    reads = 0
+    for first, last in sorted(holds):
+        if last < cycle:
+            continue
+        free = max(0, first - cycle)
+        if reads + free >= REFILL_READS:
+            break
+        reads += free
+        cycle = last + 1
+    return cycle + REFILL_READS - reads - 1 + REFILL_SEARCH_DELAY
 
 
 def elimination_cycles(steps):
-    cycles = 0
+    """Step costs and refill waits from the first search to the end of the last step."""
+    now = 0
+    costs = 0
+    waits = 0
+    holds = []
+    refills = {}
     for step in steps:
+        slice_number, local = place(step.position)
+        if step.position % BLOCK == 0 and slice_number in refills:
+            ready = refill_ready(refills.pop(slice_number), holds)
+            if ready > now:
+                waits += ready - now
+                now = ready
         if step.pivot:
-            cycles += step.length + PIVOT_OVERHEAD_CYCLES
-        elif step.position % BLOCK == BLOCK - 1:
-            cycles += BLOCK_END_DEPENDENT_CYCLES
-        else:
-            cycles += DEPENDENT_CYCLES
-    return cycles
+            holds.append((now + REFILL_HOLD_FIRST, now + step.length + REFILL_HOLD_EXTRA))
+            oldest = min(refills.values(), default=now)
+            holds = [hold for hold in holds if hold[1] >= oldest]
+        last_of_window = step.position % BLOCK == BLOCK - 1
+        if last_of_window and local // BLOCK < WINDOWS_PER_SLICE - 1:
+            refills[slice_number] = now
+        cost = step_cost(step)
+        costs += cost
+        now += cost
+    return costs, waits
 
 
 def cycle_bound(window, result):
+    costs, waits = elimination_cycles(result.steps)
+    pivots = [step for step in result.steps if step.pivot]
+    tail = TAIL_CYCLES + pivots[-1].length if pivots else 0
     phases = {
-        "ingress": INGRESS_CYCLES_PER_KEY * window.columns + SYNDROME_BEATS,
+        "ingress": INGRESS_CYCLES_PER_KEY * window.columns + INGRESS_EXTRA_CYCLES,
         "prefix": PREFIX_CYCLES,
         "scatter": scatter_cycles(window, result.order),
-        "load": WINDOW_LOAD_CYCLES,
-        "elimination": elimination_cycles(result.steps),
+        "elimination": START_CYCLES + costs + waits + tail,
         "scoring": SCORING_CYCLES,
         "egress": EGRESS_CYCLES + len(result.beats),
     }
     phases["total"] = sum(phases.values())
+    phases.update({"steps": costs, "waits": waits, "tail": tail})
     return phases
 
 

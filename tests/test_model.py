@@ -4,6 +4,7 @@
 
 import filecmp
 import os
+import random
 import sys
 import tempfile
 import unittest
@@ -47,8 +48,9 @@ def window_of(rows, columns, llrs, syndrome_rows):
 #   {d0,d1}   sT {0,1}    solution c5 c0 c1 c4     score  4
 # Every other candidate names d2 to d7 and is invalid.
 # Beats 0x0001 0x0004 0x8003, RESULT 0x00000204, SCORE 0x0003FFFF.
-# Bound: ingress 14, prefix 520, scatter 12, load 70, elimination 5+5+1+5+1+6 = 23,
-# scoring 160, egress 143, total 942.
+# Bound: ingress 19, prefix 260, scatter 12 + 19 = 31, elimination 74 + steps
+# 6+6+1+6+1+6 = 26 (passes of one row cost 6) + tail 9 + 2 = 111, scoring 198,
+# egress 4 + 3 = 7, total 626.
 
 HAND_COLUMNS = [[0, 3], [0, 1], [1], [2, 3], [1, 2], [0, 2]]
 HAND_LLRS = [10, -3, 10, 5, -3, 0]
@@ -85,9 +87,132 @@ class HandWorked(unittest.TestCase):
 
     def test_bound(self):
         bound = model.cycle_bound(self.window, self.result)
-        self.assertEqual(bound["elimination"], 23)
-        self.assertEqual(bound["scatter"], 12)
-        self.assertEqual(bound["total"], 942)
+        self.assertEqual((bound["steps"], bound["waits"], bound["tail"]), (26, 0, 11))
+        self.assertEqual(bound["elimination"], 111)
+        self.assertEqual(bound["scatter"], 31)
+        self.assertEqual(bound["total"], 626)
+
+
+# ------------------------------------------------------------------------------
+# Complement passes and pass length
+# ------------------------------------------------------------------------------
+
+def vector(rows):
+    return sum(1 << row for row in rows)
+
+
+def pivot_step(position, length):
+    return model.Step(position, position, True, 0, 0, (0, 0), (False, False), length)
+
+
+def dependent_step(position):
+    return model.Step(position, position, False, 0, 0, (0, 0), (False, False), 0)
+
+
+class ComplementPass(unittest.TestCase):
+    # Column rows, pivot row; targets per bank, complement flags and L, worked by hand
+    CASES = [
+        (range(0, 40), 0, (39, 0), (True, False), 25),
+        (range(0, 33), 0, (32, 0), (False, False), 32),
+        (range(0, 34), 0, (33, 0), (True, False), 31),
+        (list(range(0, 64)) + [64], 64, (64, 0), (True, False), 0),
+        (range(0, 128), 5, (63, 64), (True, True), 1),
+        (list(range(1, 4)) + list(range(64, 111)), 1, (2, 47), (False, True), 17),
+        ([3, 70, 71], 3, (0, 2), (False, False), 2),
+    ]
+
+    def test_hand_lengths(self):
+        for rows, row, counts, flags, length in self.CASES:
+            column = vector(rows)
+            written, complement = model.written_rows(column, row)
+            targets = tuple(model.popcount(bank) for bank in model.bank_targets(column, row))
+            self.assertEqual((targets, complement, model.pass_length(column, row)),
+                             (counts, flags, length), f"pivot row {row}")
+
+    def test_written_sets(self):
+        rng = random.Random(12)
+        for _ in range(2000):
+            column = rng.getrandbits(model.ROW_LIMIT) | (1 << rng.randrange(model.ROW_LIMIT))
+            row = rng.choice([bit for bit in range(model.ROW_LIMIT) if column >> bit & 1])
+            written, complement = model.written_rows(column, row)
+            for bank, targets in enumerate(model.bank_targets(column, row)):
+                expected = ~targets & model.BANK_MASK if complement[bank] else targets
+                self.assertEqual(written[bank], expected)
+                self.assertLessEqual(model.popcount(written[bank]), model.HALF_BANK)
+            self.assertEqual(model.pass_length(column, row), max(map(model.popcount, written)))
+
+    def test_offset_words(self):
+        # One column bank of 128 rows as stored words and offsets, against
+        # plain row additions. Dense columns make many banks complemented.
+        rng = random.Random(7)
+        rows = [rng.getrandbits(model.BANK_COLUMNS) for _ in range(model.ROW_LIMIT)]
+        stored = list(rows)
+        offset = [0, 0]
+        complemented = 0
+        for bit in rng.sample(range(model.BANK_COLUMNS), 40):
+            column = sum(((rows[row] >> bit) & 1) << row for row in range(model.ROW_LIMIT))
+            if not column:
+                continue
+            pivot_row = rng.choice([row for row in range(model.ROW_LIMIT) if column >> row & 1])
+            pivot_word = rows[pivot_row]
+            for row in range(model.ROW_LIMIT):
+                if column >> row & 1 and row != pivot_row:
+                    rows[row] ^= pivot_word
+
+            written, complement = model.written_rows(column, pivot_row)
+            for bank in range(2):
+                for index in range(model.BANK_ROWS):
+                    if written[bank] >> index & 1:
+                        stored[model.BANK_ROWS * bank + index] ^= pivot_word
+                if complement[bank]:
+                    offset[bank] ^= pivot_word
+                    complemented += 1
+            for row in range(model.ROW_LIMIT):
+                self.assertEqual(stored[row] ^ offset[row // model.BANK_ROWS], rows[row])
+        self.assertGreater(complemented, 10)
+
+    def test_step_costs(self):
+        steps = [pivot_step(0, 25), pivot_step(1, 1), pivot_step(2, 0), dependent_step(3), dependent_step(7)]
+        self.assertEqual([model.step_cost(step) for step in steps], [29, 6, 6, 1, 3])
+
+
+class WorstBound(unittest.TestCase):
+    # Largest passes for 128 pivots of weight-five columns: 4, 8, 16, then 32
+    LENGTHS = [4, 8, 16] + [32] * 125
+
+    def elimination(self, pivot_positions):
+        steps = []
+        lengths = iter(self.LENGTHS)
+        for position in range(model.COLUMN_LIMIT):
+            if position in pivot_positions:
+                steps.append(pivot_step(position, next(lengths)))
+            else:
+                steps.append(dependent_step(position))
+        return model.elimination_cycles(steps)
+
+    def test_arrangements(self):
+        last = model.COLUMN_LIMIT - 1
+        arrangements = [
+            set(range(model.COLUMN_LIMIT - 128, model.COLUMN_LIMIT)),
+            {8 * block + 7 for block in range(128)},
+            {8 * block for block in range(127)} | {last},
+            {8 * block + offset for block in range(0, 128, 8) for offset in range(8)} - {0} | {last},
+        ]
+        rng = random.Random(3)
+        for _ in range(20):
+            arrangements.append(set(rng.sample(range(last), 127)) | {last})
+        for pivots in arrangements:
+            costs, waits = self.elimination(pivots)
+            pivot_costs = sum(length + model.PIVOT_OVERHEAD_CYCLES for length in self.LENGTHS)
+            self.assertEqual(pivot_costs, 4540)
+            self.assertLessEqual(costs - pivot_costs + waits, 2328)
+
+    def test_total(self):
+        # Specification terms of the worst window: scatter 2,067 + 4 x 718
+        terms = [2055, 260, 2067 + 4 * 718, model.START_CYCLES, 4540, 2328,
+                 model.TAIL_CYCLES + 32, model.SCORING_CYCLES, model.EGRESS_CYCLES + 130]
+        self.assertEqual(sum(terms), 14569)
+        self.assertLess(sum(terms), 15000)
 
 
 # ------------------------------------------------------------------------------
