@@ -30,6 +30,8 @@ class CaseFile:
         self.lists = [None] * model.COLUMN_LIMIT
         self.bounds = []
         self.windows = 0
+        self.properties = []
+        self.notes = []
 
     def load(self, lists, columns):
         changed = [index for index in range(columns) if self.lists[index] != lists[index]]
@@ -63,6 +65,10 @@ class CaseFile:
         self.bounds.append((self.windows, label, result, bound))
         self.windows += 1
         return result
+
+    def expect(self, window, kind, positions, label, **expected):
+        """Records a property of one window that check_case confirms from the written file."""
+        self.properties.append((window, kind, list(positions), label, expected))
 
     def text(self):
         words = self.words + [tag_word(model.TAG_END)]
@@ -415,6 +421,351 @@ def row_limit_window(rng, rows, extra=12):
 
 
 # ------------------------------------------------------------------------------
+# Complement passes
+# ------------------------------------------------------------------------------
+
+BANK_MASK = (1 << model.BANK_ROWS) - 1
+HALF_BANK = model.BANK_ROWS // 2
+
+
+def bank_targets(step):
+    targets = step.column & ~(1 << step.row)
+    return model.popcount(targets & BANK_MASK), model.popcount(targets >> model.BANK_ROWS)
+
+
+def pass_shape(step):
+    """Targets per row bank, complement flags and the pass length of a pivot step."""
+    counts = bank_targets(step)
+    flags = tuple(count > HALF_BANK for count in counts)
+    length = max(min(count, model.BANK_ROWS - count) for count in counts)
+    return counts, flags, length
+
+
+def pivot_numbers(result):
+    numbers = {}
+    for step in result.steps:
+        if step.pivot:
+            numbers[step.position] = len(numbers)
+    return numbers
+
+
+def describe_pass(step, number):
+    (count0, count1), (flag0, flag1), length = pass_shape(step)
+    slice_number = model.place(step.position)[0]
+    complemented = {(False, False): "none", (True, False): "bank 0", (False, True): "bank 1",
+                    (True, True): "banks 0 and 1"}[(flag0, flag1)]
+    return (f"step {step.position} (pivot {number}, slice {slice_number}) row {step.row} "
+            f"(bank {step.row // model.BANK_ROWS}): t0 {count0} t1 {count1} complemented {complemented} "
+            f"L {length}")
+
+
+# ------------------------------------------------------------------------------
+# Worst-case window
+# ------------------------------------------------------------------------------
+
+WORST_SEED = 0x5A17
+WORST_SAMPLES = 3000
+WORST_ATTEMPTS = 3
+WORST_BANK_OF_SLICE = (0, 0, 0, 1)
+WORST_SUM_FLOOR = 3800
+
+
+def worst_position(original):
+    """Sorted position of original column j under key (j mod 256) / 8."""
+    return 32 * ((original % 256) // 8) + model.BLOCK * (original // 256) + original % model.BLOCK
+
+
+def bank_pivot_column(rng, reduced, pivoted, samples):
+    """Seeded search for the five rows whose reduced column gives the longest pass."""
+    heavy = sorted(range(model.BANK_ROWS), key=lambda row: -model.popcount(reduced[row]))[:12]
+    best = None
+    for trial in range(samples):
+        if trial % 3 == 0:
+            rows = rng.sample(range(model.BANK_ROWS), 5)
+        elif trial % 3 == 1:
+            rows = rng.sample(heavy, 5)
+        else:
+            rows = rng.sample(heavy, 3)
+            rows += rng.sample([row for row in range(model.BANK_ROWS) if row not in rows], 2)
+        vector = 0
+        for row in rows:
+            vector ^= reduced[row]
+        if not vector & ~pivoted:
+            continue
+        count = model.popcount(vector) - 1
+        score = (min(count, model.BANK_ROWS - count), count > HALF_BANK)
+        if best is None or score > best[0]:
+            best = (score, sorted(rows), vector)
+    return best
+
+
+def bank_sequence(rng, count, pivot_indices, samples):
+    """Weight-five columns of one row bank: pivots from the search, dependents from earlier pivots.
+
+    reduced[j] is the reduced form of unit column j, so a column's reduced vector is the XOR of
+    its rows' entries, and a pivot on row r with targets w adds w to every entry with bit r set.
+    """
+    reduced = [1 << row for row in range(model.BANK_ROWS)]
+    pivoted = 0
+    pivots = []
+    columns = []
+    total = 0
+    for index in range(count):
+        if index in pivot_indices:
+            (length, _), rows, vector = bank_pivot_column(rng, reduced, pivoted, samples)
+            free = vector & ~pivoted
+            row = model.lowest_bit(free)
+            targets = vector & ~(1 << row)
+            for entry in range(model.BANK_ROWS):
+                if (reduced[entry] >> row) & 1:
+                    reduced[entry] ^= targets
+            pivoted |= 1 << row
+            pivots.append(rows)
+            columns.append(rows)
+            total += length
+            continue
+
+        # Dependent: three earlier pivot columns with a weight-five sum, else a copy of one
+        rows = None
+        for _ in range(200 if len(pivots) >= 3 else 0):
+            vector = 0
+            for picked in rng.sample(pivots, 3):
+                for row in picked:
+                    vector ^= 1 << row
+            if model.popcount(vector) == 5:
+                rows = [row for row in range(model.BANK_ROWS) if (vector >> row) & 1]
+                break
+        columns.append(rows if rows is not None else list(rng.choice(pivots)))
+    return columns, total
+
+
+def worst_case_window(seed=WORST_SEED, samples=WORST_SAMPLES, attempts=WORST_ATTEMPTS):
+    """Full rank at the last column, weight five, and a held scatter run in every slice.
+
+    Column j has key (j mod 256) / 8, so original columns 256s to 256s + 255 sort into slice s,
+    and all five detectors of a slice's columns lie in one row bank. Bank 1 (slice 3) takes its
+    last pivot at position 1,023.
+    """
+    rng = random.Random(seed)
+    positions = [[], []]
+    for position in range(FULL_COLUMNS):
+        positions[WORST_BANK_OF_SLICE[model.place(position)[0]]].append(position)
+
+    # Pivot places: bank 0 four at the start then every twelfth, bank 1 every fourth and the last
+    pivot_indices = (set(range(4)) | {12 * step for step in range(1, 61)},
+                     {4 * step for step in range(63)} | {len(positions[1]) - 1})
+
+    sorted_lists = [0] * FULL_COLUMNS
+    for bank in range(2):
+        best = None
+        for _ in range(attempts):
+            columns, total = bank_sequence(rng, len(positions[bank]), pivot_indices[bank], samples)
+            if best is None or total > best[1]:
+                best = (columns, total)
+        for position, rows in zip(positions[bank], best[0]):
+            sorted_lists[position] = model.encode_list([model.BANK_ROWS * bank + row for row in rows])
+
+    lists = [0] * FULL_COLUMNS
+    llrs = [0] * FULL_COLUMNS
+    for original in range(FULL_COLUMNS):
+        lists[original] = sorted_lists[worst_position(original)]
+        llrs[original] = (original % 256) // model.BLOCK - 128
+    window = model.Window(FULL_ROWS, FULL_COLUMNS, lists, 0, llrs)
+    window.syndrome = pivot_sum_syndrome(window)
+    return window
+
+
+def worst_case_figures(window, result):
+    pivots = [step for step in result.steps if step.pivot]
+    lengths = [pass_shape(step)[2] for step in pivots]
+    bound = model.cycle_bound(window, result)
+    return {
+        "sum_length": sum(lengths),
+        "long_passes": sum(1 for length in lengths if 30 <= length <= 32),
+        "complemented": sum(1 for step in pivots if any(pass_shape(step)[1])),
+        "steps": bound["steps"],
+        "waits": bound["waits"],
+        "scatter": bound["scatter"],
+        "bound": bound["total"],
+    }
+
+
+# ------------------------------------------------------------------------------
+# Complement windows
+# ------------------------------------------------------------------------------
+
+OTHER_BANK_COUNTS = (32, 33, 63, 64, 44, 54)
+LOADING_FIRST_BLOCK = 12
+
+
+def copies(rng, built, count, pool=None):
+    """Dependents: copies of columns already built, which reduce to one pivoted row."""
+    pool = built if pool is None else pool
+    return [list(rng.choice(pool)) for _ in range(count)]
+
+
+def bank_one_counts_window(rng, columns=160):
+    """Bank 1 filled by a chain, then pivots in bank 0 with t1 of 32, 33, 63, 64 and more.
+
+    After the chain, unit column 64 + k reduces to rows 64 + k to 127, so the list {r, 128 - t}
+    pivots on row r with exactly t targets in bank 1.
+    """
+    built = chain(64, 64)
+    marks = []
+    for row, count in enumerate(OTHER_BANK_COUNTS):
+        marks.append((len(built), count))
+        built.append([row, 2 * model.BANK_ROWS - count])
+    last = len(built)
+    built.append([model.BANK_ROWS])
+    while len(built) < columns:
+        built.append(random_column(rng, model.BANK_ROWS, 3, 5))
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    return arranged_window(rng, FULL_ROWS, sorted_lists, sorted_keys(rng, columns), 4), marks, last
+
+
+def bank_zero_counts_window(rng, columns=160):
+    """Bank 0 filled by a chain and the pivot of row 63, then pivots in bank 1 with t0 of 32, 33, 63, 64.
+
+    Once row 63 is pivoted, unit column 0 reduces to {63}, unit column k to rows 0 to k - 1 and 63,
+    and unit column 63 to all of bank 0.
+    """
+    built = chain(0, 64)
+    built.append([0])
+    marks = []
+    for offset, count in enumerate(OTHER_BANK_COUNTS):
+        row = model.BANK_ROWS + offset
+        marks.append((len(built), count))
+        if count == 64:
+            built.append([row, 63])
+        elif count == 63:
+            built.append([0, 63, row])
+        else:
+            built.append([0, count, row])
+    while len(built) < columns:
+        built.append(random_column(rng, model.BANK_ROWS, 3, 5, pool=list(range(model.BANK_ROWS, FULL_ROWS))))
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    return arranged_window(rng, FULL_ROWS, sorted_lists, sorted_keys(rng, columns), 4), marks
+
+
+def loading_window(rng, columns=256):
+    """Pivots with all 64 rows of bank 1 set and 21 targets in bank 0, each a few steps after the
+    previous block's slice has started a refill, so that slice's window loads across the pass."""
+    built = chain(64, 64) + chain(40, 21)
+    pivots = list(built)
+    places = {8 * block + block % model.BLOCK for block in range(LOADING_FIRST_BLOCK, columns // model.BLOCK)}
+    marks = []
+    row = 0
+    while len(built) < columns:
+        if len(built) in places:
+            marks.append(len(built))
+            built.append([row, 40, model.BANK_ROWS])
+            pivots.append(built[-1])
+            row += 1
+        else:
+            built += copies(rng, built, 1, pivots)
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    return arranged_window(rng, FULL_ROWS, sorted_lists, sorted_keys(rng, columns), 4), marks
+
+
+def unconfigured_window(rng, rows=100, columns=120):
+    """ROWS 100: a chain fills rows 64 to 99, and the complemented passes of bank 1 write rows
+    100 to 127. One list in three names a row at or above ROWS, and the syndrome sets such rows."""
+    built = chain(64, rows - 64)
+    marks = [len(built), len(built) + 1, len(built) + 2]
+    built += [[0, 64], [1, 67], [64]]
+    while len(built) < columns:
+        built.append(random_column(rng, model.BANK_ROWS, 2, 4))
+    for index, detectors in enumerate(built):
+        if index % 3 == 0 and len(detectors) < 5:
+            detectors.append(rng.randrange(rows, FULL_ROWS))
+    sorted_lists = [model.encode_list(detectors) for detectors in built]
+    lists, llrs = arrange(rng, sorted_lists, sorted_keys(rng, columns))
+    syndrome = error_syndrome(rng, rows, lists, llrs, 3) | (rng.getrandbits(FULL_ROWS) & ~model.row_mask(rows))
+    return model.Window(rows, columns, lists, syndrome, llrs), marks
+
+
+def small_rank_window(rng, rows=40, columns=60):
+    """ROWS 40: a chain over rows 0 to 39, then the pivot of row 39 with 39 targets, which writes
+    the pivot row and the unconfigured rows 40 to 63. Full rank comes at position 39."""
+    built = chain(0, rows) + [[0]]
+    while len(built) < columns:
+        detectors = random_column(rng, rows, 2, 4)
+        if len(built) % 2 == 0:
+            detectors.append(rng.randrange(rows, FULL_ROWS))
+        built.append(detectors)
+    sorted_lists = [model.encode_list(detectors) for detectors in built]
+    lists, llrs = arrange(rng, sorted_lists, sorted_keys(rng, columns))
+    syndrome = error_syndrome(rng, rows, lists, llrs, 3) | (rng.getrandbits(FULL_ROWS) & ~model.row_mask(rows))
+    return model.Window(rows, columns, lists, syndrome, llrs), rows
+
+
+def both_banks_window(rng, columns=136):
+    """Chains in both banks taken in turn, then one pivot with t0 63 and t1 64 as the last pivot,
+    so both banks end the window complemented. The rest are dependents."""
+    low = chain(0, 64)
+    high = chain(64, 64)
+    built = [rows for pair in zip(low, high) for rows in pair]
+    last = len(built)
+    built.append([0, model.BANK_ROWS])
+    built += copies(rng, built[:last], columns - len(built))
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    return arranged_window(rng, FULL_ROWS, sorted_lists, sorted_keys(rng, columns), 3), last
+
+
+def shared_word_keys(rng, columns):
+    """Keys in beats of eight: 2i and 2i + 1 side by side, runs of one key, and the end keys."""
+    keys = []
+    while len(keys) < columns:
+        pair = 2 * rng.randrange(128)
+        pattern = (len(keys) // model.LLRS_PER_BEAT) % 6
+        if pattern == 0:
+            keys += [pair, pair + 1] * 4
+        elif pattern == 1:
+            keys += [pair + 1, pair] * 4
+        elif pattern == 2:
+            keys += [pair, pair, pair + 1, pair + 1] * 2
+        elif pattern == 3:
+            keys += [pair] * 16 + [pair + 1] * 8
+        elif pattern == 4:
+            keys += [pair + 1] * 3 + [pair] * 5
+        else:
+            keys += [0, 1, 255, 254, 1, 0, 254, 255]
+    return keys[:columns]
+
+
+def one_word_keys(rng, columns):
+    """Every key is 2i or 2i + 1, in runs of 1 to 24 that alternate."""
+    pair = 2 * rng.randrange(128)
+    keys = []
+    key = pair
+    while len(keys) < columns:
+        keys += [key] * rng.randint(1, 24)
+        key ^= 1
+    return keys[:columns]
+
+
+def keyed_window(rng, keys, rows=FULL_ROWS):
+    columns = len(keys)
+    lists = padded(random_lists(rng, rows, columns))
+    llrs = [key - 128 for key in keys]
+    syndrome = error_syndrome(rng, rows, lists, llrs, 4)
+    return model.Window(rows, columns, lists, syndrome, llrs)
+
+
+def key_figures(llrs):
+    keys = [model.sort_key(llr) for llr in llrs]
+    shared = 0
+    for first in range(0, len(keys), model.LLRS_PER_BEAT):
+        beat = keys[first:first + model.LLRS_PER_BEAT]
+        shared += sum(1 for left, right in zip(beat, beat[1:]) if left != right and left // 2 == right // 2)
+    run = longest = 1
+    for left, right in zip(keys, keys[1:]):
+        run = run + 1 if left == right else 1
+        longest = max(longest, run)
+    return shared, longest
+
+
+# ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
 
@@ -435,6 +786,18 @@ def workload():
     case.add("full random", random_window(rng, FULL_ROWS, FULL_COLUMNS, faults=6, llr_low=-128))
     case.add("tied weight five", tied_weight_five_window(rng))
     case.add("full faults and noise", fault_window(rng, FULL_ROWS, FULL_COLUMNS, 6, noise_low=-20))
+
+    # Long passes and held scatter runs, built from a seed of its own
+    window = worst_case_window()
+    number = case.windows
+    result = case.add("worst case", window)
+    figures = worst_case_figures(window, result)
+    case.expect(number, "worst", [], "full rank at the last column, held scatter in every slice",
+                sum_length=WORST_SUM_FLOOR)
+    case.notes.append(f"workload window {number}: worst case, sum of L {figures['sum_length']}, "
+                      f"{figures['long_passes']} passes of L 30 to 32, {figures['complemented']} complemented, "
+                      f"step costs {figures['steps']}, refill waits {figures['waits']}, "
+                      f"scatter {figures['scatter']}, model bound {figures['bound']}")
     return case
 
 
@@ -524,6 +887,198 @@ def directed():
     return case
 
 
+def complement():
+    rng = random.Random(0x4307)
+    case = CaseFile("complement")
+
+    # Bank 1 complemented, counts 32 to 64, pivot row in either bank
+    window, marks, last = bank_one_counts_window(rng)
+    number = case.windows
+    case.add("bank 1 counts", window)
+    case.expect(number, "pass", [31], "t1 32, not complemented", t1=32, comp1=False, bank=1)
+    case.expect(number, "pass", [32], "t1 33, pivot row in the complemented bank", t1=33, comp1=True, bank=1)
+    case.expect(number, "consecutive", [32, 33], "two consecutive pivots complemented in bank 1", comp=1)
+    case.expect(number, "pass", [62], "t1 63, pivot row in the complemented bank", t1=63, comp1=True, bank=1)
+    for position, count in marks:
+        case.expect(number, "pass", [position], f"t1 {count}, pivot row in the other bank",
+                    t1=count, comp1=count > HALF_BANK, bank=0)
+    case.expect(number, "pass", [last], "t1 63 after the counts, pivot row in the complemented bank",
+                t1=63, comp1=True, bank=1)
+
+    # Bank 0 complemented, counts 32 to 64, pivot row in either bank
+    window, marks = bank_zero_counts_window(rng)
+    number = case.windows
+    case.add("bank 0 counts", window)
+    case.expect(number, "pass", [31], "t0 32, not complemented", t0=32, comp0=False, bank=0)
+    case.expect(number, "consecutive", [32, 33], "two consecutive pivots complemented in bank 0", comp=0)
+    case.expect(number, "pass", [63], "t0 63, pivot row 63 in the complemented bank", t0=63, comp0=True, bank=0)
+    for position, count in marks:
+        case.expect(number, "pass", [position], f"t0 {count}, pivot row in the other bank",
+                    t0=count, comp0=count > HALF_BANK, bank=1)
+
+    # Finding A-1: t1 64 while another slice's window loads
+    window, marks = loading_window(rng)
+    number = case.windows
+    case.add("t1 64 across a refill", window)
+    for position in marks:
+        block = position // model.BLOCK
+        if model.BLOCK * (block - 1) + model.BLOCK * model.SLICES < window.columns:
+            case.expect(number, "loading", [position], "t1 64 with nothing to write, previous slice refilling",
+                        t0=21, t1=64, length=21)
+        else:
+            case.expect(number, "pass", [position], "t1 64 with nothing to write", t0=21, t1=64, length=21)
+
+    # Offset words cleared between windows with different matrices
+    window, last = both_banks_window(rng)
+    number = case.windows
+    case.add("both banks complemented last", window)
+    case.expect(number, "pass", [last], "t0 63 and t1 64, the last pivot of the window",
+                t0=63, t1=64, comp0=True, comp1=True, bank=0)
+    case.add("random after complemented banks", random_window(rng, FULL_ROWS, 256))
+    case.expect(number, "cleared", [number + 1], "next window loads a different matrix")
+
+    # ROWS below 128
+    window, marks = unconfigured_window(rng)
+    number = case.windows
+    case.add("ROWS 100", window)
+    case.expect(number, "consecutive", [32, 33], "two consecutive pivots complemented in bank 1", comp=1)
+    for position, count, bank in zip(marks, (36, 33, 35), (0, 0, 1)):
+        case.expect(number, "unconfigured", [position],
+                    f"t1 {count}, complemented pass writes rows 100 to 127 among others",
+                    t1=count, comp1=True, bank=bank)
+    window, rows = small_rank_window(rng)
+    number = case.windows
+    case.add("ROWS 40", window)
+    case.expect(number, "unconfigured", [rows - 1], "t0 39, writes row 39 and rows 40 to 63",
+                t0=39, comp0=True, bank=0)
+
+    # Histogram words shared by two keys
+    number = case.windows
+    case.add("keys sharing words", keyed_window(rng, shared_word_keys(rng, 512)))
+    case.expect(number, "keys", [], "keys 2i and 2i + 1 in one beat, runs of one key", pairs=64, run=16)
+    number = case.windows
+    case.add("keys of one word", keyed_window(rng, one_word_keys(rng, 512)))
+    case.expect(number, "keys", [], "keys 2i and 2i + 1 only, in runs", pairs=8, run=16)
+    return case
+
+
+# ------------------------------------------------------------------------------
+# Property check
+# ------------------------------------------------------------------------------
+
+def check_pass(step, expected):
+    if not step.pivot:
+        return "is a dependent"
+    (count0, count1), (flag0, flag1), length = pass_shape(step)
+    if (step.targets, step.complement, step.length) != ((count0, count1), (flag0, flag1), length):
+        return f"the model gives {step.targets} {step.complement} L {step.length}"
+    found = {"t0": count0, "t1": count1, "comp0": flag0, "comp1": flag1,
+             "length": length, "bank": step.row // model.BANK_ROWS}
+    wrong = [f"{key} {found[key]} (expected {value})" for key, value in expected.items() if key in found
+             and found[key] != value]
+    return ", ".join(wrong)
+
+
+def check_property(windows, number, kind, positions, expected):
+    _, window, result, _, _ = windows[number]
+    steps = {step.position: step for step in result.steps}
+    missing = [position for position in positions if kind != "cleared" and position not in steps]
+    if missing:
+        return f"step {missing[0]} is not searched"
+
+    if kind == "pass":
+        return check_pass(steps[positions[0]], expected)
+
+    if kind == "consecutive":
+        first, second = positions
+        between = [step for step in result.steps if first < step.position < second and step.pivot]
+        flags = [steps[position].pivot and pass_shape(steps[position])[1][expected["comp"]] for position in positions]
+        if between or not all(flags):
+            return "the two pivots are not consecutive complemented passes"
+        return ""
+
+    if kind == "unconfigured":
+        bank = next(bank for bank in range(2) if f"comp{bank}" in expected)
+        if window.rows >= model.BANK_ROWS * (bank + 1):
+            return f"bank {bank} has no unconfigured row"
+        if any(step.pivot and step.row >= window.rows for step in result.steps):
+            return "an unconfigured row is pivoted"
+        return check_pass(steps[positions[0]], expected)
+
+    if kind == "loading":
+        position = positions[0]
+        refill = model.BLOCK * (position // model.BLOCK) - 1
+        if refill not in steps or position - refill > model.BLOCK:
+            return "no refill starts within a block before the pass"
+        if refill + 1 + model.BLOCK * (model.SLICES - 1) >= window.columns:
+            return "the refilling slice has no next window"
+        return check_pass(steps[position], expected)
+
+    if kind == "cleared":
+        _, following, _, _, _ = windows[positions[0]]
+        last = [step for step in result.steps if step.pivot][-1]
+        if not all(pass_shape(last)[1]):
+            return "the last pivot does not complement both banks"
+        if following.lists[:following.columns] == window.lists[:following.columns]:
+            return "the next window has the same matrix"
+        return ""
+
+    if kind == "keys":
+        shared, longest = key_figures(window.llrs)
+        if shared < expected["pairs"] or longest < expected["run"]:
+            return f"{shared} shared-word neighbours and a longest run of {longest}"
+        return ""
+
+    if kind == "worst":
+        pivots = [step for step in result.steps if step.pivot]
+        if result.rank != FULL_ROWS or pivots[-1].position != FULL_COLUMNS - 1 or result.held != model.HELD_LIMIT:
+            return "full rank is not reached at the last column with eight dependents held"
+        position_of = {original: position for position, original in enumerate(result.order)}
+        for original in range(FULL_COLUMNS):
+            rows = model.list_rows(window.lists[original], window.rows)
+            slice_number = model.place(position_of[original])[0]
+            if len(rows) != 5 or slice_number != original // 256 or \
+                    {row // model.BANK_ROWS for row in rows} != {WORST_BANK_OF_SLICE[slice_number]}:
+                return f"column {original} breaks the held scatter"
+        figures = worst_case_figures(window, result)
+        if figures["sum_length"] < expected["sum_length"]:
+            return f"sum of L {figures['sum_length']} (expected at least {expected['sum_length']})"
+        return ""
+
+    return f"unknown property {kind}"
+
+
+def check_case(case, path):
+    """Replays a written case file and confirms every recorded property; returns the failures."""
+    windows = list(model.run_case(path))
+    failures = []
+    for number, kind, positions, label, expected in case.properties:
+        problem = check_property(windows, number, kind, positions, expected)
+        if problem:
+            failures.append(f"{case.name} window {number} {positions}: {label}: {problem}")
+    return failures
+
+
+def property_report(case, path):
+    windows = list(model.run_case(path))
+    lines = []
+    for number, kind, positions, label, expected in case.properties:
+        _, window, result, _, _ = windows[number]
+        if kind in ("pass", "unconfigured", "loading", "consecutive"):
+            numbers = pivot_numbers(result)
+            steps = {step.position: step for step in result.steps}
+            for position in positions:
+                lines.append(f"{case.name} window {number}: {label}: "
+                             f"{describe_pass(steps[position], numbers.get(position))}")
+        elif kind == "keys":
+            shared, longest = key_figures(window.llrs)
+            lines.append(f"{case.name} window {number}: {label}: {shared} shared-word neighbours in beats, "
+                         f"longest run {longest}")
+        elif kind == "cleared":
+            lines.append(f"{case.name} window {number}: {label} (window {positions[0]})")
+    return lines
+
+
 # Case file name, builder and the bench run that reads it
 CASES = [
     ("smoke", smoke, "smoke"),
@@ -532,26 +1087,36 @@ CASES = [
     ("stream", stream, "stream"),
     ("heavy", heavy, "heavy"),
     ("directed", directed, "review"),
+    ("complement", complement, "complement"),
 ]
 
 
 def generate(directory=CASE_DIRECTORY, report=True):
     os.makedirs(directory, exist_ok=True)
     index = []
+    failures = []
     for name, builder, run in CASES:
         case = builder()
-        with open(os.path.join(directory, f"{name}.hex"), "w") as handle:
+        path = os.path.join(directory, f"{name}.hex")
+        with open(path, "w") as handle:
             handle.write("// Generated by model/gen_cases.py from fixed seeds; do not edit\n")
             handle.write(case.text())
         index.append(f"{name}.hex {run}\n")
+        failures += check_case(case, path)
         if report:
             for number, label, result, bound in case.bounds:
                 figure = bound["total"] if bound else "-"
-                print(f"{name:9s} {number:2d}  {label:24s} rank {result.rank:3d}  held {result.held}  "
+                print(f"{name:10s} {number:2d}  {label:32s} rank {result.rank:3d}  held {result.held}  "
                       f"winner {result.winner:2d}  beats {len(result.beats):3d}  bound {figure}")
+            for line in case.notes + property_report(case, path):
+                print(line)
     with open(os.path.join(directory, "index.txt"), "w") as handle:
         handle.write("# Generated by model/gen_cases.py; case file and bench run\n")
         handle.write("".join(index))
+
+    # A case that lost its property fails the generation
+    if failures:
+        raise SystemExit("case properties lost:\n" + "\n".join(failures))
 
 
 if __name__ == "__main__":
