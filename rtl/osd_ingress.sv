@@ -101,8 +101,9 @@ module osd_ingress (
   // --------------------------------------------------------------------------
 
   // Stage A reads in even cycles and stage D writes in odd cycles, so the
-  // single port is never asked for both. A key equal to the one just before
-  // it reads before that write lands, and takes the forwarded count instead.
+  // single port is never asked for both. Two keys share a word, so a key in
+  // the same word as the one just before it reads before that write lands,
+  // and takes the forwarded word instead.
   logic        b_valid_q;
   logic [7:0]  b_key_q;
   logic        b_forward_q;
@@ -111,17 +112,20 @@ module osd_ingress (
   logic        c_forward_q;
   logic        d_valid_q;
   logic [7:0]  d_key_q;
-  logic [10:0] count_q;
-  logic [10:0] hist_raw;
+  logic [10:0] low_count_q;
+  logic [10:0] high_count_q;
+  logic [31:0] hist_raw;
 
   logic        forward;
-  logic [10:0] count_next;
+  logic [10:0] low_count;
+  logic [10:0] high_count;
 
-  assign forward    = c_valid_q && (c_key_q == read_key);
-  assign count_next = (c_forward_q ? count_q : hist_raw) + 11'd1;
+  assign forward    = c_valid_q && (c_key_q[7:1] == read_key[7:1]);
+  assign low_count  = c_forward_q ? low_count_q : hist_raw[10:0];
+  assign high_count = c_forward_q ? high_count_q : hist_raw[26:16];
 
   always_ff @(posedge clk) begin
-    hist_raw <= hist_rdata[10:0];
+    hist_raw <= hist_rdata;
   end
 
   always_ff @(posedge clk) begin
@@ -143,14 +147,15 @@ module osd_ingress (
     c_forward_q <= b_forward_q;
     d_key_q     <= c_key_q;
     if (c_valid_q) begin
-      count_q <= count_next;
+      low_count_q  <= low_count + {10'd0, !c_key_q[0]};
+      high_count_q <= high_count + {10'd0, c_key_q[0]};
     end
   end
 
   assign hist_ce    = read_valid || d_valid_q;
   assign hist_we    = d_valid_q;
-  assign hist_addr  = d_valid_q ? d_key_q : read_key;
-  assign hist_wdata = {21'd0, count_q};
+  assign hist_addr  = {1'b0, d_valid_q ? d_key_q[7:1] : read_key[7:1]};
+  assign hist_wdata = {5'd0, high_count_q, 5'd0, low_count_q};
 
   // --------------------------------------------------------------------------
   // Window control

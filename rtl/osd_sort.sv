@@ -47,12 +47,12 @@ module osd_sort (
   // Read capture
   // --------------------------------------------------------------------------
 
-  logic [10:0] hist_raw;
+  logic [31:0] hist_raw;
   logic [31:0] llr_raw;
   logic [38:0] list_raw;
 
   always_ff @(posedge clk) begin
-    hist_raw <= hist_rdata[10:0];
+    hist_raw <= hist_rdata;
     llr_raw  <= llr_rdata;
     list_raw <= mat_rdata;
   end
@@ -82,19 +82,20 @@ module osd_sort (
   // Histogram clear
   // --------------------------------------------------------------------------
 
+  // Keys use words 0 to 127 only, so the upper half is left as it is.
   logic       clear_run_q;
-  logic [7:0] clear_key_q;
+  logic [6:0] clear_word_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_run_q <= 1'b0;
-      clear_key_q <= '0;
+      clear_run_q  <= 1'b0;
+      clear_word_q <= '0;
     end else if (clear_start) begin
-      clear_run_q <= 1'b1;
-      clear_key_q <= '0;
+      clear_run_q  <= 1'b1;
+      clear_word_q <= '0;
     end else if (clear_run_q) begin
-      clear_key_q <= clear_key_q + 8'd1;
-      if (clear_key_q == 8'd255) begin
+      clear_word_q <= clear_word_q + 7'd1;
+      if (clear_word_q == 7'd127) begin
         clear_run_q <= 1'b0;
       end
     end
@@ -106,23 +107,28 @@ module osd_sort (
   // Prefix pass
   // --------------------------------------------------------------------------
 
+  // Slot w reads word w and writes word w - 1, whose counts arrived in the
+  // slot before, so the pass takes 129 slots.
   logic        prefix_run_q;
-  logic [7:0]  prefix_key_q;
+  logic [7:0]  prefix_word_q;
+  logic [6:0]  prefix_previous_q;
   logic [10:0] prefix_sum_q;
+  logic [10:0] prefix_low_q;
+  logic [10:0] prefix_high_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefix_run_q <= 1'b0;
-      prefix_key_q <= '0;
-      prefix_done  <= 1'b0;
+      prefix_run_q  <= 1'b0;
+      prefix_word_q <= '0;
+      prefix_done   <= 1'b0;
     end else begin
       prefix_done <= 1'b0;
       if (prefix_start) begin
-        prefix_run_q <= 1'b1;
-        prefix_key_q <= '0;
+        prefix_run_q  <= 1'b1;
+        prefix_word_q <= '0;
       end else if (prefix_run_q && write_cycle) begin
-        prefix_key_q <= prefix_key_q + 8'd1;
-        if (prefix_key_q == 8'd255) begin
+        prefix_word_q <= prefix_word_q + 8'd1;
+        if (prefix_word_q == 8'd128) begin
           prefix_run_q <= 1'b0;
           prefix_done  <= 1'b1;
         end
@@ -131,10 +137,18 @@ module osd_sort (
   end
 
   always_ff @(posedge clk) begin
+    if (prefix_run_q && write_cycle) begin
+      prefix_previous_q <= prefix_word_q[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (prefix_start) begin
       prefix_sum_q <= '0;
-    end else if (prefix_run_q && read_cycle && prefix_key_q != 8'd0) begin
-      prefix_sum_q <= prefix_sum_q + hist_raw;
+    end else if (prefix_run_q && read_cycle && prefix_word_q != 8'd0) begin
+      prefix_low_q  <= prefix_sum_q;
+      prefix_high_q <= prefix_sum_q + hist_raw[10:0];
+      prefix_sum_q  <= prefix_sum_q + hist_raw[10:0] + hist_raw[26:16];
     end
   end
 
@@ -154,7 +168,9 @@ module osd_sort (
   logic [7:0]  s2_key_q;
   logic        s2_forward_q;
   logic [10:0] s2_position;
-  logic [10:0] next_offset_q;
+  logic [10:0] s2_other;
+  logic [10:0] next_low_q;
+  logic [10:0] next_high_q;
   logic        s3_valid_q;
   logic [9:0]  s3_position_q;
   logic [38:0] list_q;
@@ -176,14 +192,25 @@ module osd_sort (
   logic [7:0]  s1_key;
   logic        s1_forward;
   logic        s2_position_ok;
+  logic [10:0] s2_low;
+  logic [10:0] s2_high;
+  logic [10:0] s2_next;
+  logic [31:0] s2_word;
 
+  // The word of the column before is forwarded when both keys share it,
+  // because its write lands after this column's read.
   assign s1_key         = llr_raw[8 * s1_column_q[1:0] +: 8] ^ 8'h80;
-  assign s1_forward     = s2_valid_q && (s2_key_q == s1_key);
+  assign s1_forward     = s2_valid_q && (s2_key_q[7:1] == s1_key[7:1]);
+  assign s2_low         = s2_forward_q ? next_low_q : hist_raw[10:0];
+  assign s2_high        = s2_forward_q ? next_high_q : hist_raw[26:16];
   assign s2_position_ok = s2_position < cfg_columns;
+  assign s2_next        = s2_position + 11'd1;
+  assign s2_word        = s2_key_q[0] ? {5'd0, s2_next, 5'd0, s2_other} : {5'd0, s2_other, 5'd0, s2_next};
 
   always_ff @(posedge clk) begin
     if (read_cycle) begin
-      s2_position <= s2_forward_q ? next_offset_q : hist_raw;
+      s2_position <= s2_key_q[0] ? s2_high : s2_low;
+      s2_other    <= s2_key_q[0] ? s2_low : s2_high;
       list_q      <= list_raw;
     end
   end
@@ -235,7 +262,8 @@ module osd_sort (
       s2_forward_q  <= s1_forward;
       s3_position_q <= s2_position[9:0];
       if (s2_valid_q) begin
-        next_offset_q <= s2_position + 11'd1;
+        next_low_q  <= s2_word[10:0];
+        next_high_q <= s2_word[26:16];
       end
     end
   end
@@ -321,20 +349,23 @@ module osd_sort (
     if (clear_run_q) begin
       hist_ce   = 1'b1;
       hist_we   = 1'b1;
-      hist_addr = clear_key_q;
+      hist_addr = {1'b0, clear_word_q};
+    end else if (prefix_run_q && read_cycle) begin
+      hist_ce   = !prefix_word_q[7];
+      hist_addr = prefix_word_q;
     end else if (prefix_run_q) begin
-      hist_ce    = 1'b1;
-      hist_we    = write_cycle;
-      hist_addr  = prefix_key_q;
-      hist_wdata = {21'd0, prefix_sum_q};
+      hist_ce    = prefix_word_q != 8'd0;
+      hist_we    = 1'b1;
+      hist_addr  = {1'b0, prefix_previous_q};
+      hist_wdata = {5'd0, prefix_high_q, 5'd0, prefix_low_q};
     end else if (scatter_run_q && read_cycle) begin
       hist_ce   = s1_valid_q;
-      hist_addr = s1_key;
+      hist_addr = {1'b0, s1_key[7:1]};
     end else if (scatter_run_q) begin
       hist_ce    = s2_valid_q && s2_position_ok;
       hist_we    = 1'b1;
-      hist_addr  = s2_key_q;
-      hist_wdata = {21'd0, s2_position + 11'd1};
+      hist_addr  = {1'b0, s2_key_q[7:1]};
+      hist_wdata = s2_word;
     end
   end
 
