@@ -7,15 +7,23 @@ module osd_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Pivot pass
   input  logic        pass_start,
   input  logic [6:0]  pass_row,
   input  logic [63:0] pass_column,
+  input  logic        pass_complement,
   input  logic [63:0] pivot_word,
   output logic        pass_busy,
   output logic        pass_write,
   output logic [5:0]  pass_write_row,
+
+  // Offset word, loaded at the end of pass cycle 5
+  input  logic        offset_update,
+  input  logic        offset_pivot_bank,
+  input  logic [63:0] offset_pivot_word,
+  output logic [63:0] offset,
 
   // Window refill
   input  logic        refill_read,
@@ -77,6 +85,7 @@ module osd_bank #(
 
   logic        pivot_here;
   logic [63:0] targets;
+  logic [63:0] written;
   logic [63:0] target_source;
   logic [5:0]  target_next;
   logic        target_read;
@@ -85,7 +94,8 @@ module osd_bank #(
 
   assign pivot_here    = pass_start & (pass_row[6] == BANK);
   assign targets       = pass_column & ~(pivot_here ? (64'd1 << pass_row[5:0]) : 64'd0);
-  assign target_source = pass_start ? targets : target_remaining;
+  assign written       = pass_complement ? ~targets : targets;
+  assign target_source = pass_start ? written : target_remaining;
   assign target_next   = first_of_64(target_source);
 
   always_ff @(posedge clk) begin
@@ -100,6 +110,44 @@ module osd_bank #(
 
   always_ff @(posedge clk) begin
     target_row <= target_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Offset word
+  // ---------------------------------------------------------------------------
+
+  // Row R of the matrix is the stored word M XOR the offset. A complemented
+  // pass adds the pivot word to the offset and writes the rows outside its
+  // targets, so the targets change without a write.
+  logic        complement;
+  logic        offset_load;
+  logic        offset_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      complement <= 1'b0;
+    else if (pass_start)
+      complement <= pass_complement;
+  end
+
+  assign offset_load = offset_update & complement;
+
+  osd_clock_gate u_gate_offset (
+    .clk         (clk),
+    .enable      (offset_load | clear_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clock)
+  );
+
+  // In the pivot's bank the new offset is the stored pivot row, which is
+  // still in the read register, so no XOR is needed on that path.
+  always_ff @(posedge offset_clock) begin
+    if (!rst_n || clear_write)
+      offset <= '0;
+    else if (offset_pivot_bank == BANK)
+      offset <= read_word;
+    else
+      offset <= offset ^ offset_pivot_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -234,7 +282,38 @@ module osd_bank #(
   // unknown in a four-state run, do not count as a pass.
   first_write_in_cycle_7 : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
-    ($past(pass_start && (|targets), 4) !== 1'b1) || pass_write
+    ($past(pass_start && (|written), 4) !== 1'b1) || pass_write
+  );
+
+  at_most_32_rows_a_pass : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
+    !pass_start || $countones(written) <= 32
+  );
+
+  // Rows written by the pass, compared with the expected set when the bank
+  // goes quiet. Nothing else reads these flops, so synthesis drops them.
+  logic [63:0] expected_rows;
+  logic [63:0] rows_written;
+  logic        pass_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_open <= 1'b0;
+    end else if (pass_start) begin
+      pass_open     <= 1'b1;
+      expected_rows <= pass_complement ? ~targets : targets;
+      rows_written  <= '0;
+    end else begin
+      if (!pass_busy)
+        pass_open <= 1'b0;
+      if (pass_write)
+        rows_written[write_row] <= 1'b1;
+    end
+  end
+
+  writes_match_written_set : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
+    !(pass_open && !pass_busy) || rows_written == expected_rows
   );
 
   write_sources_exclusive : assert property (

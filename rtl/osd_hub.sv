@@ -23,17 +23,18 @@ module osd_hub (
   output logic          bc_pivot,
   output logic [6:0]    bc_row,
   output logic [127:0]  bc_col,
-  output logic [6:0]    bc_len,
+  output logic [1:0]    bc_comp,
   output logic          bc_search,
   output logic [9:0]    bc_pos,
 
-  // Owner results, slice s at [7*s +: 7], [128*s +: 128] and [10*s +: 10]
+  // Owner results, slice s at [7*s +: 7], [128*s +: 128], [6*s +: 6],
+  // [2*s +: 2] and [10*s +: 10]
   input  logic [3:0]    own_valid,
   input  logic [3:0]    own_pivot,
   input  logic [27:0]   own_row,
   input  logic [511:0]  own_col,
-  input  logic [27:0]   own_count0,
-  input  logic [27:0]   own_count1,
+  input  logic [23:0]   own_len,
+  input  logic [7:0]    own_comp,
   input  logic [39:0]   own_pos,
 
   // Slice commands
@@ -78,25 +79,17 @@ module osd_hub (
   logic         result_pivot;
   logic [6:0]   result_row;
   logic [127:0] result_col;
-  logic [6:0]   result_count0;
-  logic [6:0]   result_count1;
+  logic [5:0]   result_length;
+  logic [1:0]   result_comp;
   logic [9:0]   result_pos;
-  logic [6:0]   low_targets;
-  logic [6:0]   high_targets;
-  logic [6:0]   result_length;
 
   assign result_valid  = |own_valid;
   assign result_pivot  = |own_pivot;
   assign result_row    = own_row[6:0] | own_row[13:7] | own_row[20:14] | own_row[27:21];
   assign result_col    = own_col[127:0] | own_col[255:128] | own_col[383:256] | own_col[511:384];
-  assign result_count0 = own_count0[6:0] | own_count0[13:7] | own_count0[20:14] | own_count0[27:21];
-  assign result_count1 = own_count1[6:0] | own_count1[13:7] | own_count1[20:14] | own_count1[27:21];
+  assign result_length = own_len[5:0] | own_len[11:6] | own_len[17:12] | own_len[23:18];
+  assign result_comp   = own_comp[1:0] | own_comp[3:2] | own_comp[5:4] | own_comp[7:6];
   assign result_pos    = own_pos[9:0] | own_pos[19:10] | own_pos[29:20] | own_pos[39:30];
-
-  // The pass length leaves out the pivot row itself
-  assign low_targets   = result_count0 - {6'd0, ~result_row[6]};
-  assign high_targets  = result_count1 - {6'd0, result_row[6]};
-  assign result_length = (low_targets > high_targets) ? low_targets : high_targets;
 
   // ---------------------------------------------------------------------------
   // State
@@ -165,6 +158,7 @@ module osd_hub (
   logic       event_valid;
   logic [9:0] event_pos;
   logic       event_dependent;
+  logic [5:0] pass_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,10 +171,11 @@ module osd_hub (
   end
 
   always_ff @(posedge clk) begin
-    bc_row    <= result_row;
-    bc_col    <= result_col;
-    bc_len    <= result_length;
-    event_pos <= result_pos;
+    bc_row      <= result_row;
+    bc_col      <= result_col;
+    bc_comp     <= result_comp;
+    pass_length <= result_length;
+    event_pos   <= result_pos;
   end
 
   assign event_dependent = event_valid & ~bc_pivot;
@@ -324,19 +319,19 @@ module osd_hub (
   logic       block_search;
   logic       pivot_search;
   logic       timer_armed;
-  logic [6:0] timer;
+  logic [5:0] timer;
   logic       timer_fire;
   logic [9:0] timer_pos;
 
   assign block_search = result_valid & ~result_pivot & accept & (result_pos[2:0] == 3'd7)
                       & ({1'b0, result_pos} < cfg_columns - 11'd1);
-  assign pivot_search = bc_pivot & ~stop_now & (bc_len == 7'd0);
-  assign timer_fire   = timer_armed & (timer == 7'd0);
+  assign pivot_search = bc_pivot & ~stop_now & (pass_length == 6'd0);
+  assign timer_fire   = timer_armed & (timer == 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop_now) begin
       timer_armed <= 1'b0;
-    end else if (bc_pivot && bc_len != 7'd0) begin
+    end else if (bc_pivot && pass_length != 6'd0) begin
       timer_armed <= 1'b1;
     end else if (timer_fire) begin
       timer_armed <= 1'b0;
@@ -345,10 +340,10 @@ module osd_hub (
 
   always_ff @(posedge clk) begin
     if (bc_pivot) begin
-      timer     <= bc_len - 7'd1;
+      timer     <= pass_length - 6'd1;
       timer_pos <= event_pos + 10'd1;
     end else if (timer_armed) begin
-      timer     <= timer - 7'd1;
+      timer     <= timer - 6'd1;
     end
   end
 
@@ -496,6 +491,11 @@ module osd_hub (
   map_word_ready : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
     !event_valid || map_ready[event_pos[2:0]]
+  );
+
+  pass_within_32_rows : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
+    !bc_pivot || pass_length <= 6'd32
   );
 
   table_keeps_up : assert property (

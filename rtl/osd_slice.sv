@@ -13,7 +13,7 @@ module osd_slice #(
   input  logic         bc_pivot,
   input  logic [6:0]   bc_row,
   input  logic [127:0] bc_col,
-  input  logic [6:0]   bc_len,
+  input  logic [1:0]   bc_comp,
   input  logic         bc_search,
   input  logic [9:0]   bc_pos,
 
@@ -22,8 +22,8 @@ module osd_slice #(
   output logic         own_pivot,
   output logic [6:0]   own_row,
   output logic [127:0] own_col,
-  output logic [6:0]   own_count0,
-  output logic [6:0]   own_count1,
+  output logic [5:0]   own_len,
+  output logic [1:0]   own_comp,
   output logic [9:0]   own_pos,
 
   // Scatter
@@ -59,7 +59,8 @@ module osd_slice #(
   logic         in_pivot;
   logic [6:0]   in_row;
   logic [127:0] in_col;
-  logic [6:0]   in_len;
+  logic [1:0]   in_comp;
+  logic [7:0]   in_comp_collar;
   logic         in_search;
   logic [9:0]   in_pos;
   logic         in_sc_valid;
@@ -98,11 +99,17 @@ module osd_slice #(
   always_ff @(posedge clk) begin
     in_row      <= bc_row;
     in_col      <= bc_col;
-    in_len      <= bc_len;
+    in_comp     <= bc_comp;
     in_pos      <= bc_pos;
     in_sc_col   <= sc_col;
     in_sc_count <= sc_count;
     in_sc_rows  <= sc_rows;
+  end
+
+  // Each collar gets its own copy of the complement flags, because every
+  // flag steers the written mask of 64 rows in each of the collar's banks.
+  always_ff @(posedge clk) begin
+    in_comp_collar <= {4{bc_comp}};
   end
 
   // ---------------------------------------------------------------------------
@@ -120,6 +127,7 @@ module osd_slice #(
   logic [2*WINDOW_DEPTH-1:0] word_bits;
 
   logic [511:0]              read_word;
+  logic [511:0]              offset;
   logic [511:0]              macro_rdata;
   logic [7:0]                refill_grant;
   logic [3:0]                collar_busy;
@@ -143,6 +151,7 @@ module osd_slice #(
     .bc_pivot        (in_pivot),
     .bc_row          (in_row),
     .bc_col          (in_col),
+    .bc_comp         (in_comp),
     .bc_search       (in_search),
     .bc_pos          (in_pos),
     .ctl_start       (in_start),
@@ -166,6 +175,7 @@ module osd_slice #(
     .capture_row     (capture_row),
     .word_bits       (word_bits),
     .read_word       (read_word),
+    .offset          (offset),
     .refill_grant    (refill_grant),
     .collar_busy     (collar_busy),
     .pass_write      (pass_write[1:0]),
@@ -200,8 +210,8 @@ module osd_slice #(
     .own_pivot     (own_pivot),
     .own_row       (own_row),
     .own_col       (own_col),
-    .own_count0    (own_count0),
-    .own_count1    (own_count1)
+    .own_len       (own_len),
+    .own_comp      (own_comp)
   );
 
   // ---------------------------------------------------------------------------
@@ -253,119 +263,127 @@ module osd_slice #(
   // ---------------------------------------------------------------------------
 
   osd_collar u_collar0 (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .pass_start     (in_pivot),
-    .pass_row       (in_row),
-    .pass_column    (in_col),
-    .busy           (collar_busy[0]),
-    .pass_write     (pass_write[1:0]),
-    .pass_write_row (pass_write_row[11:0]),
-    .refill_read    (refill_read[1:0]),
-    .refill_row     (refill_row),
-    .refill_grant   (refill_grant[1:0]),
-    .scatter_write  (scatter_write[1:0]),
-    .scatter_row    (scatter_row),
-    .scatter_bit    (scatter_bit),
-    .clear_write    (clear_write),
-    .clear_row      (clear_row),
-    .read_word      (read_word[127:0]),
-    .macro_rdata    (macro_rdata[127:0]),
-    .test_sel       (test_sel),
-    .test_ren       (test_ren),
-    .test_raddr     (test_raddr),
-    .test_wen       (test_wen),
-    .test_waddr     (test_waddr),
-    .test_wdata     (test_wdata),
-    .test_wmask     (test_wmask)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .pass_start      (in_pivot),
+    .pass_row        (in_row),
+    .pass_column     (in_col),
+    .pass_complement (in_comp_collar[1:0]),
+    .busy            (collar_busy[0]),
+    .pass_write      (pass_write[1:0]),
+    .pass_write_row  (pass_write_row[11:0]),
+    .refill_read     (refill_read[1:0]),
+    .refill_row      (refill_row),
+    .refill_grant    (refill_grant[1:0]),
+    .scatter_write   (scatter_write[1:0]),
+    .scatter_row     (scatter_row),
+    .scatter_bit     (scatter_bit),
+    .clear_write     (clear_write),
+    .clear_row       (clear_row),
+    .read_word       (read_word[127:0]),
+    .offset          (offset[127:0]),
+    .macro_rdata     (macro_rdata[127:0]),
+    .test_sel        (test_sel),
+    .test_ren        (test_ren),
+    .test_raddr      (test_raddr),
+    .test_wen        (test_wen),
+    .test_waddr      (test_waddr),
+    .test_wdata      (test_wdata),
+    .test_wmask      (test_wmask)
   );
 
   osd_collar u_collar1 (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .pass_start     (in_pivot),
-    .pass_row       (in_row),
-    .pass_column    (in_col),
-    .busy           (collar_busy[1]),
-    .pass_write     (pass_write[3:2]),
-    .pass_write_row (pass_write_row[23:12]),
-    .refill_read    (refill_read[3:2]),
-    .refill_row     (refill_row),
-    .refill_grant   (refill_grant[3:2]),
-    .scatter_write  (scatter_write[3:2]),
-    .scatter_row    (scatter_row),
-    .scatter_bit    (scatter_bit),
-    .clear_write    (clear_write),
-    .clear_row      (clear_row),
-    .read_word      (read_word[255:128]),
-    .macro_rdata    (macro_rdata[255:128]),
-    .test_sel       (test_sel),
-    .test_ren       (test_ren),
-    .test_raddr     (test_raddr),
-    .test_wen       (test_wen),
-    .test_waddr     (test_waddr),
-    .test_wdata     (test_wdata),
-    .test_wmask     (test_wmask)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .pass_start      (in_pivot),
+    .pass_row        (in_row),
+    .pass_column     (in_col),
+    .pass_complement (in_comp_collar[3:2]),
+    .busy            (collar_busy[1]),
+    .pass_write      (pass_write[3:2]),
+    .pass_write_row  (pass_write_row[23:12]),
+    .refill_read     (refill_read[3:2]),
+    .refill_row      (refill_row),
+    .refill_grant    (refill_grant[3:2]),
+    .scatter_write   (scatter_write[3:2]),
+    .scatter_row     (scatter_row),
+    .scatter_bit     (scatter_bit),
+    .clear_write     (clear_write),
+    .clear_row       (clear_row),
+    .read_word       (read_word[255:128]),
+    .offset          (offset[255:128]),
+    .macro_rdata     (macro_rdata[255:128]),
+    .test_sel        (test_sel),
+    .test_ren        (test_ren),
+    .test_raddr      (test_raddr),
+    .test_wen        (test_wen),
+    .test_waddr      (test_waddr),
+    .test_wdata      (test_wdata),
+    .test_wmask      (test_wmask)
   );
 
   osd_collar u_collar2 (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .pass_start     (in_pivot),
-    .pass_row       (in_row),
-    .pass_column    (in_col),
-    .busy           (collar_busy[2]),
-    .pass_write     (pass_write[5:4]),
-    .pass_write_row (pass_write_row[35:24]),
-    .refill_read    (refill_read[5:4]),
-    .refill_row     (refill_row),
-    .refill_grant   (refill_grant[5:4]),
-    .scatter_write  (scatter_write[5:4]),
-    .scatter_row    (scatter_row),
-    .scatter_bit    (scatter_bit),
-    .clear_write    (clear_write),
-    .clear_row      (clear_row),
-    .read_word      (read_word[383:256]),
-    .macro_rdata    (macro_rdata[383:256]),
-    .test_sel       (test_sel),
-    .test_ren       (test_ren),
-    .test_raddr     (test_raddr),
-    .test_wen       (test_wen),
-    .test_waddr     (test_waddr),
-    .test_wdata     (test_wdata),
-    .test_wmask     (test_wmask)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .pass_start      (in_pivot),
+    .pass_row        (in_row),
+    .pass_column     (in_col),
+    .pass_complement (in_comp_collar[5:4]),
+    .busy            (collar_busy[2]),
+    .pass_write      (pass_write[5:4]),
+    .pass_write_row  (pass_write_row[35:24]),
+    .refill_read     (refill_read[5:4]),
+    .refill_row      (refill_row),
+    .refill_grant    (refill_grant[5:4]),
+    .scatter_write   (scatter_write[5:4]),
+    .scatter_row     (scatter_row),
+    .scatter_bit     (scatter_bit),
+    .clear_write     (clear_write),
+    .clear_row       (clear_row),
+    .read_word       (read_word[383:256]),
+    .offset          (offset[383:256]),
+    .macro_rdata     (macro_rdata[383:256]),
+    .test_sel        (test_sel),
+    .test_ren        (test_ren),
+    .test_raddr      (test_raddr),
+    .test_wen        (test_wen),
+    .test_waddr      (test_waddr),
+    .test_wdata      (test_wdata),
+    .test_wmask      (test_wmask)
   );
 
   osd_collar u_collar3 (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .scan_en        (scan_en),
-    .pass_start     (in_pivot),
-    .pass_row       (in_row),
-    .pass_column    (in_col),
-    .busy           (collar_busy[3]),
-    .pass_write     (pass_write[7:6]),
-    .pass_write_row (pass_write_row[47:36]),
-    .refill_read    (refill_read[7:6]),
-    .refill_row     (refill_row),
-    .refill_grant   (refill_grant[7:6]),
-    .scatter_write  (scatter_write[7:6]),
-    .scatter_row    (scatter_row),
-    .scatter_bit    (scatter_bit),
-    .clear_write    (clear_write),
-    .clear_row      (clear_row),
-    .read_word      (read_word[511:384]),
-    .macro_rdata    (macro_rdata[511:384]),
-    .test_sel       (test_sel),
-    .test_ren       (test_ren),
-    .test_raddr     (test_raddr),
-    .test_wen       (test_wen),
-    .test_waddr     (test_waddr),
-    .test_wdata     (test_wdata),
-    .test_wmask     (test_wmask)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .scan_en         (scan_en),
+    .pass_start      (in_pivot),
+    .pass_row        (in_row),
+    .pass_column     (in_col),
+    .pass_complement (in_comp_collar[7:6]),
+    .busy            (collar_busy[3]),
+    .pass_write      (pass_write[7:6]),
+    .pass_write_row  (pass_write_row[47:36]),
+    .refill_read     (refill_read[7:6]),
+    .refill_row      (refill_row),
+    .refill_grant    (refill_grant[7:6]),
+    .scatter_write   (scatter_write[7:6]),
+    .scatter_row     (scatter_row),
+    .scatter_bit     (scatter_bit),
+    .clear_write     (clear_write),
+    .clear_row       (clear_row),
+    .read_word       (read_word[511:384]),
+    .offset          (offset[511:384]),
+    .macro_rdata     (macro_rdata[511:384]),
+    .test_sel        (test_sel),
+    .test_ren        (test_ren),
+    .test_raddr      (test_raddr),
+    .test_wen        (test_wen),
+    .test_waddr      (test_waddr),
+    .test_wdata      (test_wdata),
+    .test_wmask      (test_wmask)
   );
 
   // ---------------------------------------------------------------------------
@@ -411,11 +429,11 @@ module osd_slice #(
                          && pass_write_row[11:6] == pass_write_row[47:42])
   );
 
-  // The hub's pass length is the larger target count of the two row banks
-  pass_length_matches : assert property (
+  // A row bank is complemented exactly when it has more than 32 targets
+  complement_matches_targets : assert property (
     @(posedge clk) disable iff (reset_n !== 1'b1 || reset_edges != 2'd2)
-    !in_pivot || in_len == (($countones(pass_targets[63:0]) > $countones(pass_targets[127:64]))
-                            ? $countones(pass_targets[63:0]) : $countones(pass_targets[127:64]))
+    !in_pivot || (in_comp[0] == ($countones(pass_targets[63:0]) > 32)
+                  && in_comp[1] == ($countones(pass_targets[127:64]) > 32))
   );
 
 endmodule

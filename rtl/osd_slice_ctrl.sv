@@ -14,6 +14,7 @@ module osd_slice_ctrl #(
   input  logic                      bc_pivot,
   input  logic [6:0]                bc_row,
   input  logic [127:0]              bc_col,
+  input  logic [1:0]                bc_comp,
   input  logic                      bc_search,
   input  logic [9:0]                bc_pos,
 
@@ -47,6 +48,7 @@ module osd_slice_ctrl #(
 
   // Collars: collar c at [128*c +: 128], bank b of collar c at bit 2*c+b
   input  logic [511:0]              read_word,
+  input  logic [511:0]              offset,
   input  logic [7:0]                refill_grant,
   input  logic [3:0]                collar_busy,
   input  logic [1:0]                pass_write,
@@ -179,15 +181,19 @@ module osd_slice_ctrl #(
   // Pending rows
   // ---------------------------------------------------------------------------
 
-  // A target row is pending from the broadcast until its write is taken, and
-  // a refill never reads it in between.
+  // A row that the pass writes is pending from the broadcast until its write
+  // is taken, and a refill never reads it in between. The targets of a
+  // complemented bank are not written and stay free.
   logic [127:0] targets;
+  logic [127:0] written;
   logic [127:0] pending;
   logic [127:0] pending_now;
   logic [127:0] write_done;
 
   assign targets                = bc_col & ~(128'd1 << bc_row);
-  assign pending_now            = pending | (bc_pivot ? targets : 128'd0);
+  assign written[63:0]          = bc_comp[0] ? ~targets[63:0] : targets[63:0];
+  assign written[127:64]        = bc_comp[1] ? ~targets[127:64] : targets[127:64];
+  assign pending_now            = pending | (bc_pivot ? written : 128'd0);
   assign write_done[63:0]       = pass_write[0] ? (64'd1 << pass_write_row[5:0]) : 64'd0;
   assign write_done[127:64]     = pass_write[1] ? (64'd1 << pass_write_row[11:6]) : 64'd0;
 
@@ -278,12 +284,16 @@ module osd_slice_ctrl #(
     end
   end
 
-  // Window bits of the window's column bank
-  logic [63:0] window_word [2];
+  // Window bits of the window's column bank. The offset is applied to the
+  // selected bits only, after the read register.
+  logic [63:0] window_word   [2];
+  logic [63:0] window_offset [2];
 
   for (genvar b = 0; b < 2; b++) begin : gen_word
-    assign window_word[b]                          = read_word[128*collar + 64*b +: 64];
-    assign word_bits[WINDOW_DEPTH*b +: WINDOW_DEPTH] = WINDOW_DEPTH'(window_word[b] >> base[5:0]);
+    assign window_word[b]   = read_word[128*collar + 64*b +: 64];
+    assign window_offset[b] = offset[128*collar + 64*b +: 64];
+    assign word_bits[WINDOW_DEPTH*b +: WINDOW_DEPTH] = WINDOW_DEPTH'(window_word[b] >> base[5:0])
+                                                     ^ WINDOW_DEPTH'(window_offset[b] >> base[5:0]);
   end
 
   assign capture_valid = arrive_valid;

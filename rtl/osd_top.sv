@@ -405,7 +405,7 @@ module osd_top (
   logic         bc_pivot;
   logic [6:0]   bc_row;
   logic [127:0] bc_col;
-  logic [6:0]   bc_len;
+  logic [1:0]   bc_comp;
   logic         bc_search;
   logic [9:0]   bc_pos;
   logic         ctl_start;
@@ -415,8 +415,8 @@ module osd_top (
   logic [3:0]   own_pivot;
   logic [27:0]  own_row;
   logic [511:0] own_col;
-  logic [27:0]  own_count0;
-  logic [27:0]  own_count1;
+  logic [23:0]  own_len;
+  logic [7:0]   own_comp;
   logic [39:0]  own_pos;
 
   logic         hub_map_ce;
@@ -439,15 +439,15 @@ module osd_top (
     .bc_pivot    (bc_pivot),
     .bc_row      (bc_row),
     .bc_col      (bc_col),
-    .bc_len      (bc_len),
+    .bc_comp     (bc_comp),
     .bc_search   (bc_search),
     .bc_pos      (bc_pos),
     .own_valid   (own_valid),
     .own_pivot   (own_pivot),
     .own_row     (own_row),
     .own_col     (own_col),
-    .own_count0  (own_count0),
-    .own_count1  (own_count1),
+    .own_len     (own_len),
+    .own_comp    (own_comp),
     .own_pos     (own_pos),
     .ctl_start   (ctl_start),
     .ctl_stop    (ctl_stop),
@@ -484,15 +484,15 @@ module osd_top (
     .bc_pivot   (bc_pivot),
     .bc_row     (bc_row),
     .bc_col     (bc_col),
-    .bc_len     (bc_len),
+    .bc_comp    (bc_comp),
     .bc_search  (bc_search),
     .bc_pos     (bc_pos),
     .own_valid  (own_valid[0]),
     .own_pivot  (own_pivot[0]),
     .own_row    (own_row[6:0]),
     .own_col    (own_col[127:0]),
-    .own_count0 (own_count0[6:0]),
-    .own_count1 (own_count1[6:0]),
+    .own_len    (own_len[5:0]),
+    .own_comp   (own_comp[1:0]),
     .own_pos    (own_pos[9:0]),
     .sc_valid   (sc_valid[0]),
     .sc_col     (sc_col),
@@ -519,15 +519,15 @@ module osd_top (
     .bc_pivot   (bc_pivot),
     .bc_row     (bc_row),
     .bc_col     (bc_col),
-    .bc_len     (bc_len),
+    .bc_comp    (bc_comp),
     .bc_search  (bc_search),
     .bc_pos     (bc_pos),
     .own_valid  (own_valid[1]),
     .own_pivot  (own_pivot[1]),
     .own_row    (own_row[13:7]),
     .own_col    (own_col[255:128]),
-    .own_count0 (own_count0[13:7]),
-    .own_count1 (own_count1[13:7]),
+    .own_len    (own_len[11:6]),
+    .own_comp   (own_comp[3:2]),
     .own_pos    (own_pos[19:10]),
     .sc_valid   (sc_valid[1]),
     .sc_col     (sc_col),
@@ -554,15 +554,15 @@ module osd_top (
     .bc_pivot   (bc_pivot),
     .bc_row     (bc_row),
     .bc_col     (bc_col),
-    .bc_len     (bc_len),
+    .bc_comp    (bc_comp),
     .bc_search  (bc_search),
     .bc_pos     (bc_pos),
     .own_valid  (own_valid[2]),
     .own_pivot  (own_pivot[2]),
     .own_row    (own_row[20:14]),
     .own_col    (own_col[383:256]),
-    .own_count0 (own_count0[20:14]),
-    .own_count1 (own_count1[20:14]),
+    .own_len    (own_len[17:12]),
+    .own_comp   (own_comp[5:4]),
     .own_pos    (own_pos[29:20]),
     .sc_valid   (sc_valid[2]),
     .sc_col     (sc_col),
@@ -589,15 +589,15 @@ module osd_top (
     .bc_pivot   (bc_pivot),
     .bc_row     (bc_row),
     .bc_col     (bc_col),
-    .bc_len     (bc_len),
+    .bc_comp    (bc_comp),
     .bc_search  (bc_search),
     .bc_pos     (bc_pos),
     .own_valid  (own_valid[3]),
     .own_pivot  (own_pivot[3]),
     .own_row    (own_row[27:21]),
     .own_col    (own_col[511:384]),
-    .own_count0 (own_count0[27:21]),
-    .own_count1 (own_count1[27:21]),
+    .own_len    (own_len[23:18]),
+    .own_comp   (own_comp[7:6]),
     .own_pos    (own_pos[39:30]),
     .sc_valid   (sc_valid[3]),
     .sc_col     (sc_col),

@@ -33,8 +33,8 @@ module osd_window #(
   output logic                      own_pivot,
   output logic [6:0]                own_row,
   output logic [127:0]              own_col,
-  output logic [6:0]                own_count0,
-  output logic [6:0]                own_count1
+  output logic [5:0]                own_len,
+  output logic [1:0]                own_comp
 );
 
   // ---------------------------------------------------------------------------
@@ -87,12 +87,39 @@ module osd_window #(
     count_16 = {1'b0, octet[0]} + {1'b0, octet[1]};
   endfunction
 
-  function automatic logic [6:0] count_64(input logic [19:0] groups);
+  function automatic logic [6:0] count_64(input logic [63:0] bits);
     logic [5:0] low;
     logic [5:0] high;
-    low      = {1'b0, groups[4:0]} + {1'b0, groups[9:5]};
-    high     = {1'b0, groups[14:10]} + {1'b0, groups[19:15]};
+    low      = {1'b0, count_16(bits[15:0])} + {1'b0, count_16(bits[31:16])};
+    high     = {1'b0, count_16(bits[47:32])} + {1'b0, count_16(bits[63:48])};
     count_64 = {1'b0, low} + {1'b0, high};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Pass shape
+  // ---------------------------------------------------------------------------
+
+  // Rows that a bank writes for t targets: t, or 64 - t when complemented
+  function automatic logic [5:0] rows_written(input logic [6:0] targets);
+    logic [6:0] rest;
+    rest         = 7'd64 - targets;
+    rows_written = (targets > 7'd32) ? rest[5:0] : targets[5:0];
+  endfunction
+
+  // Pass length in bits 5:0 and complement flags in bits 7:6, from the
+  // counts of both row banks, with the pivot in the bank given
+  function automatic logic [7:0] pass_shape(input logic [13:0] counts, input logic pivot_bank);
+    logic [6:0] low_targets;
+    logic [6:0] high_targets;
+    logic [5:0] low_rows;
+    logic [5:0] high_rows;
+    low_targets  = counts[6:0] - {6'd0, ~pivot_bank};
+    high_targets = counts[13:7] - {6'd0, pivot_bank};
+    low_rows     = rows_written(low_targets);
+    high_rows    = rows_written(high_targets);
+    pass_shape[5:0] = (low_rows > high_rows) ? low_rows : high_rows;
+    pass_shape[6]   = low_targets > 7'd32;
+    pass_shape[7]   = high_targets > 7'd32;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -182,16 +209,13 @@ module osd_window #(
 
   // Slot 0 is the head. A search shifts every slot down by one, and the
   // counts shift with them, so the next head's counts are ready at once.
-  logic [127:0] vector      [WINDOW_DEPTH];
-  logic [39:0]  group_count [WINDOW_DEPTH];
-  logic [39:0]  group_sum   [WINDOW_DEPTH];
-  logic [13:0]  slot_sum    [WINDOW_DEPTH];
-  logic [13:0]  slot_count  [WINDOW_DEPTH];
+  logic [127:0] vector     [WINDOW_DEPTH];
+  logic [13:0]  bank_count [WINDOW_DEPTH];
+  logic [13:0]  bank_sum   [WINDOW_DEPTH];
 
   for (genvar k = 0; k < WINDOW_DEPTH; k++) begin : gen_slot
     logic [127:0] shifted_in;
-    logic [39:0]  shifted_groups;
-    logic [13:0]  shifted_count;
+    logic [13:0]  shifted_counts;
     logic [127:0] source;
     logic         fast_hit;
     logic         slow_hit;
@@ -202,12 +226,10 @@ module osd_window #(
 
     if (k + 1 < WINDOW_DEPTH) begin : gen_next
       assign shifted_in     = vector[k+1];
-      assign shifted_groups = group_sum[k+1];
-      assign shifted_count  = slot_sum[k+1];
+      assign shifted_counts = bank_sum[k+1];
     end else begin : gen_last
       assign shifted_in     = '0;
-      assign shifted_groups = '0;
-      assign shifted_count  = '0;
+      assign shifted_counts = '0;
     end
 
     assign source        = search ? shifted_in : vector[k];
@@ -239,16 +261,28 @@ module osd_window #(
 
     // The shift is applied after the adders, so the late search select
     // does not run through them.
-    for (genvar g = 0; g < 8; g++) begin : gen_group
-      assign group_sum[k][5*g +: 5] = count_16(vector[k][16*g +: 16]);
-    end
-
-    assign slot_sum[k][6:0]  = count_64(group_count[k][19:0]);
-    assign slot_sum[k][13:7] = count_64(group_count[k][39:20]);
+    assign bank_sum[k][6:0]  = count_64(vector[k][63:0]);
+    assign bank_sum[k][13:7] = count_64(vector[k][127:64]);
 
     always_ff @(posedge clk) begin
-      group_count[k] <= search ? shifted_groups : group_sum[k];
-      slot_count[k]  <= search ? shifted_count : slot_sum[k];
+      bank_count[k] <= search ? shifted_counts : bank_sum[k];
+    end
+  end
+
+  // The head's pass shape for either pivot bank is registered one cycle
+  // behind the counts, so the search only picks one by the bank of the row
+  // it finds.
+  logic [7:0] head_shape [2];
+
+  for (genvar b = 0; b < 2; b++) begin : gen_head_shape
+    logic [7:0] current_shape;
+    logic [7:0] next_shape;
+
+    assign current_shape = pass_shape(bank_count[0], 1'(b));
+    assign next_shape    = pass_shape(bank_count[1], 1'(b));
+
+    always_ff @(posedge clk) begin
+      head_shape[b] <= search ? next_shape : current_shape;
     end
   end
 
@@ -271,10 +305,10 @@ module osd_window #(
   end
 
   always_ff @(posedge clk) begin
-    own_row    <= (search & found) ? first_row : 7'd0;
-    own_col    <= search ? vector[0] : 128'd0;
-    own_count0 <= search ? slot_count[0][6:0] : 7'd0;
-    own_count1 <= search ? slot_count[0][13:7] : 7'd0;
+    own_row  <= (search & found) ? first_row : 7'd0;
+    own_col  <= search ? vector[0] : 128'd0;
+    own_len  <= (search & found) ? head_shape[first_row[6]][5:0] : 6'd0;
+    own_comp <= (search & found) ? head_shape[first_row[6]][7:6] : 2'd0;
   end
 
   // ---------------------------------------------------------------------------

@@ -78,12 +78,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["bc_len"]
-reason = "the pass length is checked by the slice's own assertion against its target masks; each collar walks its own mask, so the logic does not read it"
