@@ -48,7 +48,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
+      "+test=complement",
       "+test=workload +seed=1",
       "+test=review +seed=2",
       "+test=stream +seed=3",

@@ -226,17 +226,58 @@ The faulty top netlist of the memory test is made with::
         build/osd_top/synth/osd_top.v > build/checks/bist_faulty/osd_top.v
 
 The testbench's port monitor holds the end of every memory test to the
-interface. ``bp_ready`` must be low from the edge *F* at which ``bist_done``
-rises until it rises at *F* + 261, and high by *F* + 400 unless a new test
-or a reset holds it low. In ``+test=bist`` the test started by ``bist_en``
-also has a first beat offered from edge *F*, which must be taken at
-*F* + 262. That window has a zero syndrome and no negative LLR, so its
+interface. ``bp_ready`` must rise at exactly *F* + 133 after the edge *F*
+at which ``bist_done`` rises, unless a new test or a reset holds it low, and
+at exactly R133 after a reset. In ``+test=bist`` the test started by
+``bist_en`` also has a first beat offered from edge *F*, which must be taken
+at *F* + 134. That window has a zero syndrome and no negative LLR, so its
 correction is a single empty beat whatever the test left in the matrix
 memory. With ``rtl/osd_top.sv`` as it was before commit 560bbef, whose start
 condition did not wait for the end-of-test pulse, the run failed with
-``bp_ready high in cycle F + 2 after bist_done rose at edge F, expected low
-until F + 261`` after both memory tests. The offered beat was then taken at
-*F* + 3 and ``STATUS`` kept ``BUSY`` set.
+``bp_ready high in cycle F + 2 after bist_done rose at edge F`` after both
+memory tests. The offered beat was then taken at *F* + 3 and ``STATUS``
+kept ``BUSY`` set.
+
+The testbench checks of the complement passes (section 11) were each run
+once on a bad input. The bad inputs are the RTL as it was before the
+complement passes, which writes up to 64 rows a bank and sends one
+correction beat in three, and a scratch copy of the bench and regfile model
+in which a plusarg ``+bad=N`` forces one wrong value or figure. The runs
+are listed in the next table.
+
+======================  ==========================================  ============================================
+Check                   Bad input                                   Printed
+======================  ==========================================  ============================================
+Rows a pass writes      RTL before the change, ``+test=heavy``      ``the pass on pivot row 30 writes more than
+                                                                    32 rows in slice 0 collar 0 bank 0``
+First write             ``+bad=1``: limit of 7 cycles instead of    ``first write of slice 0 for pivot row 5
+                        9, ``+test=smoke``                          comes 8 cycles after the search``
+Collars in step         ``+bad=2``: macro 5 reports the row it      ``the collars of bank 1 do not write the
+                        writes with bit 0 inverted                  same row in step``
+Pivot row reads         ``+bad=3``: RANK + 1 expected               ``16 pivot row reads seen in every collar,
+                                                                    expected RANK 16``
+Reference passes        RTL before the change with ``+bad=4``       ``pass 32 on row 94 wrote 0 and 33 rows,
+                        (row limit 64), ``+test=complement``        expected row 94 with t0 0 t1 33, 0 and 31
+                                                                    rows with the pivot row``
+Complemented decode     Same, ``+test=bist``, decode before the     ``no window among the first four
+                        memory test                                 complemented the pivot's bank``
+Reset cuts a pass       ``+bad=5``: reset 60 cycles late,           ``reset in a pass: reset did not cut
+                        ``+test=reset``                             pass 11``
+Beat rate               RTL before the change, ``+test=stream``     ``7 correction beats came later than the
+                                                                    edge after the one before, with corr_ready
+                                                                    high between``
+Ready after the clear   RTL before the change, ``+test=reset``      ``bp_ready rose at R261 after reset,
+                        and ``+test=bist``                          expected R133`` and ``bp_ready rose at
+                                                                    F + 261 after bist_done rose at edge F,
+                                                                    expected F + 133``
+======================  ==========================================  ============================================
+
+With ``+bad=3`` the message prints RANK without the added 1, so both
+figures read 16. With ``+bad=1`` it prints the limit of the committed
+model, 9, while the scratch copy judged against 7. The scratch copy is not
+kept. ``+test=complement`` on the RTL before the change also ended with the
+missing complemented pass, but its message fell beyond the 40 that the
+bench prints.
 
 9 Runs on the routed levels
 ===========================
@@ -297,3 +338,153 @@ Read enables of the matrix and LLR RAMs    Reads whose data nothing uses
 March address direction                    Needs a fault that hits a single address, which the
                                            macro models do not inject
 =========================================  ====================================================
+
+11 Testbench checks of the complement passes
+============================================
+
+The complement passes (Crescentmoon-OSD specification, sections 5.1 and
+5.3) are checked at the pins of the 32 slice macros, because the testbench
+may not reach inside the design. The regfile model in ``tb/macros`` carries
+a monitor beside the model, whose behaviour is unchanged. Every slice macro
+publishes its pins at each rising edge into the package
+``regfile_monitor``, and the instance of macro 0 judges them at the falling
+edge. The testbench arms the monitor after its first reset, so other
+benches and the random states before reset are never judged, and it reads
+the figures of each pass from the package.
+
+11.1 Passes at the macro pins
+-----------------------------
+
+A pass write is a whole-word write of a row that the same macro read three
+edges before, as the read in cycle 4 + *i* and the write in cycle 7 + *i*
+of the pass table give. The pivot row read of cycle 3 is the one edge at
+which every slice macro of one row bank reads the same row, with no such
+common read in the other bank and none at the edge before. Refill reads
+touch one collar a slice, and the memory test reads both banks at once, so
+neither is taken for a pivot. Pass writes are counted for the latest pivot
+row read until the next one, for at most 80 edges. The checks are listed
+in the next table.
+
+=====================  ===========================================  ==================================
+Check                  Rule                                         Covers
+=====================  ===========================================  ==================================
+Rows a pass writes     No macro writes more than 32 rows in one     Specification 5.3, and the pass
+                       pass                                         length that the bound of 5.6
+                                                                    takes (review finding A-2)
+First write            The first pass write of every slice is       The nine-cycle limit of the
+                       taken at most 9 cycles after the search      requirements, specification 5.3
+                       starts, counted from 4 edges before the
+                       pivot row read
+Collars in step        Every macro of a bank writes the same row    Specification 5.3, a slice out of
+                       at the same edge                             step with the broadcast
+Read before write      A whole-word write during a pass must        The three-cycle read-to-write
+                       follow a read of its row three edges before  pipeline that the other checks
+                                                                    rely on
+Pivot row reads        The pivot row reads of a window equal its    Every pivot of the window, and
+                       RANK                                         that no pass is missed
+Reference passes       Each pass has the pivot row of the bench's   The complement rule of
+                       own elimination of the case, writes 64 -     specification 5.1 for every
+                       *t* rows of a bank with *t* > 32 targets     pass of every run, including the
+                       and *t* rows otherwise, and writes its       bank and step properties that
+                       pivot row exactly when its own bank is       the case generator lists for
+                       complemented                                 ``complement.hex``
+Beat rate              A correction beat that follows another,      Interface 2.3, one beat a cycle
+                       with ``corr_ready`` high in every cycle
+                       between, is taken at the next edge
+Ready after the clear  ``bp_ready`` rises at R133 after reset and   Interface 5 and 6, the 128-cycle
+                       at *F* + 133 after a memory test, and a      histogram clear (finding R-17)
+                       beat offered from *F* is taken at *F* + 134
+=====================  ===========================================  ==================================
+
+The bench's elimination sorts the columns of the window by key, ties in
+original order, reduces them in that order over the rows below ``ROWS``
+and stops at rank ``ROWS`` with eight dependents. It is not run for
+windows that fail early or expect error flags.
+
+The search itself is not seen at the macro pins. The first-write figure
+therefore takes the search to start four edges before the pivot row read,
+as the broadcast path of the pass table gives, and a delay in cycles 0 to
+3 would not be seen by it. The offset words are not seen either. A
+complemented bank shows in the number of rows it writes, and in the pivot's
+bank also in a write of the pivot row. Wrong offset words show in the
+results of the window and of the windows after it, which every run
+compares with the case.
+
+11.2 Runs
+---------
+
+The runs that test the complement passes are given in the next table. The
+bench holds at most twelve runs, so ``+test=complement`` takes the place
+of ``+test=smoke`` in the plusargs lists of both levels. The smoke windows
+are still decoded by ``+test=regs``, ``+test=reset`` and ``+test=bist``,
+and ``+test=smoke`` still runs by hand.
+
+=====================  ===========================================  ==================================
+Run                    Added                                        Covers
+=====================  ===========================================  ==================================
+``complement``         The windows of ``complement.hex``, then a    Review finding A-1 (a bank with
+                       reset while the longest pass whose pivot     64 targets and a window of
+                       bank is complemented writes its second row,  another slice loading across the
+                       and the same window again                    pass), consecutive complemented
+                                                                    pivots, rows at or above
+                                                                    ``ROWS``, offset words cleared
+                                                                    between windows, shared
+                                                                    histogram words, reset of the
+                                                                    offset words
+``reset``              Reset while the longest pass of the window   Specification 6, reset of a pass
+                       writes its second row. The run fails if      in flight and of the pending
+                       the pass is not cut. The window is then      rows
+                       decoded again.
+``bist``               A memory test right after a decode whose     Specification 7, the test reads
+                       passes complemented the pivot's bank, which  the stored words and never
+                       must find no fault, then the matrix loaded   applies the offset words
+                       again and a window decoded
+``stream``             The stream cases with ``corr_ready`` high    Interface 2.3, one beat a cycle,
+                       for 300 to 1,800 cycles at a time and low    and beats held under
+                       for 1 to 4, checked for one beat a cycle,    back-pressure
+                       then with ``corr_ready`` toggled in every
+                       cycle
+``workload``           The worst-case window (window 5)             Review finding A-2, the decode
+                                                                    bound of specification 5.6
+=====================  ===========================================  ==================================
+
+No run stops the elimination by hand, because ``ctl_stop`` is internal.
+The hub raises it at the last result (specification 5.5), so every window
+whose last step is a pivot stops while its pass runs. These are windows 1
+to 5 of ``workload.hex`` (passes of 25 to 32 rows), window 1 of
+``heavy.hex`` and windows 0, 1, 2, 5, 7 and 8 of ``complement.hex``. The
+pass checks and the next window of the same run cover the stop.
+
+11.3 Decode cycles
+------------------
+
+The decode cycles of ``+test=workload +seed=1`` and ``+test=heavy`` on the
+RTL with the complement passes are compared with those of the RTL before
+the change in the next table. The earlier figures are those of the
+specification's measured table before the change. The passes, the sum of
+*L* (the larger count of rows written in the two banks, summed over the
+passes) and the passes whose pivot bank was complemented are those that the
+regfile monitor counted, and each equals the bench's own elimination of
+the case.
+
+========  =====================  ======  ==========  ============  ========  ========
+Run       Window                 Passes  Sum of *L*  Complemented  Decode    Decode
+                                                     pivot bank    before    after
+========  =====================  ======  ==========  ============  ========  ========
+workload  0 Faults               128     1,647       2             7,138     6,863
+workload  1 Late rank            128     1,359       0             9,151     8,767
+workload  2 Random               128     1,406       2             7,155     6,743
+workload  3 Tied, weight five    128     2,449       10            8,215     7,869
+workload  4 Faults, noise        128     1,803       3             7,611     7,213
+workload  5 Worst case           128     3,872       0             not run   14,263
+heavy     0 Long passes          128     1,024       31            13,974    8,560
+heavy     1 One-slice scatter    128     2,075       2             8,622     8,176
+========  =====================  ======  ==========  ============  ========  ========
+
+The workload run prints ``FIGURE decode_cycles 14263``, from the
+worst-case window, which is 306 cycles under the bound of specification 5.6
+and 737 under the limit of 15,000. The worst-case window was not run on
+the RTL before the change. On that RTL every run with a pass of more than
+32 rows in a bank stops at the first such pass. Across both runs the first
+write of every slice came 8 cycles after its search and no pass wrote more
+than 32 rows in a bank.

@@ -16,6 +16,11 @@ module osd_tb;
   localparam int OUTPUT_WAIT  = 60000;
   localparam int BIST_WAIT    = 60000;
 
+  // bp_ready rises at edge R1 + READY_AFTER_RESET after reset and at
+  // F + READY_AFTER_BIST after a memory test, when the histogram clear ends
+  localparam int READY_AFTER_RESET = 133;
+  localparam int READY_AFTER_BIST  = 133;
+
   localparam logic [7:0] TAG_CONFIG = 8'h01;
   localparam logic [7:0] TAG_MATRIX = 8'h02;
   localparam logic [7:0] TAG_WINDOW = 8'h03;
@@ -150,6 +155,9 @@ module osd_tb;
   endfunction
 
   task automatic finish_run();
+    $display("regfile monitor: %0d passes, %0d rows in the longest, %0d in all, pivot bank complemented in %0d, first write at most %0d cycles after the search",
+             regfile_monitor::passes, regfile_monitor::longest_pass, regfile_monitor::length_sum,
+             regfile_monitor::pivot_bank_flipped, regfile_monitor::latest_first_write);
     $display("test %s: %0d cycles, %0d errors", test_name, edge_count, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -231,16 +239,44 @@ module osd_tb;
   logic [31:0] job_score_mask   [JOB_LIMIT];
   logic [31:0] job_errors       [JOB_LIMIT];
   string       job_label        [JOB_LIMIT];
+  int          job_group        [JOB_LIMIT];
   int          job_next = 0;
   int          bp_jobs [$];
   int          check_jobs [$];
   int          jobs_issued = 0;
   int          jobs_finished = 0;
 
+  // Pass monitor figures at the first beat and at the last correction beat
+  // of each window
+  typedef struct {
+    int passes;
+    int length_sum;
+    int flipped;
+    int longest;
+  } pass_tally_t;
+
+  pass_tally_t window_tally_start [$];
+  pass_tally_t window_tally_end [$];
+  int          flipped_most = -1;
+  int          flipped_group = -1;
+  string       flipped_case = "";
+  int          last_flipped = 0;
+
+  function automatic pass_tally_t pass_tally();
+    pass_tally_t tally;
+    tally.passes     = regfile_monitor::passes;
+    tally.length_sum = regfile_monitor::length_sum;
+    tally.flipped    = regfile_monitor::pivot_bank_flipped;
+    tally.longest    = regfile_monitor::window_longest;
+    return tally;
+  endfunction
+
   // Handshakes seen by the monitor
   int          window_starts [$];
   logic [15:0] corr_seen [$];
   int          corr_seen_edge [$];
+  int          corr_seen_low [$];
+  int          corr_low_cycle = 0;
   int          last_start_edge = -1;
   int          bp_beats_taken = 0;
   int          awaiting_output = 0;
@@ -511,6 +547,13 @@ module osd_tb;
     end
   endtask
 
+  // Setup of every group up to the given one, so that the matrix and CONFIG
+  // are those the group was decoded with
+  task automatic restore_setup(input int group);
+    for (int earlier = 0; earlier <= group; earlier++)
+      apply_setup(earlier);
+  endtask
+
   // ----------------------------------------------------------------------------
   // Window jobs
   // ----------------------------------------------------------------------------
@@ -524,6 +567,7 @@ module osd_tb;
     job = job_next;
     job_next = (job_next + 1) % JOB_LIMIT;
     job_label[job]        = label;
+    job_group[job]        = group;
     job_offset[job]       = group_window[group] + 1;
     job_count[job]        = group_beats(group);
     job_listed[job]       = group_beats(group);
@@ -706,6 +750,15 @@ module osd_tb;
           corr_ready <= level;
         end
         3: corr_ready <= 1'b0;
+        5: begin
+          if (run_length == 0) begin
+            level = !level;
+            run_length = level ? 300 + random_below(STREAM_CORR, 1500) : 1 + random_below(STREAM_CORR, 4);
+          end
+          run_length--;
+          corr_ready <= level;
+        end
+        6: corr_ready <= !corr_ready;
         default: corr_ready <= 1'b1;
       endcase
     end
@@ -756,20 +809,21 @@ module osd_tb;
         fail($sformatf("in reset (rst_n fell in cycle %0d): bp_ready %b corr_valid %b reg_ack %b",
                        fall_cycle, bp_ready, corr_valid, reg_ack));
 
-      // Histogram clear after reset
-      if (rst_n && cycle > rise_cycle + 2 && cycle <= rise_cycle + 2 + 256 && bp_ready === 1'b1)
-        fail($sformatf("bp_ready high %0d cycles after reset ended, before the histogram clear can finish",
-                       cycle - rise_cycle - 2));
-      if (rst_n && ready_rise_cycle < 0 && !bist_running && cycle == rise_cycle + 3 + 400)
-        fail("bp_ready still low 400 cycles after reset ended");
+      // Histogram clear after reset. rst_n is first sampled high at edge
+      // R1 = rise_cycle + 1, and bp_ready rises at R1 + READY_AFTER_RESET.
+      if (rst_n && ready_rise_cycle < 0 && !bist_running && cycle == rise_cycle + READY_AFTER_RESET + 1 + 140)
+        fail($sformatf("bp_ready still low at R%0d after reset", READY_AFTER_RESET + 141));
       if (rst_n && ready_rise_cycle < 0 && bp_ready === 1'b1 && cycle > rise_cycle + 2) begin
         ready_rise_cycle = cycle;
-        $display("bp_ready rose %0d cycles after reset ended", cycle - rise_cycle - 3);
+        $display("bp_ready rose at R%0d after reset", cycle - rise_cycle);
+        if (cycle - rise_cycle != READY_AFTER_RESET)
+          fail($sformatf("bp_ready rose at R%0d after reset, expected R%0d", cycle - rise_cycle, READY_AFTER_RESET));
       end
 
       // Histogram clear after a memory test. bist_done rises at edge F and
-      // bp_ready must stay low until it rises at F + 261. A new test or a
-      // reset ends the watch, since either holds bp_ready low for its own reason.
+      // bp_ready must stay low until it rises at F + READY_AFTER_BIST. A new
+      // test or a reset ends the watch, since either holds bp_ready low for
+      // its own reason.
       if (bist_done === 1'b1 && !bist_done_before) begin
         bist_done_cycle = cycle;
         bist_clear_open = 1'b1;
@@ -778,14 +832,14 @@ module osd_tb;
         bist_clear_open = 1'b0;
       if (bist_clear_open && bp_ready === 1'b1) begin
         bist_clear_open = 1'b0;
-        if (cycle < bist_done_cycle + 261)
-          fail($sformatf("bp_ready high in cycle F + %0d after bist_done rose at edge F, expected low until F + 261",
-                         cycle - bist_done_cycle));
+        if (cycle != bist_done_cycle + READY_AFTER_BIST)
+          fail($sformatf("bp_ready rose at F + %0d after bist_done rose at edge F, expected F + %0d",
+                         cycle - bist_done_cycle, READY_AFTER_BIST));
         else
           $display("bp_ready rose at F + %0d after bist_done rose at edge F", cycle - bist_done_cycle);
       end
-      if (bist_clear_open && cycle == bist_done_cycle + 400)
-        fail("bp_ready still low 400 cycles after bist_done rose");
+      if (bist_clear_open && cycle == bist_done_cycle + READY_AFTER_BIST + 140)
+        fail($sformatf("bp_ready still low at F + %0d after bist_done rose", READY_AFTER_BIST + 140));
       bist_done_before = bist_done === 1'b1;
 
       // BP stream
@@ -799,6 +853,8 @@ module osd_tb;
           bp_in_window = 1'b1;
           window_starts.push_back(cycle + 1);
           last_start_edge = cycle + 1;
+          regfile_monitor::window_longest = 0;
+          window_tally_start.push_back(pass_tally());
         end
         if (bp_last) begin
           bp_in_window = 1'b0;
@@ -811,11 +867,16 @@ module osd_tb;
         fail($sformatf("correction beat %04h not held under back-pressure: corr_valid %b corr_data %04h",
                        corr_held_data, corr_valid, corr_data));
       corr_held = 1'b0;
+      if (corr_ready !== 1'b1)
+        corr_low_cycle = cycle;
       if (corr_valid === 1'b1 && corr_ready) begin
         corr_seen.push_back(corr_data);
         corr_seen_edge.push_back(cycle + 1);
-        if (corr_data[15] && awaiting_output > 0)
+        corr_seen_low.push_back(corr_low_cycle);
+        if (corr_data[15] && awaiting_output > 0) begin
           awaiting_output--;
+          window_tally_end.push_back(pass_tally());
+        end
       end else if (corr_valid === 1'b1 && rst_n) begin
         corr_held = 1'b1;
         corr_held_data = corr_data;
@@ -878,6 +939,183 @@ module osd_tb;
     end
   endtask
 
+  // The egress sends one beat a cycle, so a beat that follows another with
+  // corr_ready high in every cycle between must come at the next edge.
+  bit beat_rate_checked = 1'b0;
+
+  task automatic check_beat_rate(input int job, input int beats, input int back_to_back, input int steady_gaps);
+    if (!beat_rate_checked || beats < 2)
+      return;
+    $display("%s: %0d beats on consecutive edges, %0d later beats with corr_ready high since the one before",
+             job_label[job], back_to_back, steady_gaps);
+    if (steady_gaps > 0)
+      fail($sformatf("%s: %0d correction beats came later than the edge after the one before, with corr_ready high between",
+                     job_label[job], steady_gaps));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Reference passes
+  // ----------------------------------------------------------------------------
+
+  // Pivots of a window in order, from the bench's own elimination of the
+  // case: pivot row and the rows that each bank must write. A bank with more
+  // than 32 targets writes the other 64 - t rows, its pivot row included
+  // when the pivot lies in it.
+  int reference_count;
+  int reference_row     [128];
+  int reference_rows    [2] [128];
+  int reference_targets [2] [128];
+
+  function automatic int popcount64(input logic [63:0] bits);
+    int count;
+    count = 0;
+    for (int i = 0; i < 64; i++)
+      count += int'(bits[i]);
+    return count;
+  endfunction
+
+  function automatic void reference_passes(input int job);
+    logic [31:0]  setting;
+    int           rows;
+    int           columns;
+    int           count_of_key [256];
+    int           start_of_key [256];
+    int           order [1024];
+    logic [7:0]   key;
+    logic [38:0]  list;
+    logic [127:0] row_limit;
+    logic [127:0] column;
+    logic [127:0] pivoted;
+    logic [127:0] pivot_targets [128];
+    int           held;
+    int           row;
+    int           listed;
+
+    setting = group_setting(job_group[job]);
+    rows    = int'(setting[23:16]);
+    columns = int'(setting[11:0]);
+    row_limit = rows >= 128 ? '1 : (128'd1 << rows) - 1;
+
+    // Counting sort by key, ties in original order
+    foreach (count_of_key[k])
+      count_of_key[k] = 0;
+    for (int c = 0; c < columns; c++) begin
+      key = case_words[job_offset[job] + 2 + c / 8][8 * (c % 8) +: 8] ^ 8'h80;
+      count_of_key[key]++;
+    end
+    start_of_key[0] = 0;
+    for (int k = 1; k < 256; k++)
+      start_of_key[k] = start_of_key[k - 1] + count_of_key[k - 1];
+    for (int c = 0; c < columns; c++) begin
+      key = case_words[job_offset[job] + 2 + c / 8][8 * (c % 8) +: 8] ^ 8'h80;
+      order[start_of_key[key]] = c;
+      start_of_key[key]++;
+    end
+
+    // Elimination, each column reduced by the pivots before it
+    reference_count = 0;
+    pivoted = '0;
+    held = 0;
+    for (int p = 0; p < columns; p++) begin
+      list = matrix_copy[order[p]];
+      listed = list[2:0] > 3'd5 ? 5 : int'(list[2:0]);
+      column = '0;
+      for (int i = 0; i < listed; i++)
+        if (int'(list[3 + 7 * i +: 7]) < rows)
+          column[list[3 + 7 * i +: 7]] = 1'b1;
+      for (int k = 0; k < reference_count; k++)
+        if (column[reference_row[k]])
+          column ^= pivot_targets[k];
+      column &= row_limit;
+
+      if ((column & ~pivoted) != '0) begin
+        row = 0;
+        while (!(column[row] && !pivoted[row]))
+          row++;
+        pivot_targets[reference_count] = column & ~(128'd1 << row);
+        reference_row[reference_count] = row;
+        for (int b = 0; b < 2; b++) begin
+          reference_targets[b][reference_count] = popcount64(pivot_targets[reference_count][64 * b +: 64]);
+          reference_rows[b][reference_count] = reference_targets[b][reference_count] > 32 ?
+                                                64 - reference_targets[b][reference_count] :
+                                                reference_targets[b][reference_count];
+        end
+        pivoted[row] = 1'b1;
+        reference_count++;
+      end else if (held < 8) begin
+        held++;
+      end
+      if (reference_count == rows && held == 8)
+        break;
+    end
+  endfunction
+
+  // Every pivot reads its row in every collar, so the pivot row reads that
+  // the regfile monitor counts in a window must equal RANK. Each pass must
+  // write the rows of the reference pass in each bank.
+  task automatic check_passes(input int job);
+    pass_tally_t first;
+    pass_tally_t last;
+    int          passes;
+    int          flipped;
+    int          entry;
+    int          wrong;
+    bit          flip_expected;
+    string       seen_text;
+    string       expected_text;
+    if (window_tally_start.size() == 0 || window_tally_end.size() == 0) begin
+      fail($sformatf("%s: no pass figures recorded for the window", job_label[job]));
+      return;
+    end
+    first   = window_tally_start.pop_front();
+    last    = window_tally_end.pop_front();
+    passes  = last.passes - first.passes;
+    flipped = last.flipped - first.flipped;
+    $display("%s: %0d passes, sum of L %0d, longest %0d rows, pivot bank complemented in %0d",
+             job_label[job], passes, last.length_sum - first.length_sum, last.longest, flipped);
+    if ((job_result_mask[job] & 32'hFF) == 32'hFF && passes != int'(job_result[job][7:0]))
+      fail($sformatf("%s: %0d pivot row reads seen in every collar, expected RANK %0d",
+                     job_label[job], passes, job_result[job][7:0]));
+
+    if (job_result_mask[job] == RESULT_ALL && job_errors[job] == 32'h0 && job_expect[job] >= 0) begin
+      reference_passes(job);
+      if (reference_count != passes)
+        fail($sformatf("%s: %0d passes seen, the reference elimination has %0d pivots",
+                       job_label[job], passes, reference_count));
+      wrong = 0;
+      for (int k = 0; k < passes && k < reference_count; k++) begin
+        entry = (first.passes + k) % regfile_monitor::LOG_LENGTH;
+        flip_expected = reference_targets[reference_row[k] / 64][k] > 32;
+        if (regfile_monitor::log_pivot_row[entry] != reference_row[k] ||
+            regfile_monitor::log_rows[0][entry] != reference_rows[0][k] ||
+            regfile_monitor::log_rows[1][entry] != reference_rows[1][k] ||
+            regfile_monitor::log_flipped[entry] != flip_expected) begin
+          wrong++;
+          seen_text = "";
+          expected_text = "";
+          if (regfile_monitor::log_flipped[entry])
+            seen_text = " with the pivot row";
+          if (flip_expected)
+            expected_text = " with the pivot row";
+          if (wrong <= 5)
+            fail($sformatf("%s: pass %0d on row %0d wrote %0d and %0d rows%s, expected row %0d with t0 %0d t1 %0d, %0d and %0d rows%s",
+                           job_label[job], k, regfile_monitor::log_pivot_row[entry],
+                           regfile_monitor::log_rows[0][entry], regfile_monitor::log_rows[1][entry], seen_text,
+                           reference_row[k], reference_targets[0][k], reference_targets[1][k],
+                           reference_rows[0][k], reference_rows[1][k], expected_text));
+        end
+      end
+      if (wrong > 5)
+        fail($sformatf("%s: %0d passes differ from the reference in all", job_label[job], wrong));
+    end
+    last_flipped = flipped;
+    if (flipped > flipped_most) begin
+      flipped_most  = flipped;
+      flipped_group = job_group[job];
+      flipped_case  = case_name;
+    end
+  endtask
+
   initial begin
     int          job;
     int          index;
@@ -888,6 +1126,12 @@ module osd_tb;
     bit          ended;
     logic [15:0] beat;
     logic [15:0] expected;
+    int          low_cycle;
+    int          previous_edge;
+    int          back_to_back;
+    int          steady_gaps;
+    pass_tally_t tally_start;
+    pass_tally_t tally_end;
     forever begin
       next_cycle();
       if (abort)
@@ -897,6 +1141,7 @@ module osd_tb;
           fail($sformatf("correction beat %04h at edge %0d with no window outstanding", corr_seen[0], corr_seen_edge[0]));
           void'(corr_seen.pop_front());
           void'(corr_seen_edge.pop_front());
+          void'(corr_seen_low.pop_front());
         end
         continue;
       end
@@ -906,12 +1151,24 @@ module osd_tb;
       index = 0;
       ended = 1'b0;
       end_edge = 0;
+      back_to_back = 0;
+      steady_gaps = 0;
       while (!ended && !abort) begin
         wait_beat(job, index, got);
         if (!got)
           break;
         beat = corr_seen.pop_front();
+        previous_edge = end_edge;
         end_edge = corr_seen_edge.pop_front();
+        low_cycle = corr_seen_low.pop_front();
+
+        // Beat rate where corr_ready stayed high since the previous beat
+        if (index > 0 && low_cycle < previous_edge - 1) begin
+          if (end_edge == previous_edge + 1)
+            back_to_back++;
+          else
+            steady_gaps++;
+        end
         if (index < job_beats[job])
           expected = job_beats[job] == 1 && job_expect[job] < 0 ? job_beat[job] : case_words[job_expect[job] + index][15:0];
         else
@@ -935,6 +1192,8 @@ module osd_tb;
           longest_decode = cycles;
         $display("%s: %0d correction beats, decode %0d cycles (edges %0d to %0d)",
                  job_label[job], index, cycles, start_edge, end_edge);
+        check_passes(job);
+        check_beat_rate(job, index, back_to_back, steady_gaps);
         check_registers(job, start_edge, end_edge);
         windows_checked++;
       end
@@ -962,6 +1221,9 @@ module osd_tb;
     window_starts.delete();
     corr_seen.delete();
     corr_seen_edge.delete();
+    corr_seen_low.delete();
+    window_tally_start.delete();
+    window_tally_end.delete();
     awaiting_output = 0;
     bp_in_window = 1'b0;
     jobs_finished = jobs_issued;
@@ -1158,6 +1420,15 @@ module osd_tb;
         run_case_file(names[i]);
     else
       run_case_file(case_name);
+
+    // Long stretches of corr_ready high, then corr_ready toggled every cycle
+    bp_gap_mode = 0;
+    corr_mode = 5;
+    beat_rate_checked = 1'b1;
+    run_case_file(case_name);
+    beat_rate_checked = 1'b0;
+    corr_mode = 6;
+    run_case_file(case_name);
   endtask
 
   task automatic test_regs();
@@ -1348,6 +1619,52 @@ module osd_tb;
     reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "end of the register test");
   endtask
 
+  // Applies reset while a long pass of the running window writes its second
+  // row. The pass is the longest of the reference elimination, or the
+  // longest whose pivot bank is complemented. The slices are in reset from
+  // the fourth edge after the fall, so the pass is cut short.
+  task automatic cut_pass(input int job, input bit flipped_only, input string context_text);
+    int chosen;
+    int longest;
+    int rows;
+    int base;
+    int waited;
+    int cut_rows [2];
+    reference_passes(job);
+    chosen = -1;
+    longest = 0;
+    for (int k = 0; k < reference_count; k++) begin
+      rows = reference_rows[0][k] > reference_rows[1][k] ? reference_rows[0][k] : reference_rows[1][k];
+      if (rows > longest && (!flipped_only || reference_targets[reference_row[k] / 64][k] > 32)) begin
+        chosen = k;
+        longest = rows;
+      end
+    end
+    if (longest < 8)
+      give_up($sformatf("%s: %s has no %spass of 8 rows or more", context_text, job_label[job],
+                        flipped_only ? "complemented " : ""));
+
+    base = regfile_monitor::passes;
+    launch(job);
+    waited = 0;
+    while (waited < OUTPUT_WAIT && !(regfile_monitor::passes - base == chosen + 1 && regfile_monitor::writing
+                                     && (regfile_monitor::rows_written[0] == 2 || regfile_monitor::rows_written[1] == 2))) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= OUTPUT_WAIT)
+      give_up($sformatf("%s: pass %0d never reached its second row", context_text, chosen));
+    next_cycle();
+    apply_reset(4, reset_fraction());
+    cut_rows = regfile_monitor::rows_written;
+    $display("%s: pass %0d on row %0d cut after %0d and %0d rows of %0d and %0d",
+             context_text, chosen, reference_row[chosen], cut_rows[0], cut_rows[1],
+             reference_rows[0][chosen], reference_rows[1][chosen]);
+    if (regfile_monitor::passes - base != chosen + 1 ||
+        (cut_rows[0] == reference_rows[0][chosen] && cut_rows[1] == reference_rows[1][chosen]))
+      fail($sformatf("%s: reset did not cut pass %0d", context_text, chosen));
+  endtask
+
   task automatic test_reset();
     int          group;
     int          job;
@@ -1434,6 +1751,15 @@ module osd_tb;
     launch(job);
     wait_idle();
 
+    // Reset while a pass writes its second row
+    job = new_job(group, $sformatf("%s window %0d cut by reset in a pass", case_name, group));
+    cut_pass(job, 1'b0, "reset in a pass");
+    wait_ready("after a reset in a pass");
+    write_config(group_setting(group));
+    job = new_job(group, $sformatf("%s window %0d after a reset in a pass", case_name, group));
+    launch(job);
+    wait_idle();
+
     // A register request presented in the cycle of the fall. It may complete
     // before the block is in reset; otherwise it is held through reset and
     // must be served once reset ends, at its third or fourth edge.
@@ -1508,6 +1834,7 @@ module osd_tb;
     int          group;
     int          job;
     int          waited;
+    string       names [$];
 
     wait_ready("after reset");
     fallback_case("bist");
@@ -1551,7 +1878,7 @@ module osd_tb;
     check_bist_results("memory test from bist_en", 32'h0, 4'h0);
     bist_en <= 1'b0;
 
-    // Taken as bp_ready rises at F + 261, so at edge F + 262
+    // Taken as bp_ready rises at F + READY_AFTER_BIST, so at the edge after
     waited = 0;
     while (window_starts.size() == 0 && waited < 1000) begin
       next_cycle();
@@ -1559,9 +1886,9 @@ module osd_tb;
     end
     if (window_starts.size() == 0)
       give_up("window offered as bist_done rose not taken within 1000 cycles");
-    if (window_starts[0] != bist_done_cycle + 262)
-      fail($sformatf("window offered as bist_done rose taken at edge F + %0d, expected F + 262",
-                     window_starts[0] - bist_done_cycle));
+    if (window_starts[0] != bist_done_cycle + READY_AFTER_BIST + 1)
+      fail($sformatf("window offered as bist_done rose taken at edge F + %0d, expected F + %0d",
+                     window_starts[0] - bist_done_cycle, READY_AFTER_BIST + 1));
     wait_idle();
     bp_gap_mode = 1;
     wait_ready("after the memory test from bist_en");
@@ -1582,6 +1909,47 @@ module osd_tb;
     bist_en <= 1'b0;
     wait_ready("after the memory test requested during a window");
     run_groups(0, group);
+
+    // Right after a decode with complemented banks, whose offset words stay
+    // set until the next clear. The test must read the stored words alone.
+    if (!cases_for("complement", names) && !cases_for("heavy", names))
+      give_up("tests/cases/index.txt lists no case file for complement or heavy");
+    load_case(names[0]);
+    bp_gap_mode = 0;
+    corr_mode = 0;
+    last_flipped = 0;
+    for (int listed = 0; listed < group_count && listed < 4 && last_flipped == 0; listed++)
+      run_groups(listed, listed);
+    if (last_flipped == 0)
+      fail($sformatf("%s: no window among the first four complemented the pivot's bank", case_name));
+    reg_write(ADDR_BIST_CTRL, 32'h1);
+    wait_bist_start("memory test after a complemented decode");
+    wait_bist_done("memory test after a complemented decode", cycles);
+    check_bist_results("memory test after a complemented decode", 32'h0, 4'h0);
+    wait_ready("after the memory test after a complemented decode");
+    fallback_case("bist");
+    run_groups(0, group);
+  endtask
+
+  task automatic test_complement();
+    int job;
+    bp_gap_mode = 1;
+    corr_mode = 0;
+    run_listed("complement");
+
+    // Reset in a pass whose pivot bank is complemented, then the same window
+    if (flipped_most <= 0)
+      give_up("no window of the complement cases complemented the pivot's bank");
+    if (flipped_case != case_name)
+      load_case(flipped_case);
+    restore_setup(flipped_group);
+    job = new_job(flipped_group, $sformatf("%s window %0d cut by reset", case_name, flipped_group));
+    cut_pass(job, 1'b1, "reset in a complemented pass");
+    wait_ready("after a reset in a complemented pass");
+    write_config(group_setting(flipped_group));
+    job = new_job(flipped_group, $sformatf("%s window %0d after a reset in a complemented pass", case_name, flipped_group));
+    launch(job);
+    wait_idle();
   endtask
 
   task automatic test_bist_fault();
@@ -1658,12 +2026,14 @@ module osd_tb;
     repeat (4) next_cycle();
     rst_n <= 1'b1;
     repeat (3) next_cycle();
+    regfile_monitor::armed = 1'b1;
 
     case (test_name)
       "smoke":      begin wait_ready("after reset"); test_listed("smoke", 0, 0); end
       "workload":   begin wait_ready("after reset"); test_workload(); end
       "review":     begin wait_ready("after reset"); test_listed("review", 2, 1); end
       "heavy":      begin wait_ready("after reset"); test_heavy(); end
+      "complement": begin wait_ready("after reset"); test_complement(); end
       "stream":     begin wait_ready("after reset"); test_stream(); end
       "regs":       test_regs();
       "reset":      test_reset();
