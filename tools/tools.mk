@@ -137,3 +137,23 @@ endef
 SIMULATE     := poppy sim -nospecify --threads 1 --build-threads 1 -f {files} --top {top}
 LAYOUT_SHELL := laypnr -no_init -no_splash -exit -threads 1
 export SIMULATE LAYOUT_SHELL
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# $(call eco,LEVEL,OUT): repair of the routed database in the flow's
+# environment. The router's database (5_3_fillcell.odb, which the flow copies
+# to 5_route.odb) is read, and the result is written as 5_route.odb, the input
+# of fill, the final report and the GDS. The copy of a clean database keeps its
+# old time stamp, so it is touched to make the finish steps run again.
+define eco
+	mkdir -p $(2)
+	ECO_INPUT=$(call layout_results,$(1))/5_3_fillcell.odb \
+	ECO_OUTPUT=$(call layout_results,$(1))/5_route.odb \
+	ECO_SDC=$(call layout_results,$(1))/5_route.sdc ECO_REPORTS=$(2) \
+	    $(call layout_flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl LOG_DIR=$(2) RUN_LOG_NAME_STEM=eco \
+	    > /dev/null 2>&1 || { tail -20 $(2)/eco.log; exit 1; }
+	touch $(call layout_results,$(1))/5_route.odb
+	cat $(2)/eco.rpt
+endef
