@@ -83,9 +83,9 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/layout/installed $(PROJECT)/flow/$(1
 
 $(BUILD)/$(1)/place/$(1).v: $(BUILD)/$(1)/place/$(1).def
 
-# The final stage builds the clock tree, routes, fills and streams the GDS.
+# The final stage fills the database of the ECO stage and streams the GDS.
 # Its SPEF, SDC and scan description go with the DEF for the project checks.
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/place/$(1).def
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/eco/eco.rpt
 	$$(call layout_flow,$(1)) finish
 	$$(call export_layout,$$(call layout_results,$(1))/6_final.odb,$$(@D),$(1))
 	cp $$(call layout_results,$(1))/6_final.gds $$(@D)/$(1).gds
@@ -117,6 +117,33 @@ views-top: $(TOP_VIEWS)/osd_top.lef
 $(TOP_VIEWS)/osd_top.lef: $(BUILD)/osd_top/final/osd_top.def
 	$(call write_views,osd_top,6_final,$(TOP_VIEWS))
 $(BUILD)/osd_top/final/osd_top.def: $(BUILD)/osd_slice/final/osd_slice.def
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The clock tree and routing of a level, then sizing and buffering on its
+# routed database where the extracted timing or the slew and load limits
+# fail, hold counting as failed below its floor. A clean database passes
+# through unchanged. The margins are derived in the floorplan document
+# (Crescentmoon-OSD floorplan and clocks, section 6).
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 10
+ECO_HOLD_FLOOR   ?= 3
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_FLOOR
+
+.PHONY: eco-slice eco-top
+
+eco-slice: $(BUILD)/osd_slice/eco/eco.rpt
+eco-top: $(BUILD)/osd_top/eco/eco.rpt
+
+define eco_stage
+$(BUILD)/$(1)/eco/eco.rpt: $(BUILD)/$(1)/place/$(1).def $(PROJECT)/flow/eco.tcl
+	$$(call layout_flow,$(1)) route
+	$$(call eco,$(1),$$(@D))
+endef
+
+$(foreach level,osd_slice osd_top,$(eval $(call eco_stage,$(level))))
 
 # ------------------------------------------------------------------------------
 # Equivalence

@@ -420,3 +420,44 @@ functional mode alone, in which ``scan_en`` held low turns the scan paths
 off. After the clock tree the case values on ``scan_en`` and ``scan_in``
 are lifted for one hold repair, with the scan inputs arriving at the mean
 clock arrival, so that the shift mode gets its hold buffers too.
+
+6 Timing closure
+================
+
+The routed database of each level passes an ECO stage before fill and the
+final report. The stage repairs only where the extracted design misses a
+limit: setup slack below 0 at either corner, with the 35 ps setup
+uncertainty and the 5 % derate already counted, hold slack below a floor of
+3 ps at either corner, on top of the 8 ps hold uncertainty, or a pin over
+its slew, load or fanout limit in any mode. Where it repairs, it aims for
+0 ps of setup slack and 10 ps of hold slack (``ECO_SETUP_MARGIN``,
+``ECO_HOLD_MARGIN`` and ``ECO_HOLD_FLOOR`` in the Makefile). The floor is
+there because sign-off read hold up to 2.0 ps lower than the stage on the
+same database, and a top at +2.9 ps by the stage's count came to +0.9 ps at
+sign-off. The hold margin is the one that the flow's own repair uses after
+the clock tree, so a repaired end stands where the flow would have left it,
+and it also leaves room for timing across both levels, which can read a
+slice register's hold a few ps lower than the slice alone. No setup margin
+is added, because sign-off read setup 2.3 to 18.5 ps better than the stage
+on every database compared. The hold margin costs cells, since every end
+under 10 ps is padded once the stage acts. In slice run 8 of the ECO record,
+11 ends that missed by up to 4.5 ps took 976 hold buffers, and the slice's
+hold buffers then came to 3.0 % of its standard-cell area (3.5 % in the
+slice of record by the same count), well under the 8 % limit. The next
+table compares the stage's figures with sign-off on the same databases,
+setup at the slow corner and hold at the fast corner, in ps. The runs
+without the flow's route repair also had no hold margin at the clock tree.
+
+=================================================  ======  ========  ======  ========
+Database                                           Stage   Sign-off  Stage   Sign-off
+                                                   setup   setup     hold    hold
+=================================================  ======  ========  ======  ========
+Slice of record (slice run 11), passed through     +135.4  +141.8    +7.8    +6.0
+Slice without route repair, before the stage       +146.8  +151.5    -5.6    -4.6
+Same slice after the stage                         +146.8  +151.3    +10.1   +8.3
+Top of record (top run 15), passed through         +111.2  +113.5    +11.9   +11.3
+Top without route repair, after the stage          +63.3   +81.8     +1.8    +2.7
+Slice of the complement-pass RTL, after the stage  +21.7   +31.8     +13.5   +12.8
+Top of the complement-pass RTL, slew repaired      +73.6   +88.6     +2.9    +0.9
+Same top with the hold floor                       +73.5   +87.7     +14.3   +14.0
+=================================================  ======  ========  ======  ========
