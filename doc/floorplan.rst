@@ -20,27 +20,33 @@ on the platform's typical-only SRAM views and are estimates.
 1.1 Size
 --------
 
-The slice outline follows from the first synthesis at ``WINDOW_DEPTH`` = 8
-and from the utilization target of 54 % after the clock tree and repair. The
-inputs to the sizing are given in the next table.
+The slice outline follows from the synthesis of the slice with complement
+passes at ``WINDOW_DEPTH`` = 8 and from the utilization target of 54 % once
+routed, within one point. The inputs to the sizing are given in the next
+table.
 
 ======================================  =========  ==========================
 Quantity                                Value      Source
 ======================================  =========  ==========================
-Cells after synthesis                   25,999     synthesis report
-Registers                               6,115      synthesis report
-Standard-cell area after synthesis      3,774 um2  synthesis report
-Scan flop swap, SDFHx1 over DFFHQNx1    +446 um2   6,115 x 0.0729 um2
-Growth to the routed design             +15 %      repair, tree, hold buffers
+Cells after synthesis                   30,152     synthesis report
+Registers                               6,589      synthesis report
+Standard-cell area after synthesis      4,302 um2  synthesis report
+Standard-cell area, trial placement     4,993 um2  placed slice, scan swapped
+Growth from placement to routing        +5.3 %     slice run 11 (4,437 to
+                                                   4,671 um2)
 Eight fakeregfile_64x64                 1,873 um2  8 x 8.36 x 28.0
 ======================================  =========  ==========================
 
-The core must hold (4,220 x 1.15 + 1,873) / 0.54 = 12,456 um2. The core is
-129.600 x 96.120 (2,400 sites by 356 rows, 12,457 um2), and sits 0.216 (four
-sites) and 0.270 (one row) inside a die of 130.032 x 96.660. The inset keeps
-the rail ends off the die edge, because rails that touch it become supply
-pins on M1 and M2. At ``WINDOW_DEPTH`` = 4 the same sum gives 11,460 um2, so
-the outline holds for either depth.
+The core must hold (4,993 x 1.053 + 1,873) / 0.54 = 13,205 um2. The core is
+134.298 x 98.820 (2,487 sites by 366 rows, 13,271 um2), and sits 0.216 (four
+sites) and 0.270 (one row) inside a die of 134.730 x 99.360 (13,387 um2,
+within the die-area goal of 13,500). The inset keeps the rail ends off the
+die edge, because rails that touch it become supply pins on M1 and M2. The
+routed slice of run 12 holds 5,239 um2 of cells and 1,873 um2 of macros,
+53.6 % of the core, and the project's floorplan check holds the routed slice
+to 53 to 55 %. The width keeps each slice centre line 4 from a bump column
+once the spine is set (section 2.1), and the height gives the channel between
+the macro rows 2.7 more than before.
 
 1.2 Macros
 ----------
@@ -61,17 +67,17 @@ Macro                      Orient  x        y       Collar
 ``u_collar0.u_bank1``      R0      25.856   0.288
 ``u_collar1.u_bank0``      MY      34.216   0.288   42.576 to 59.856
 ``u_collar1.u_bank1``      R0      59.856   0.288
-``u_collar2.u_bank0``      MY      0.216    68.352  as column bank 0
-``u_collar2.u_bank1``      R0      25.856   68.352
-``u_collar3.u_bank0``      MY      34.216   68.352  as column bank 1
-``u_collar3.u_bank1``      R0      59.856   68.352
+``u_collar2.u_bank0``      MY      0.216    71.088  as column bank 0
+``u_collar2.u_bank1``      R0      25.856   71.088
+``u_collar3.u_bank0``      MY      34.216   71.088  as column bank 1
+``u_collar3.u_bank1``      R0      59.856   71.088
 =========================  ======  =======  ======  ==================
 
-The macro region is 4 x 8.36 + 2 x 17.28 = 68.0 wide, which leaves 61.6 for
+The macro region is 4 x 8.36 + 2 x 17.28 = 68.0 wide, which leaves 66.3 for
 the spine-side region. The collars are 17.28 (320 sites) wide rather than
 13, because rows stop 1.0 short of a macro on each side and a row under
 14.0 gets no tap. A collar row is then 15.28 long. The channel between the
-two macro rows is 40.06 high and runs the full width, so collar logic that
+two macro rows is 42.80 high and runs the full width, so collar logic that
 does not fit between the macros spreads into it, next to its pins.
 
 Rows stop 1.0 from a macro in x and two rows (0.54) in y. This strip keeps
@@ -140,18 +146,21 @@ the south and west channels up. The next table gives the sums.
 =====================  ======================================  =======
 Dimension              Sum                                     Value
 =====================  ======================================  =======
-Core width             2 x 130.032 + 78.084 spine              338.148
-Core height            8.114 + 96.660 + 10.232 + 96.660        211.680
-Die                    core + 2 x 0.216 by core + 2 x 0.270    338.580 x 212.220
-Aspect ratio           338.580 / 212.220                       1.60
+Core width             2 x 134.730 + 73.386 spine              342.846
+Core height            8.114 + 99.360 + 10.208 + 99.360 +      217.080
+                       0.038
+Die                    core + 2 x 0.216 by core + 2 x 0.270    343.278 x 217.620
+Aspect ratio           343.278 / 217.620                       1.58
 =====================  ======================================  =======
 
-The spine is 78.084 wide. It holds the matrix RAM (20.33) with a 3.0 gap to
-the east slices, the 16.2 pin channel, the LLR and histogram RAMs (8.36) and
-30.2 of logic on the west side. Synthesis gives the top 17,292 cells and 4,198 registers in
-2,486 um2, so after placement the cells take 18 % of the 17,153 um2 that the
-slices and memories leave free. The low density is kept for the wide buses
-between the slices and the hub.
+The spine is 73.386 wide, so that the slice centre lines lie 208.116 apart
+and each is 4 from a column of the 50 bump grid. It holds the matrix RAM
+(20.33) with a 3.0 gap to the east slices, the 16.2 pin channel, the LLR and
+histogram RAMs (8.36) and 25.5 of logic on the west side. The top's die of
+74,704 um2 is within its die-area goal of 76,000. Synthesis gives the top
+18,876 cells and 4,494 registers, and after placement its cells take 19 % of
+the 16,720 um2 that the slices and memories leave free (top run 16). The low
+density is kept for the wide buses between the slices and the hub.
 
 2.2 Macros
 ----------
@@ -159,7 +168,7 @@ between the slices and the hub.
 The places of the slices and memories are given in the next table. The
 slices are put on the M6 track grid so that their pins fall on the top's
 tracks whether mirrored or not: an R0 or MY origin at 0 mod 0.064, an MX or
-R180 origin at 2 x 0.016 - 96.660 mod 0.064. The memories are put on a
+R180 origin at 2 x 0.016 - 99.360 mod 0.064. The memories are put on a
 multiple of the M4 pitch (0.048), because their pins are M4 bars.
 
 ========================  ======  =======  =======  =======================
@@ -167,16 +176,16 @@ Instance                  Orient  x        y        Note
 ========================  ======  =======  =======  =======================
 ``u_slice0``              R0      0.216    8.384    Spine edge east
 ``u_slice1``              MY      208.332  8.384    Spine edge west
-``u_slice2``              MX      0.216    115.276  Spine edge east
-``u_slice3``              R180    208.332  115.276  Spine edge west
-``u_ram_matrix.u_macro``  R0      185.002  45.312   3.0 west of the east
+``u_slice2``              MX      0.216    117.952  Spine edge east
+``u_slice3``              R180    208.332  117.952  Spine edge west
+``u_ram_matrix.u_macro``  R0      185.002  50.736   3.0 west of the east
                                                     slices, pins west,
                                                     flush north
-``u_ram_llr.u_macro``     MY      160.442  66.144   Pins east, on the pin
+``u_ram_llr.u_macro``     MY      160.442  68.832   Pins east, on the pin
                                                     channel
-``u_ram_hist.u_macro``    MY      160.442  112.176  Pins east, on the pin
+``u_ram_hist.u_macro``    MY      160.442  114.864  Pins east, on the pin
                                                     channel
-``u_ram_pivot.u_macro``   R0      150.248  0.288    South end, pins west
+``u_ram_pivot.u_macro``   R0      154.946  0.288    South end, pins west
 ========================  ======  =======  =======  =======================
 
 The matrix RAM blocks M1 to M4, and the east slices have all their pins on
@@ -260,7 +269,7 @@ halo, so the core straps still reach the rails of the rows beside it.
 Without it, the pivot RAM was fed through 11 of M5 from beyond its edge and
 dropped 3.0 % on VSS.
 
-The bumps stand in columns at x = 19.3 + 50 k. Along a column, VDD bumps
+The bumps stand in columns at x = 21.581 + 50 k. Along a column, VDD bumps
 lie at y = 18.6 + 50 j and VSS bumps 25 above them, so each rail has its
 own 50 grid. There are 28 bumps of each rail. A bump is a 16 pad that lands
 on the M9 straps of its rail beneath it. These pads are the supply sources
@@ -272,8 +281,8 @@ The drop analysis draws each slice's current, 56.4 mW from the slice's own
 sign-off run, from the slice's centre line. That current reaches the line
 on M8 from the nearest bump column, because M8 is the only top layer that
 runs east and west. The grid is built around this path. The bump columns
-pass 4 from the centre lines of the west and east slices (x = 65.2 and
-273.3), M8 and M9 are meshes of the widest straps at the least spacing, and
+pass 4 from the centre lines of the west and east slices (x = 67.581 and
+275.697), M8 and M9 are meshes of the widest straps at the least spacing, and
 M7 places a VSS and VDD pair astride each slice's centre line, so that the
 slice's M6 pins carry its current less than 0.6 sideways. With the M9
 straps fed over their full length, the former grid (M8 1.6 at 10.8, M9 at

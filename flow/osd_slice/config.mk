@@ -31,10 +31,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The core of 2,400 sites by 356 rows sits 4 sites and one row inside the die,
-# so that no rail end touches the edge and becomes a pin.
-export DIE_AREA  = 0 0 130.032 96.66
-export CORE_AREA = 0.216 0.27 129.816 96.39
+# The core of 2,487 sites by 366 rows (13,271 um2) holds the routed slice at
+# 54% in cells and macros (floorplan document, section 1). It sits 4 sites and
+# one row inside the die, so that no rail end touches the edge and becomes a
+# pin.
+export DIE_AREA  = 0 0 134.73 99.36
+export CORE_AREA = 0.216 0.27 134.514 99.09
 
 export FOOTPRINT_TCL       = $(SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl

@@ -17,8 +17,9 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # on the collar between them. The pairs stand back to back in a 2 x 2 grid,
 # so the pinless edges abut and every collar is wider than the 14 um that a
 # row needs to get a tap.
-set macro_width  8.360
-set macro_height 28.000
+set macro_master [[ord::get_db] findMaster fakeregfile_64x64]
+set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set collar_width 17.280
 set pair_width   [expr {2 * $macro_width + $collar_width}]
 

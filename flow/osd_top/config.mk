@@ -40,11 +40,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Two slices and the 78.084 um spine across, two slices with the south and
-# west channels up. The core of 6,262 sites by 784 rows sits 4 sites and one
-# row inside the die.
-export DIE_AREA  = 0 0 338.580 212.22
-export CORE_AREA = 0.216 0.27 338.364 211.95
+# Two slices and the 73.386 um spine across, two slices with the south and
+# west channels up (1.58 to 1). The spine makes each slice centre line lie
+# 4 um from a bump column. The core of 6,349 sites by 804 rows sits 4 sites
+# and one row inside the die.
+export DIE_AREA  = 0 0 343.278 217.62
+export CORE_AREA = 0.216 0.27 343.062 217.35
 
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl
