@@ -41,7 +41,7 @@ DR-4   Histogram never cleared between windows or  serious   Cleared after the s
 DR-5   Candidates use dependents that were not     serious   The hub counts dependents held; a           ``review`` (COLUMNS = rank + 0, 1 and 7)
        found                                                 candidate naming one not held is invalid
 DR-6   Decode-cycle bound exceeded for late-rank   serious   Blocks of eight dealt to the slices,        ``workload`` prints FIGURE decode_cycles
-       and heavy windows                                     background refill, scatter queues per row   (9,151); ``heavy`` (13,974)
+       and heavy windows                                     background refill, scatter queues per row   (14,263); ``heavy`` (8,560)
                                                              bank, owner continues through the
                                                              dependents of its block
 DR-7   A five-detector column cannot be loaded     serious   Two register writes a word through a        ``regs`` (unpaired and reordered writes),
@@ -57,10 +57,10 @@ DR-10  The collar does not fit between its macros  minor     Macro region on the
 DR-11  Skew across both levels not bounded         minor     10 ps between slice clock pins, 40 ps in a  ``check_flat_timing`` on the routed
                                                              slice, top sinks within 25 ps of the mean   levels: 45.6 ps of skew at SS (top run 14)
                                                              slice sink
-R-12   Long passes (64 targets in one bank from    serious   The owner continues through the dependents  ``heavy``: 13,974 cycles. Open for the
-       pivot 22 on) and 896 early dependents take            of its block at one a cycle. The offset-    worst case: 128 passes of nearly 64 rows
-       about 15,200 cycles                                   word scheme was not built                   are bounded at about 16,250 cycles
-                                                                                                         (specification, decode bound)
+R-12   Long passes (64 targets in one bank from    serious   The owner continues through the dependents  ``heavy``: 8,560 cycles (13,974 before
+       pivot 22 on) and 896 early dependents take            of its block at one a cycle. Complement     complement passes); the bound of the
+       about 15,200 cycles; 128 passes of nearly             passes bound every pass at 32 rows a bank   worst full-rank window is 14,537 cycles
+       64 rows are bounded at about 16,250                   (section 2)                                 (specification, decode bound)
 R-13   Scatter sends 256 consecutive columns to    serious   Per-row-bank queues and a registered        ``heavy`` (one-slice scatter window, 8,622
        one slice; a queue overflows silently                 sc_ready; the scatter waits, so no write    cycles, results checked); assertion
                                                              is lost                                     ``scatter_queue_never_overflows``
@@ -74,6 +74,59 @@ R-16   March C- does not exercise the bit masks    serious   Mask elements under
                                                              0xAAAA... on the 64x64 macros               bits, each found); ``bist_fault`` with
                                                                                                          ``+mask_fault=2937``
 R-17   bp_ready high for one cycle after a memory  serious   The start condition also waits for the      ``bist``: the port monitor holds
-       test ends; a beat taken then is lost and              end-of-test pulse                           ``bp_ready`` low until F + 261, and a beat
-       BUSY stays set                                                                                    offered from F is taken at F + 262
+       test ends; a beat taken then is lost and              end-of-test pulse                           ``bp_ready`` low until F + 133, and a beat
+       BUSY stays set                                                                                    offered from F is taken at F + 134
+=====  ==========================================  ========  ==========================================  ==========================================
+
+2 Review of the complement passes
+=================================
+
+Complement passes, the histogram of two counts a word and the egress of one
+beat a cycle were added after the first full pass, because of R-12. A review
+of the change before it was built found A-1 to A-3. The built change was then
+read by a reviewer with no part in it, given the requirements, the
+specification and the RTL change, who found C-1 onwards. The findings are listed in the next table.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Item   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+A-1    Pivot on row 5 with 20 targets in bank 0    serious   O changes at the edge ending cycle 5,       ``complement`` window 2 (t1 = 64 while
+       and all 64 rows of bank 1 set: bank 1 runs            loaded from the bank read register;         other slices refill bank 1); ``heavy``
+       complemented with nothing to write, so a              captures to cycle 4 are corrected by the    (1,024 complemented passes with nothing
+       refill read of row 70 is granted in cycle             cycle-5 update and captures from cycle 6    to write, 107 refill reads granted in
+       4 and captured in cycle 6. If O changed at            see the new O; rule 4 restated for targets  cycle 4 in a complemented bank, counted
+       the edge ending cycle 6, the capture would            that are never written (specification,      in a scratch build)
+       apply the old O and row 70 of every cached            windows and refill, pivot pass)
+       column would miss P
+A-2    Full rank, weight five, key (j mod 256) /   serious   The bound counts the held scatter and the   ``workload`` window 5, the generated
+       8: each slice takes 256 columns in one run            refill waits; the histogram holds two       worst window (held runs in every slice,
+       through one row bank, and the in-order top            counts a word (prefix 260) and the egress   passes ramping to 32 rows): 14,263
+       queue holds the rest, four runs of about              sends one beat a cycle. Bound 14,537        cycles measured, FIGURE decode_cycles
+       718 cycles. With 128 passes of 32 rows the            (specification, decode bound)
+       total was about 14,990, no margin
+A-3    Minor: the assertions on pass length and    minor     Assertions follow the written set and the   RTL assertions in ``osd_bank`` and
+       first write must follow the new L and the             new L; the owner registers L and the flags  ``osd_hub`` (assertion build of every
+       written set, since a bank with t = 64                 for both choices of pivot bank, so the      run); bench pass monitor (32 rows a bank,
+       writes nothing; the hub's cycle-1 path                hub only ORs them                           first write within 9 cycles)
+       grows
+C-1    The table of measured windows in the        minor     Re-measured on the built change, with the   ``workload`` and ``heavy`` on the
+       decode bound still held figures from                  worst window's row and the model's bound    committed RTL; the model's bound is above
+       before the change (sum of L 6,048 for the             for each; the margins of the derived bound  every measured decode by 191 cycles or
+       long-pass window, which L of at most 32               are stated                                  more
+       rules out)
+C-2    The refill timing of the bound did not      minor     The as-built refill timing is stated        Model tests (24 worst placements with the
+       match the RTL (a read is granted in cycle             (first read 2 cycles after the start,       pending-row wait counted step by step, at
+       2, only cycle 3 is held in both banks, a              searchable at 70); the charged refill term  most 2,306 of the 2,328 charged)
+       bank with nothing to write is free from               is shown to cover reads that wait on rows
+       cycle 4), and reads that wait on pending              of a following pass, and the model counts
+       rows at a refill's end were not counted               that wait
+C-3    The hub's 4-cycle wait after ctl_stop and   minor     The top's 8-cycle wait belongs to its       Specification, decode bound: start term
+       the top's 8-cycle wait on ctl_idle were               phase sequencer and falls inside the        74, tail 9 (7 traced in the RTL)
+       both unattached to the bound's start and              scatter; the hub uses its own 4 cycles.
+       tail terms                                            The tail is corrected from at most 41 to 9
+                                                             cycles, because the last pass's own step
+                                                             cost was counted twice
+C-4    The bench still expected the 256-cycle      minor     The bench takes the interface figures       ``reset``, ``bist`` and every run's reset
+       clear (bp_ready low until R261 and                    (R133, F + 133, a beat taken at F + 134)    check
+       F + 261)
 =====  ==========================================  ========  ==========================================  ==========================================

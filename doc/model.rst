@@ -165,7 +165,7 @@ Ingress        2 *C* + 7
 Prefix         260
 Scatter        2 *C* + 19, or more where a slice holds the scatter (below)
 Elimination    74, the step costs up to the stop, the refill waits, and a tail
-               of 9 + *L* after the last pass
+               of 9 after the last step
 Scoring        198
 Egress         4 + *m*
 =============  ===================================================================
@@ -184,12 +184,16 @@ above the specification's figure when every slice holds the scatter.
 
 The refill waits are counted step by step. A slice starts the refill of its
 next window at the search of the last column of a block, unless that window
-is its last. Every pass holds refill reads off from its cycle 2 to its
-cycle *L* + 3, and the slice can search its next block 8 cycles after the
-64th free read cycle. The search then waits if that comes later than the
-step costs allow. The 8 cycles are one more than the RTL takes, so that the
-model's waits stay at or above the measured waits of every window in the
-specification's table (Crescentmoon-OSD specification, section 5.6).
+is its last. The refill reads from two cycles after its start, and every
+pass holds its reads off from the pass's cycle 3 to its cycle *L* + 3, in
+both banks alike. A pass that marks rows pending while the refill still has
+reads to make can hold the last read until its own cycle *L* + 8, and a pass
+that follows can extend the hold in the same way. The slice can search its
+next block 6 cycles after the later of its 64th free read cycle and those
+held reads. The search then waits if that comes later than the step costs
+allow. The 6 cycles are one more than the RTL takes, so that the model's
+waits stay at or above the RTL's (Crescentmoon-OSD specification, section
+5.6).
 
 The model's bound on the workload and heavy cases is given in the next
 table. These figures are the model's bound, not measurements. The bench
@@ -199,14 +203,14 @@ of 15,000.
 ==========  ======  ===================  =======  =====  =====  =====  =======  ======
 Case        Window  Content              Scatter  Steps  Waits  Tail   Beats    Total
 ==========  ======  ===================  =======  =====  =====  =====  =======  ======
-workload    0       Faults                 2,236  2,188     72     32        5   7,124
-workload    1       Late rank              2,255  3,007  1,115     37       61   9,066
-workload    2       Random                 2,218  1,972     87     34       69   6,971
-workload    3       Tied weight five       3,384  3,091    196     40        3   9,305
-workload    4       Faults and noise       2,246  2,413    149     38       57   7,494
-workload    5       Worst case             5,130  5,534  1,119     41      130  14,545
-heavy       0       Long passes            2,225  2,788  1,103      9       67   8,783
-heavy       1       One-slice scatter      2,998  2,666    126     37       66   8,484
+workload    0       Faults                 2,236  2,188     69      9        5   7,098
+workload    1       Late rank              2,255  3,007  1,113      9       61   9,036
+workload    2       Random                 2,218  1,972     92      9       69   6,951
+workload    3       Tied weight five       3,384  3,091    181      9        3   9,259
+workload    4       Faults and noise       2,246  2,413    133      9       57   7,449
+workload    5       Worst case             5,130  5,534  1,060      9      130  14,454
+heavy       0       Long passes            2,225  2,788  1,094      9       67   8,774
+heavy       1       One-slice scatter      2,998  2,666    126      9       66   8,456
 ==========  ======  ===================  =======  =====  =====  =====  =======  ======
 
 The other phases add 2,055 (ingress), 260 (prefix), 74 (start) and 198
@@ -224,7 +228,7 @@ complement with at most 32 rows, and replays 40 pivots of one column bank on
 stored words and offset words against plain row additions. For 24
 placements of 128 pivots with the largest passes (4, 8 and 16 rows, then
 32) among 896 dependents, the dependents and refill waits stay within the
-2,328 cycles of the specification's bound, and its terms add up to 14,569.
+2,328 cycles of the specification's bound, and its terms add up to 14,537.
 
 5 Memory faults in the bench
 ============================

@@ -146,8 +146,12 @@ beat. At most 130 beats give 134 cycles.
 
 Before each phase that reads the slices, and before the elimination starts,
 every slice must be idle: no clear, scatter write, pass, window load or
-refill pending. The top takes the slices' ``ctl_idle`` as valid only 8 cycles
-after its last command, so that the command has crossed both port registers.
+refill pending. The phase sequencer of the top takes the slices'
+``ctl_idle`` as valid only 8 cycles after its own last command (the end of
+the scatter, or the clear of an aborted window), so that the command has
+crossed both port registers. This wait lies inside the scatter phase, because
+the elimination starts only when it has ended. The end of the elimination is
+judged by the hub instead (section 5.5).
 
 3.1 Ingress
 -----------
@@ -289,8 +293,9 @@ read and no broadcast in the slice input register. The word is captured two
 cycles after its read, from the bank read register XOR the bank's *O*, and
 the window takes its *W* bits. A read that the collar refuses is put back
 and chosen again. The window is complete when every row of both banks has
-been captured. Without passes a load or refill takes 70 cycles from its
-start to the first cycle in which the window can be searched.
+been captured. The first read is presented two cycles after the start of
+the load or refill, and without passes the 64th read comes 65 cycles after
+the start and the window can be searched from 70 cycles after it.
 
 For a pivot on row *r* with pivot word *P* (the 64 bits of *R*\ :sub:`r` in
 the collar's column bank), the targets *T*\ :sub:`b` of row bank *b* are the
@@ -448,7 +453,11 @@ original indices. Results at positions at or above ``COLUMNS``, and after
 the stop, are ignored. Elimination stops when the rank equals ``ROWS`` and
 eight dependents are held, or at the result for position ``COLUMNS`` - 1.
 The hub then raises ``ctl_stop``, waits four cycles, and then waits until
-every slice is idle and the pivot table write is done.
+every slice is idle and the pivot table write is done. The four cycles are
+the path of the last broadcast and of ``ctl_stop`` back to the hub: the
+hub's output register, the slice input register, the ``ctl_idle`` register
+and the hub's own copy of ``ctl_idle``. The 8-cycle wait of the top's phase
+sequencer (section 3) is not used at this point.
 
 5.6 Decode-cycle bound
 ----------------------
@@ -462,38 +471,45 @@ with *I*, *P*, *S*, *C* and *G* from section 3. The elimination phase is
 
    *E* = 74 + sum of the step costs of section 5.4 + *R* + *t*
 
-where 74 covers the hub start, the first window load and the phase change,
-*R* is the time that searches wait for refills, and *t* is the time after the
-last step until the last pass and pivot table write are done (at most
-*L* + 9 cycles for a last pass of *L* rows). The model's bound
-(``cycle_bound`` in the reference model) has the same form and uses the
-same costs, with the refill waits counted step by step (Crescentmoon-OSD
-reference model, section 4). The next table compares the step costs, taken
-from the pass lengths that the hub computed, with the measured decode
-cycles of the bench runs ``+test=workload +seed=1`` and
-``+test=heavy +seed=1``.
+where *R* is the time that searches wait for refills and *t* the time after
+the last step until the phase ends. The phase starts at the edge that
+raises the hub's start. ``ctl_start`` reaches the slice input registers two
+cycles later and the first load takes 70 cycles (section 5.1), so the first
+search comes in cycle 72 of the phase, and the bound charges 74. The model's
+bound (``cycle_bound`` in the reference model) has the same form and uses
+the same costs, with the refill waits counted step by step (Crescentmoon-OSD
+reference model, section 4).
 
-=========  ===============  ======  =====  ======  =====  ========  ======
-Case       Window           Sum of  Steps  Step    *R*    Decode    Model
-                            *L*            costs          measured  bound
-=========  ===============  ======  =====  ======  =====  ========  ======
-workload   0 Faults         1,659   138    2,201   0      7,138     7,345
-workload   1 Late rank      1,331   1,024  2,975   1,030  9,151     8,228
-workload   2 Random         1,389   158    1,951   36     7,155     7,170
-workload   3 Tied, weight   2,496   230    3,134   111    8,215     9,477
+The next table compares the bench runs ``+test=workload +seed=1`` and
+``+test=heavy`` with the model. The sums of *L*, which the bench
+takes from the pass lengths that the hub computed, agree with the model in
+every window. The step costs and the waits *R* are the model's, and the
+decode cycles are measured.
+
+=========  ==================  ======  =====  ======  =====  ========  ======
+Case       Window              Sum of  Steps  Step    *R*    Decode    Model
+                               *L*            costs          measured  bound
+=========  ==================  ======  =====  ======  =====  ========  ======
+workload   0 Faults            1,647   136    2,188   69     6,863     7,098
+workload   1 Late rank         1,359   1,024  3,007   1,113  8,767     9,036
+workload   2 Random            1,406   158    1,972   92     6,743     6,951
+workload   3 Tied, weight      2,449   230    3,091   181    7,869     9,259
            five
-workload   4 Faults, noise  1,788   194    2,394   81     7,611     7,643
-heavy      0 Long passes    6,048   1,024  7,679   1,099  13,974    12,957
-heavy      1 One-slice      2,084   184    2,671   64     8,622     8,693
+workload   4 Faults, noise     1,803   194    2,413   133    7,213     7,449
+workload   5 Worst case        3,872   1,024  5,534   1,060  14,263    14,454
+heavy      0 Long passes       1,024   1,024  2,788   1,094  8,560     8,774
+heavy      1 One-slice         2,075   184    2,666   126    8,176     8,456
            scatter
-=========  ===============  ======  =====  ======  =====  ========  ======
+=========  ==================  ======  =====  ======  =====  ========  ======
 
 The bench prints the longest decode of ``+test=workload`` as
-``FIGURE decode_cycles`` (9,151). The refill wait *R* comes almost wholly
-from runs of dependents. A slice's window is ready again 77 cycles after its
-block began, while a block of eight dependents takes only 10 cycles, so four
-blocks of dependents take about 77 cycles instead of 40. Across the 112
-blocks of dependents of a late-rank window this adds about 1,030 cycles.
+``FIGURE decode_cycles`` (14,263, window 5). The model's bound is above the
+measured decode in every window, by 191 cycles or more. The refill wait *R*
+comes almost wholly from runs of dependents. A slice's window is ready again
+77 cycles after its block began, while a block of eight dependents takes
+only 10 cycles, so four blocks of dependents take about 77 cycles instead of
+40. Across the 112 blocks of dependents of a late-rank window this adds
+about 1,030 cycles.
 
 The worst window is a full-rank window of column weight five whose rank is
 reached at its last column. Every one of its 1,024 positions is searched,
@@ -518,14 +534,15 @@ Pivots
    4,028 + 4 x 128 = 4,540 cycles.
 
 Dependents and refill waits
-   A refill of slice *s* starts at the search of the last column of its
-   block. Every pass holds refill reads off from its cycle 2 to its cycle
-   *L* + 3, so a pivot step leaves two read cycles to the refill, and a
-   dependent step all of its cycles. The bound lets *s* search its next
-   block 8 cycles after the 64th read cycle, which is 71 cycles after the
-   start without passes, one more than measured. With that figure the
-   reference model's waits are at or above the measured *R* of every
-   window in the table above.
+   A refill of slice *s* starts in the cycle that searches the last column
+   of its block. A pass holds refill reads off in both banks in its cycle 3,
+   and in a bank that writes *W*\ :sub:`b` rows also in cycles 4 to
+   *W*\ :sub:`b` + 3, so a bank with *t*\ :sub:`b` of 0 or 64 is free again
+   from cycle 4. A pivot step therefore leaves at least three read cycles
+   (its cycles 0 to 2) to the refill in each bank, and a dependent step all
+   of its cycles. The bound charges two read cycles a pivot step, and lets
+   *s* search its next block 71 cycles after the start of a refill without
+   passes, one more than the RTL takes.
 
    The decode time is then the length of a chain of steps and refills. A
    refill in the chain starts at the last step of one block of *s* and ends
@@ -543,8 +560,31 @@ Dependents and refill waits
    and the refills 31 x 68 = 2,108, so dependents and waits come to at most
    2,328 cycles.
 
+   A refill also waits for pending rows. It reads its rows in ascending
+   order and skips pending ones, so near its end every row left can be
+   pending. Such a row is written by cycle *L* + 6 of its pass and can be
+   read from cycle *L* + 8, but a pass that follows at once marks it pending
+   again in its own cycle 3 (cycle *L* + 7 of the first), so a run of
+   pivots can hold the last rows of a refill until the run ends. The loop
+   then stalls at the next search of *s*, the rows of the last pass are read
+   by its cycle *L* + 8, and the window can be searched from cycle *L* + 13,
+   9 cycles after the end of that step. This wait needs a pivot among the
+   steps that the refill spans, and for such a refill the charged excess
+   71 - *d* - *D* - 2 *P* is at least 17, because *d* is at most 3 and
+   *D* + 2 *P* is at most 51 for three blocks (17 for a block of seven
+   pivots and a dependent in its last position). The charged excess therefore covers both the read cycles and
+   the pending rows, and the 2,328 cycles stand. The reference model counts
+   the pending rows step by step as well.
+
 Tail
-   The last pass holds at most 32 rows, so *t* <= 41.
+   The hub raises ``ctl_stop`` after the result of the last step and waits
+   four cycles (section 5.5), which is shorter than the drain of the last
+   pass. For a last pass of *L* rows, *L* of 2 or more, the last write comes
+   in cycle *L* + 6, ``ctl_idle`` rises in cycle *L* + 8, the hub takes it
+   at the edge that ends that cycle and raises ``done`` in cycle *L* + 10,
+   the last cycle of the phase. That is 7 cycles after the step cost of
+   *L* + 4, and a shorter pass or a last dependent takes no more. The bound
+   charges *t* = 9.
 
 The terms are summed in the next table.
 
@@ -557,16 +597,17 @@ Scatter *S*, four held runs                         4,939
 Hub start and first window load                     74
 Pivot steps, 128                                    4,540
 Dependent steps and refill waits, 896 dependents    2,328
-Tail *t*                                            41
+Tail *t*                                            9
 Scoring *C*                                         198
 Egress *G*, 130 beats                               134
-Total                                               14,569
+Total                                               14,537
 ==================================================  ==========
 
-The worst window decodes in at most 14,569 cycles, 431 cycles (2.9 %) under
-the limit of 15,000. The held scatter (2,872 cycles over the unheld
-2,067) and the refill waits are the largest terms that depend on the
-window.
+The worst window decodes in at most 14,537 cycles, 463 cycles (3.1 %) under
+the limit of 15,000. The longest decode measured, 14,263 cycles for the
+generated worst window, is 274 cycles under the bound and 737 cycles (4.9 %)
+under the limit. The held scatter (2,872 cycles over the unheld 2,067) and
+the refill waits are the largest terms that depend on the window.
 
 5.7 Window depth
 ----------------

@@ -47,13 +47,16 @@ SCORING_CYCLES = 198
 EGRESS_CYCLES = 4
 WINDOWS_PER_SLICE = 32
 
-# Refill reads are held off from cycle 2 to cycle L + 3 of every pass. The
-# search follows 8 cycles after the 64th read, one more than measured, so the
-# waits stay at or above those measured.
+# A refill reads from cycle 2 after its start, and every pass holds refill
+# reads off from its cycle 3 to its cycle L + 3. A row that a pass writes is
+# read no earlier than cycle L + 8 of that pass. The search follows 6 cycles
+# after the last read, one more than the RTL takes.
 REFILL_READS = BANK_ROWS
-REFILL_HOLD_FIRST = 2
+REFILL_FIRST_READ = 2
+REFILL_HOLD_FIRST = 3
 REFILL_HOLD_EXTRA = 3
-REFILL_SEARCH_DELAY = 8
+REFILL_PENDING_READ = 5
+REFILL_SEARCH_DELAY = 6
 
 
 def popcount(value):
@@ -425,7 +428,7 @@ def step_cost(step):
 
 def refill_ready(start, holds):
     """First cycle in which a refill started at start lets its slice search."""
-    cycle = start
+    cycle = start + REFILL_FIRST_READ
     reads = 0
     for first, last in sorted(holds):
         if last < cycle:
@@ -435,7 +438,14 @@ def refill_ready(start, holds):
             break
         reads += free
         cycle = last + 1
-    return cycle + REFILL_READS - reads - 1 + REFILL_SEARCH_DELAY
+    last_read = cycle + REFILL_READS - reads - 1
+
+    # A pass that marks rows pending before the last read can hold that read
+    # until after its own writes, and the next pass can mark the row again.
+    for first, last in sorted(holds):
+        if last > first and first <= last_read:
+            last_read = max(last_read, last + REFILL_PENDING_READ)
+    return last_read + REFILL_SEARCH_DELAY
 
 
 def elimination_cycles(steps):
@@ -467,8 +477,7 @@ def elimination_cycles(steps):
 
 def cycle_bound(window, result):
     costs, waits = elimination_cycles(result.steps)
-    pivots = [step for step in result.steps if step.pivot]
-    tail = TAIL_CYCLES + pivots[-1].length if pivots else 0
+    tail = TAIL_CYCLES if result.steps else 0
     phases = {
         "ingress": INGRESS_CYCLES_PER_KEY * window.columns + INGRESS_EXTRA_CYCLES,
         "prefix": PREFIX_CYCLES,

@@ -87,10 +87,10 @@ class HandWorked(unittest.TestCase):
 
     def test_bound(self):
         bound = model.cycle_bound(self.window, self.result)
-        self.assertEqual((bound["steps"], bound["waits"], bound["tail"]), (26, 0, 11))
-        self.assertEqual(bound["elimination"], 111)
+        self.assertEqual((bound["steps"], bound["waits"], bound["tail"]), (26, 0, 9))
+        self.assertEqual(bound["elimination"], 109)
         self.assertEqual(bound["scatter"], 31)
-        self.assertEqual(bound["total"], 626)
+        self.assertEqual(bound["total"], 624)
 
 
 # ------------------------------------------------------------------------------
@@ -210,8 +210,8 @@ class WorstBound(unittest.TestCase):
     def test_total(self):
         # Specification terms of the worst window: scatter 2,067 + 4 x 718
         terms = [2055, 260, 2067 + 4 * 718, model.START_CYCLES, 4540, 2328,
-                 model.TAIL_CYCLES + 32, model.SCORING_CYCLES, model.EGRESS_CYCLES + 130]
-        self.assertEqual(sum(terms), 14569)
+                 model.TAIL_CYCLES, model.SCORING_CYCLES, model.EGRESS_CYCLES + 130]
+        self.assertEqual(sum(terms), 14537)
         self.assertLess(sum(terms), 15000)
 
 
