@@ -137,3 +137,49 @@ run 11, one corner a session, with its extracted parasitics.
 
 Not checked: the DRC deck's other 104 windows, and the macros' own layout,
 which the kit does not have.
+
+6 Run 12, complement passes
+===========================
+
+Run 12 is the slice with complement passes (RTL at commit 38ed76d) in the
+outline of 134.730 x 99.360 that the floorplan document derives, built by
+``make final-slice`` with the ECO stage. It is the run of record. Global
+routing ended with no gcell edge over capacity, detailed routing with no
+marker, and the ECO stage found nothing to repair and passed the database
+through. Its figures are given in the next table, beside run 11.
+
+======================  ==============  ==============
+Figure                  Run 11          Run 12
+======================  ==============  ==============
+Cells, synthesized      26,199          30,144
+Cell area, routed       4,671 um2       5,239 um2
+Utilization, routed     52.5 %          53.6 %
+Die                     12,569 um2      13,387 um2
+Overflow at global      18 edges        0
+route
+Setup, func SS          +141.8 ps       +45.7 ps
+Hold, func FF           +6.0 ps         +7.2 ps
+Power                   56.4 mW         56.4 mW
+Drop VDD / VSS          0.67 / 0.71 %   0.55 / 0.64 %
+======================  ==============  ==============
+
+The worst setup path at SS runs from a head-column flop of the window
+(``u_window.gen_slot[0].stored[66]``) through the new registered popcount
+of one row bank to ``u_window.bank_count[0][11]``: 13 full adders in RVT
+after 191 ps of clock, arriving at 1,229 ps against 1,275 ps required. The
+popcount is limited by its single cycle; a split into two registered halves
+or LVT adders would be tried next. The worst hold path at FF is the
+broadcast input ``bc_col[63]`` into ``in_col[63]``: 7.2 ps, with one hold
+buffer behind the port buffer, set by the 8 ps hold uncertainty and the
+slice's budgeted input delay.
+
+Run 11 reached detailed routing with 18 gcell edges over, 15 of them on M6
+at x 41 to 42.8 um, over the abutting macro pair of collars 0 and 1 where M6
+is the only horizontal layer. Run 12 has 2.7 um more channel between the
+macro rows and none over. Whether the taller channel alone removed the
+overflow was not tried apart. Hold repair inserted 2,229 buffers (3.4 % of
+the cell area, under the 8 % target).
+
+The sign-off run of run 12 passed every group except the record, whose
+figures had moved with the change and were then recorded. The DRC deck ran
+on 36 of the die's 140 windows.

@@ -256,3 +256,46 @@ places lie at the slices, not at the pivot RAM.
 Not checked: the DRC deck's other 598 windows and the memories' own
 layout, which the kit does not have. The slices are timed at the top through
 their Liberty views, and the flat run of both levels is a project check.
+
+8 Run 16, complement passes
+===========================
+
+Run 16 is the top of the changed RTL (commit 38ed76d), re-planned around the
+slice of slice run 12: die 343.278 x 217.620 (74,704 um2), spine 73.386, bump
+columns at 21.581 + 50 k. It is the run of record. Global routing ended
+with no overflow, detailed routing with no marker, and the ECO stage passed
+the database through. Its figures are given in the next table.
+
+======================  ==============  ==============
+Figure                  Run 15          Run 16
+======================  ==============  ==============
+Cells, synthesized      17,200          18,868
+Die                     71,853 um2      74,704 um2
+Setup, func SS          +113.5 ps       +115.8 ps
+Hold, func FF           +11.3 ps        +11.5 ps
+Power                   247.2 mW        247.6 mW
+Drop VDD / VSS          1.27 / 1.41 %   1.54 / 1.23 %
+Flat setup / hold       +106.1 / +11.4  +30.0 / +7.6 ps
+Flat insertion, skew    383.9, 45.9 ps  394.1, 39.3 ps
+======================  ==============  ==============
+
+The worst setup path of the top at SS is the register request ``reg_req``
+into ``u_regs.write_data[22]``: the port budget of 590 ps after the
+370 ps clock arrival of the port registers, then a NAND and three buffers of
+the write-enable fanout, 115.8 ps spare. The worst hold path at FF is a
+scan shift from ``u_ingress.b_key_q[3]`` into ``u_ingress.c_key_q[1]``,
+11.5 ps, with no logic between the flops.
+
+The flat timing across both levels (project check, both netlists with their
+SPEF) reads setup +30.0 ps at SS, on the popcount path of slice 3's window
+(the slice's worst path, 15.7 ps less than in the slice's own sign-off; the
+difference was not broken down), and hold +7.6 ps at FF, from
+``u_slice2/in_sc_valid`` into a scatter list flop of the slice control. Both
+are limited inside the slice; the popcount split named in the slice record
+would be tried first.
+
+The drop analysis loads each slice as one load of 56.4 mW at its centre, as
+before, and the worst place is the centre of slice 2 (VDD). The sign-off run
+failed only the record, whose figures had moved, and the levels check,
+because the slice's own run had not yet passed with its record. Both are
+settled in the clean run.

@@ -30,6 +30,7 @@ Slice     8    Detailed route      +111.3   0        +10.0    14        2     6,
 Slice     9    Sign-off            +125.9   0        +6.9     7         0     6,468
 Slice     10   Detailed route      +80.1    0        +9.1     11        0     6,481
 Slice     11   Sign-off            +141.8   0        +6.0     18        0     6,544
+Slice     12   Sign-off            +45.7    0        +7.2     0         0     7,112
 Top       1    Detailed placement  +61.3    0        +12.0    not run   --    57,558
 Top       2    Detailed placement  +33.7    0        +13.6    838       --    57,550
 Top       3    Detailed placement  +92.8    0        +8.3     0         --    57,554
@@ -43,13 +44,15 @@ Top       12   Sign-off            +100.9   0        +9.9     0         0     57
 Top       13   Sign-off            +89.9    0        +12.7    0         0     57,969
 Top       14   Sign-off            +106.4   0        +10.0    0         0     57,932
 Top       15   Sign-off            +113.5   0        +11.3    0         0     58,025
+Top       16   Sign-off            +115.8   0        +11.5    0         0     61,425
 ========  ===  ==================  =======  =======  =======  ========  ====  =========
 
 Area is that of the placed cells and macros, fill and taps left out, the
 slices included at the top. Slice run 4 used a trial copy of the constraints
 with ``slice_id`` timed as a static tie. Top runs 6 and 7 only tried the
 length of the register tree's delay chain and are given in the route record.
-Slice run 11 and top run 15 are the runs of record. Top run 14 missed the
+Slice run 12 and top run 16, on the RTL with complement passes, are the
+runs of record; slice run 11 and top run 15 were before the change. Top run 14 missed the
 static drop limit once the slices counted with their own power. Run 15 is
 fed at the bumps of the power plan, with the grid rebuilt for it, and meets
 the limit, as the route record states.
@@ -57,19 +60,19 @@ the limit, as the route record states.
 Pictures
 ========
 
-The pictures of the routed levels, ``osd_slice-route.png`` (slice run 11)
-and ``osd_top-route.png`` (top run 15), are drawn from each level's GDS by
+The pictures of the routed levels, ``osd_slice-route.png`` (slice run 12)
+and ``osd_top-route.png`` (top run 16), are drawn from each level's GDS by
 ``make pictures``, with M1 to M7 shown. The pictures of the placed levels,
-``osd_slice-place.png`` (slice run 5) and ``osd_top-place.png`` (top run 3),
-were drawn by the layout viewer during those runs, and the script that drew
-them was not kept.
+``osd_slice-place.png`` and ``osd_top-place.png`` (the same runs), are drawn
+by the same target from the placed DEF, with the registers coloured by module,
+and so is the floorplan picture of the README (``doc/floorplan-top.png``).
 
 Scan descriptions
 =================
 
 The stitching step of placement writes each level's scan description: for
 every chain its scan input and output, length, number of inverting stages
-and the ordered cells. Those of slice run 11 and top run 15 are kept in
+and the ordered cells. Those of slice run 12 and top run 16 are kept in
 ``runs/scan/`` (``make scan-descriptions`` copies them from the build). The
 chains are given in the next table. Every stage of a chain inverts, because
 the scan flops have only an inverted output.
@@ -77,8 +80,8 @@ the scan flops have only an inverted output.
 =========  ======  ================  ==========================  =====
 Level      Chains  Scan inputs       Lengths                     Flops
 =========  ======  ================  ==========================  =====
-osd_slice  5       ``scan_in[0:4]``  1,223 each                  6,115
-osd_top    4       ``scan_in[0:3]``  1,050, 1,050, 1,050, 1,048  4,198
+osd_slice  5       ``scan_in[0:4]``  1,318 four times, 1,317     6,589
+osd_top    4       ``scan_in[0:3]``  1,124, 1,124, 1,124, 1,122  4,494
 =========  ======  ================  ==========================  =====
 
 The top's other 20 scan inputs feed the chains of its four slices.
@@ -93,4 +96,7 @@ scatter row packing (mutant run on the RTL as synthesis reads it), the
 ``bp_ready`` hold-off after a memory test (four-state probe) and the
 assertion arming (gate simulation from random starts). Any later RTL change
 needs a reason from a report, a review or a failing test, given in its
-commit.
+commit. The complement passes, the histogram of two counts a word and the
+egress of one beat a cycle (commits ec5e2c0 and 38ed76d) are such a change:
+their reason is review finding R-12, the worst-case decode bound that the
+frozen design did not meet.
