@@ -6,59 +6,99 @@
 Crescentmoon-OSD integration notes
 ====================================
 
-Crescentmoon-OSD is delivered as one hard block, ``osd_top``, of
-338.580 by 212.220 um in ASAP7, which holds four placed copies of the
-hardened slice ``osd_slice`` and 36 SRAM macros. It runs on one clock,
-``clk``, at 850 MHz. The die carries two of these blocks, one for each code
-block, each with the BP array to its west and the clock generator at its
-southwest corner. The ports and registers are specified in the interface
-document (Crescentmoon-OSD interface), and the layout in the floorplan
-document (Crescentmoon-OSD floorplan and clocks).
+Crescentmoon-OSD is delivered as one hard block, ``osd_top``, in ASAP7. It
+holds four placed copies of the hardened slice ``osd_slice`` and 36 SRAM
+macros, and runs on one clock, ``clk``, at 850 MHz. The die carries two of
+these blocks, one for each code block, each with the BP array to its west
+and the clock generator at its southwest corner. The ports and registers are
+specified in the interface document (Crescentmoon-OSD interface), and the
+layout in the floorplan document (Crescentmoon-OSD floorplan and clocks).
 
-Both levels pass sign-off, built from a clean checkout (Sign-off from a
-clean checkout, in the run records). Figures marked as estimates rest on the
-typical-only SRAM views.
+Every figure below names the run that gave it. Slice run 11 and top run 15
+are the layouts of record, built from the RTL frozen before the complement
+passes of the specification (Crescentmoon-OSD specification, section 5.1).
+Both levels are laid out again on the changed RTL, and each figure that
+those runs replace is marked "(to be refreshed)". Figures that rest on the
+typical-only SRAM views are estimates.
 
-1 Hand-off views
-================
+1 Hand-off folder
+=================
 
-The views are built by make from a clean checkout, in the folders given in
-the next table. ASAP7 has one set of extraction rules, so each SPEF serves
-both corners.
+``make handoff`` collects the views of both routed levels into one folder,
+``build/handoff``, which the ``HANDOFF`` variable moves. ``make signoff``
+ends with it. The folder holds a generated ``MANIFEST.txt`` that gives the
+size, SHA-256, level, view, commit and make target of every file, and the
+target fails if a required file is missing or a file has no known view. The
+commit is taken from ``git describe --dirty``, so a folder built from a tree
+with uncommitted changes says so in every row.
 
-==================  ========  =================  ==============================================
-View                Level     Target             File
-==================  ========  =================  ==============================================
-GDS                 top       ``final-top``      ``build/osd_top/final/osd_top.gds``, slice
-                                                 GDS merged
-Netlist             top       ``final-top``      ``build/osd_top/final/osd_top.v``, slices as
-                                                 instances of ``osd_slice``
-Netlist             slice     ``final-slice``    ``build/osd_slice/final/osd_slice.v``
-SPEF                top       ``final-top``      ``build/osd_top/final/osd_top.spef``
-SPEF                slice     ``final-slice``    ``build/osd_slice/final/osd_slice.spef``
-DEF                 both      ``final-*``        ``build/<level>/final/<level>.def``
-Abstract LEF        slice     ``views-slice``    ``build/osd_slice/views/osd_slice.lef``
-Liberty             slice     ``views-slice``    ``build/osd_slice/views/osd_slice_slow.lib``,
-                                                 ``_fast.lib``, ``_typical.lib``
-SDC of the layout   both      ``final-*``        ``build/<level>/final/<level>.sdc``
-                                                 (``func``)
-SDC by mode         both      source             ``flow/<level>/<level>.sdc`` with ``MODE``
-                                                 set to ``func``, ``bist`` or ``shift``
-Scan description    both      ``final-*``        ``build/<level>/final/<level>_scan.json``
-Abstract LEF        top       ``views-top``      ``build/osd_top/views/osd_top.lef``
-Liberty             top       ``views-top``      ``build/osd_top/views/osd_top_slow.lib``,
-                                                 ``_fast.lib``, ``_typical.lib``
-==================  ========  =================  ==============================================
+The folders and their use in chip integration are given in the next table.
 
-The per-mode constraints are one Tcl file a level, which reads ``MODE`` from
-a Tcl variable or the environment. The abstract and timing views of both
-levels are written from the final database, one corner a session, from the
-layout's SDC without its ``set_driving_cell`` lines. The top's timing views
-leave out the path exceptions that name ``-through`` or ``-to`` pins, so
-they can be tighter than the top's own constraints.
+========  ==============================================  ==========================================
+Folder    Contents                                        Use
+========  ==============================================  ==========================================
+gds       ``osd_top.gds``, the routed top with the        Chip GDS merge. The SRAM macros are
+          routed slice as the layout of its four          abstracts without layout and must be
+          ``osd_slice`` instances                         replaced by the memory layouts.
+lef       ``osd_top.lef`` and ``osd_slice.lef``,          Chip floorplan and routing, with
+          abstracts of the routed levels                  ``osd_top`` as a macro
+lib       ``<level>_slow.lib``, ``_fast.lib`` and         Chip timing with the block as a cell.
+          ``_typical.lib`` of both levels                 The slice views serve a flat run.
+netlist   ``osd_top.v`` and ``osd_slice.v``, the final    Chip netlist, gate simulation and
+          netlists, scan inserted                         equivalence. The top netlist instantiates
+                                                          ``osd_slice`` four times.
+spef      ``osd_top.spef`` and ``osd_slice.spef``         Flat timing, the slice file read once a
+                                                          copy with its instance path
+sdc       ``<level>_func.sdc``, ``_bist.sdc`` and         Block constraints of each mode, for flat
+          ``_shift.sdc`` of both levels, and              runs and for the chip's budgets
+          ``osd_slice_budget.sdc``
+scan      ``osd_top_scan.json`` and                       Pattern generation and the chip's scan
+          ``osd_slice_scan.json``                         connection (section 7)
+timing    ``flat_<mode>_<corner>.rpt`` for three modes    Reference for the chip's own flat runs
+          at the slow and fast corners, and the
+          summary ``flat_timing.txt``
+========  ==============================================  ==========================================
 
-2 Slice abstract
-================
+ASAP7 has one set of extraction rules, so each SPEF serves both corners. The
+abstract and timing views of each level are written from its final database
+on its extracted parasitics, one corner a session, from the layout's SDC
+without its ``set_driving_cell`` lines. With several corners in one session
+the fast view took the slow clock-to-output, and the driving cell would be
+counted into every arc. The top's timing views leave out the path exceptions
+that name ``-through`` or ``-to`` pins, so they can be tighter than the top's
+own constraints.
+
+The SDC files of the folder are written by the timer on the routed layout
+from the source constraints (``flow/<level>/<level>.sdc`` with ``MODE`` set to
+``func``, ``bist`` or ``shift``). They hold one reference pin for the port
+budgets, the port register nearest the mean clock arrival at both corners,
+in place of the procedure that finds it in the source. In the trial
+hand-off of slice run 11 and top run 15 they gave the slack of the source
+constraints within 2 ps at either corner. ``osd_slice_budget.sdc`` holds
+only the slice's clock, port delays and port environment from the
+functional file.
+
+The flat timing reports time both levels as one netlist, each slice copy
+with its own parasitics, in each mode at both corners. A miss there fails
+the project check of its own in ``make signoff``, so ``make handoff`` only
+reports it, but it fails if any mode and corner leaves no complete report.
+The trial hand-off of slice run 11 and top run 15 gave the summary in the
+next table (to be refreshed).
+
+=====  ======  ==========  =========  =========  =========
+Mode   Corner  Setup ps    Hold ps    Insertion  Skew ps
+                                      ps
+=====  ======  ==========  =========  =========  =========
+func   slow    +106.1      +32.0      383.9      45.9
+func   fast    +302.1      +11.4      250.1      38.0
+bist   slow    +106.1      +32.0      383.9      45.9
+bist   fast    +302.1      +11.4      250.1      38.0
+shift  slow    +909.4      +32.0      383.9      45.9
+shift  fast    +1,053.2    +11.4      250.1      38.0
+=====  ======  ==========  =========  =========  =========
+
+2 Slice abstract and budgets
+============================
 
 The top uses one abstract of the slice for all four copies. The slice
 figures are given in the next table.
@@ -66,22 +106,47 @@ figures are given in the next table.
 =================================  ===============================================
 Item                               Value
 =================================  ===============================================
-Outline                            130.032 by 96.660 um
+Outline                            130.032 by 96.660 um, slice run 11
+                                   (to be refreshed)
 Routing layers                     M1 to M6
 Supply pins                        ``VDD`` and ``VSS`` on the M6 straps
-Signal pins                        393 on M6, on the east (spine) edge in R0
+Signal pins                        393 on M6, on the east (spine) edge in R0,
+                                   slice run 11 (to be refreshed)
 Clock pin                          ``clk`` at y = 48.336 um on the spine edge
 Placement                          R0, MY, MX and R180 on the M6 track grid
-Port budgets                       706 ps (60 % of the period) outside, each
-                                   way; ``slice_id`` 118 ps; minimum 0
 Views                              Routed slice, one Liberty view a corner
 =================================  ===============================================
 
-The slice budgets count from the slice's own mean clock arrival at its port
-registers. Every slice port is registered on both sides, so the top and the
-slice each see a single wire and its repeaters across the boundary. The
-regfile macros have a typical view only, so the slice's timing views are
-estimates at the slow and fast corners.
+The changed RTL removes ``bc_len``, ``own_count0`` and ``own_count1`` and
+adds ``bc_comp``, ``own_len`` and ``own_comp`` (Crescentmoon-OSD
+specification, section 4), which leaves 382 signal pins. The slice's
+die-area goal allows up to 13,500 um2 for the offset words that the change
+adds.
+
+Every slice port is registered on both sides, so the top and the slice each
+see a single wire and its repeaters across the boundary. The budgets are
+shared as in the next table, counted from the slice's own mean clock arrival
+at its port registers.
+
+================================  ==============  ============  ==========
+Ports                             Outside         Inside        Minimum
+================================  ==============  ============  ==========
+All but ``slice_id``, each way    706 ps (60 %)   470 ps        0
+``slice_id`` (tied at the top)    118 ps (10 %)   1,058 ps      0
+================================  ==============  ============  ==========
+
+The top's share is its clock-to-output and the repeated wire from the
+spine centre to the slice pin, about 300 ps at SS with the four-slice fanout
+of ``bc_col``. The slice keeps a buffer and the wire to its port flops, about
+150 ps. In the release sign-off of slice run 11 the mean arrival at the
+1,783 slice port registers was 157.4 ps at SS and 98.3 ps at FF from the
+slice clock pin, and no port register lay more than 9.3 ps from it
+(to be refreshed).
+
+The slice views were timed one corner a session, on the slice's extracted
+parasitics, from the slice SDC without its driving cells. The regfile
+macros have a typical view only and take a 10 % cell derate in place of
+5 %, so the slice's slow and fast views are estimates.
 
 3 Pins and edges
 ================
@@ -105,29 +170,34 @@ Group                                       Edge    Layer  Pins   Place
 ==========================================  ======  =====  =====  ===========================
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry power only.
-The integrator must keep chip-level signal wires off M8 and M9 over the
-block.
+Chip-level signal wires must be kept off M8 and M9 over the block. The die
+of top run 15 is 338.580 by 212.220 um (to be refreshed), within the die-area
+goal of 76,000 um2.
 
 4 Clock
 =======
 
 ``clk`` runs at 850 MHz (1.176 ns) in the ``func`` and ``bist`` modes and at
 100 MHz in ``shift``. The block was closed with 35 ps of setup and 8 ps of
-hold uncertainty and 5 % derates, at SS (0.63 V, 100 C) for setup and at
-SS and FF for hold. Its own tree starts at the pin and reaches every flop
-and macro clock pin within 600 ps, with at most 100 ps of skew across both
+hold uncertainty and 5 % derates, at SS (0.63 V, 100 C) for setup and at SS
+and FF for hold. Its own tree starts at the pin and reaches every flop and
+macro clock pin within 600 ps, with at most 100 ps of skew across both
 levels.
 
+4.1 Clock reference of the port budgets
+---------------------------------------
+
 The port budgets count from *A*, the mean clock arrival at the block's port
-registers at the corner in question, measured from the ``clk`` pin. The
-registers of the neighbours that launch into ``bp_*``, ``reg_*`` and
-``corr_ready``, and that capture ``bp_ready``, ``reg_ack``, ``reg_rdata``,
-``corr_valid`` and ``corr_data``, must be clocked within the window that the
-budgets assume. The relations are given in the next table, where *C* is the
-neighbour register's clock arrival, measured from the same point of the
-chip's tree as ``clk``, *B* the port's budget, *D* the neighbour's delay from
-its clock pin to the port (for a launch) or from the port to its register
-(for a capture), and *s* and *h* its setup and hold times.
+registers at the corner in question, measured from the ``clk`` pin (review
+finding R-15 in Crescentmoon-OSD design review). The registers of the
+neighbours that launch into ``bp_*``, ``reg_*`` and ``corr_ready``, and that
+capture ``bp_ready``, ``reg_ack``, ``reg_rdata``, ``corr_valid`` and
+``corr_data``, must be clocked within the window that the budgets assume.
+The relations are given in the next table, where *C* is the neighbour
+register's clock arrival, measured from the same point of the chip's tree as
+``clk``, *B* the port's budget, *D* the neighbour's delay from its clock pin
+to the port (for a launch) or from the port to its register (for a capture),
+and *s* and *h* its setup and hold times.
 
 =================  =============================  ===============================
 Direction          Setup                          Hold (minimum delay 0)
@@ -149,14 +219,46 @@ Ports               *B*        Launch window for a neighbour (into the block)
 ``scan_*``          4 ns       In ``shift`` only
 ==================  =========  ======================================================
 
-*A* is reported at each corner by the sign-off run of the routed top, which
-times the ports against it. That run has not been made, so *A* is not yet
-measured at either corner. The clock budget puts the top sinks within 25 ps of the
-mean slice sink, which with 250 ps to the slice pins and the routed slice's
-insertion of 167 to 187 ps gives an estimate of about 430 ps at SS. The
-figures that are still to be measured on the routed top are *A* at SS and
-FF, the spread of the port registers about it, and the insertion and skew
-across both levels.
+4.2 Latency to build
+--------------------
+
+The chip's tree must therefore bring the neighbours' port registers to about
+*A*, as measured on the routed top. The release sign-off of top run 15
+measured *A* as given in the next table (to be refreshed). Its 387 port
+registers in ``func`` and ``bist`` lie within 5.6 ps of *A* at every corner,
+and the 395 of ``shift``, which add the scan paths, within 23.1 ps.
+
+=======  ===========  ===========================  =============================
+Corner   *A*          Farthest port register       Run
+=======  ===========  ===========================  =============================
+SS       338.7 ps     +4.7 ps                      Top run 15 (to be refreshed)
+TT       258.2 ps     +5.1 ps                      Top run 15 (to be refreshed)
+FF       215.5 ps     +5.6 ps                      Top run 15 (to be refreshed)
+=======  ===========  ===========================  =============================
+
+*A* falls by 123 ps from SS to FF. A neighbour whose tree scales otherwise
+must meet the windows of section 4.1 at each corner on its own.
+
+4.3 Insertion and skew
+----------------------
+
+The top drives the four slice clock pins from a trunk and H-tree of its own,
+and the slices' own trees sit behind their pins. The figures of the flat
+timing check of both levels on top run 15 and slice run 11 are given in the
+next table (to be refreshed).
+
+======================================  ==========  ==========
+Figure                                  SS          FF
+======================================  ==========  ==========
+Insertion, every flop and macro pin     383.9 ps    250.1 ps
+Skew across both levels                 45.9 ps     38.0 ps
+Slice clock pins reached                212.5 to    --
+                                        214.7 ps
+======================================  ==========  ==========
+
+The top's own tree reads 377.1 ps of insertion and 39.0 ps of skew in the
+clock check of top run 15 (to be refreshed). The limits are 600 ps of
+insertion and 100 ps of skew.
 
 5 Reset and static pins
 =======================
@@ -167,22 +269,43 @@ The pins that are not timed against ``clk`` are given in the next table.
 Pin            Dir   Use
 =============  ====  ==============================================================
 ``rst_n``      in    Asynchronous, active low, at least 4 cycles with ``clk``
-                     running. Two-stage synchronizer in the block; the pin wire is
+                     running. Two-stage synchronizer in the block. The pin wire is
                      bounded to one period and has no hold check.
 ``bist_en``    in    Static level. A rising edge starts the memory test. Two-stage
-                     synchronizer; held at 0 in ``func`` and at 1 in ``bist``.
+                     synchronizer. Held at 0 in ``func`` and at 1 in ``bist``.
 ``bist_done``  out   Static level, high when a test has finished
 ``bist_fail``  out   Static level, high when the last test found a fault
 ``scan_en``    in    0 in ``func`` and ``bist``, 1 to shift
 ``scan_in``    in    Held while the block runs at speed
 =============  ====  ==============================================================
 
-The block takes reset at the third clock edge that samples ``rst_n`` low,
-and runs again from the third edge that samples it high. ``bp_ready`` rises
-after the 261st edge counted from the first that samples ``rst_n`` high,
-once the histogram has been cleared.
-Each reset edge is listed in the interface document (Crescentmoon-OSD
-interface, section 6).
+Reset returns every control register to its reset value, ends any window in
+progress without further output, stops a memory test, and clears ``ERROR``,
+the counters, the results and the memory test results, with ``bist_done``
+and ``bist_fail``. Memory contents are kept, except the histogram, which is
+cleared after reset. Detector lists loaded before the reset stay valid unless
+a memory test has run since, so the matrix need not be loaded again.
+
+The block takes reset at the third edge that samples ``rst_n`` low, and no
+port completes a transfer from then until reset has ended. The first
+accesses after reset are given in the next table, with R1 the first edge
+that samples ``rst_n`` high again.
+
+=================================================  ============================
+Access                                             Edge
+=================================================  ============================
+Register request in the first cycle after reset    Sampled at R3, acknowledged
+                                                   in the cycle after
+``STATUS`` shows ``INIT`` 1 and ``PHASE`` 7        R3 to R132
+``bp_ready`` rises                                 R133
+First beat of a window taken                       R134
+=================================================  ============================
+
+The histogram clear after reset, and after a memory test, writes words 0 to
+127 in 128 cycles. The frozen RTL of slice run 11 and top run 15 cleared
+256 words, and ``bp_ready`` then rose at R261. The edges of a reset are
+listed in the interface document (Crescentmoon-OSD interface, section 6), and
+the minimum length is derived in the specification (section 6).
 
 6 Power
 =======
@@ -206,49 +329,123 @@ fakeram7_64x21         1      0.4 mW      0.4 mW
 =====================  =====  ==========  =========
 
 The sign-off runs measure power on the bench run ``+test=workload`` at the
-typical corner, and the drop at that power, as given in the next table.
-The slice is fed over its M6 supply pins, and the top at its bumps with
-each slice drawing its own measured power.
+typical corner, and the drop at that power. The slice is fed over its M6
+supply pins. The top is fed at its bumps, and the sign-off drop analysis
+loads each slice abstract as one load at the slice's centre, drawing the
+slice's own measured power. The top's figure therefore rests on that model,
+and the current paths inside a slice are covered only by the slice's own
+analysis. The results are given in the next table.
 
-==========  ==========  ===========  ===========  ==========================
+==========  ==========  ===========  ===========  =======================================
 Level       Power       Drop VDD     Drop VSS     Run
-==========  ==========  ===========  ===========  ==========================
-osd_slice   56.4 mW     0.67 %       0.71 %       Slice run 11
+==========  ==========  ===========  ===========  =======================================
+osd_slice   56.4 mW     0.67 %       0.71 %       Slice run 11 (to be refreshed)
 osd_top     247.2 mW    1.27 %       1.41 %       Top run 15, slices included
-Sum         --          1.94 %       2.12 %       Limit 3 %
-==========  ==========  ===========  ===========  ==========================
+                                                  (to be refreshed)
+Sum         --          1.94 %       2.12 %       Limit 3 % (to be refreshed)
+==========  ==========  ===========  ===========  =======================================
+
+Power and drop are estimates, because the macros' power is only what the
+drop analysis is given, and the activity comes from a simulation without
+cell delays.
 
 7 Scan
 ======
 
 Scan is full scan with clock gating, in 24 chains of at most 1,500 flops,
-each inside one slice or the top. The chains are given in the next table.
+each inside one slice or the top. The chains of top run 15 and slice run 11
+are given in the next table, from the scan descriptions of those runs
+(to be refreshed). Slice chain *k* of ``u_slice``\ *s* is chain
+4 + 5\ *s* + *k* of the block.
 
-==============  ===================================  =====  ========
-Chains          Ports                                Flops  Level
-==============  ===================================  =====  ========
-0 to 3          ``scan_in[k]``, ``scan_out[k]``      1,050  top
-4 + 5\ *s* to   ``scan_in[4 + 5s + k]``,             1,223  slice *s*
-8 + 5\ *s*      ``scan_out[4 + 5s + k]``
-==============  ===================================  =====  ========
+=====  ===============  ======  ===============================
+Chain  Level            Flops   Ports
+=====  ===============  ======  ===============================
+0      top              1,050   ``scan_in[0]``, ``scan_out[0]``
+1      top              1,050   ``scan_in[1]``, ``scan_out[1]``
+2      top              1,050   ``scan_in[2]``, ``scan_out[2]``
+3      top              1,048   ``scan_in[3]``, ``scan_out[3]``
+4      ``u_slice0``     1,223   ``scan_in[4]``, ``scan_out[4]``
+5      ``u_slice0``     1,223   ``scan_in[5]``, ``scan_out[5]``
+6      ``u_slice0``     1,223   ``scan_in[6]``, ``scan_out[6]``
+7      ``u_slice0``     1,223   ``scan_in[7]``, ``scan_out[7]``
+8      ``u_slice0``     1,223   ``scan_in[8]``, ``scan_out[8]``
+9      ``u_slice1``     1,223   ``scan_in[9]``, ``scan_out[9]``
+10     ``u_slice1``     1,223   ``scan_in[10]``, ``scan_out[10]``
+11     ``u_slice1``     1,223   ``scan_in[11]``, ``scan_out[11]``
+12     ``u_slice1``     1,223   ``scan_in[12]``, ``scan_out[12]``
+13     ``u_slice1``     1,223   ``scan_in[13]``, ``scan_out[13]``
+14     ``u_slice2``     1,223   ``scan_in[14]``, ``scan_out[14]``
+15     ``u_slice2``     1,223   ``scan_in[15]``, ``scan_out[15]``
+16     ``u_slice2``     1,223   ``scan_in[16]``, ``scan_out[16]``
+17     ``u_slice2``     1,223   ``scan_in[17]``, ``scan_out[17]``
+18     ``u_slice2``     1,223   ``scan_in[18]``, ``scan_out[18]``
+19     ``u_slice3``     1,223   ``scan_in[19]``, ``scan_out[19]``
+20     ``u_slice3``     1,223   ``scan_in[20]``, ``scan_out[20]``
+21     ``u_slice3``     1,223   ``scan_in[21]``, ``scan_out[21]``
+22     ``u_slice3``     1,223   ``scan_in[22]``, ``scan_out[22]``
+23     ``u_slice3``     1,223   ``scan_in[23]``, ``scan_out[23]``
+=====  ===============  ======  ===============================
 
-The 28,658 flops are shifted at 100 MHz with ``scan_en`` high, with 4 ns of
-each period outside the block on every scan pin. Every clock gate takes
-``scan_en`` as its test enable, so every flop is clocked while shifting.
-Each stage inverts the shifted bit. The order of each chain, its ports, its
-length and its number of inversions are in the scan description written by
-the stitching step (``<level>_scan.json``, table of section 1). The slice
-description holds chains 0 to 4 of one copy, and applies to each copy with
-its port offset of 4 + 5\ *s*. No chain ends on a synchronizer flop.
+The 28,658 flops of those runs (to be refreshed) are shifted at 100 MHz
+with ``scan_en`` high, with 4 ns of each period outside the block on every
+scan pin. Every clock gate takes ``scan_en`` as its
+test enable, so every flop is clocked while shifting. Each stage inverts the
+shifted bit, because the scan flops have only an inverted output. A bit
+taken by the first stage at edge *c* leaves the chain after edge
+*c* + *L* - 1 for a chain of *L* flops, inverted when *L* is odd. The capture
+cycles, with ``scan_en`` low, use the functional paths, which are timed at
+850 MHz in ``func``.
+
+The order of each chain, its ports, its length and its number of inversions
+are in the scan descriptions of the hand-off folder. The slice description
+holds chains 0 to 4 of one copy and applies to each copy with its port
+offset of 4 + 5\ *s*. No chain ends on a synchronizer flop. The offset words
+of the changed slice add about 512 flops a slice, which leaves each slice
+chain near 1,330 flops, under the limit.
 
 8 Memory test
 =============
 
-The memory test checks all 36 macros at speed and is started by a rising
-edge of ``bist_en`` or through the register port, while the block is idle.
-It ends 20,487 edges after the request is taken, with ``bist_done`` high and
-``bist_fail`` high if any macro failed. The failing macros are read from
-``BIST_SLICE`` and ``BIST_TOP``. The test overwrites every macro, so the
-detector lists must be loaded again after it. Its timing is given in the
-interface document (Crescentmoon-OSD interface, section 5) and its method
-in the memory test document (Crescentmoon-OSD memory test).
+The memory test checks all 36 macros at speed with a March C-, with two
+mask elements on the 64x64 macros. The procedure is given in the next
+table, with *E* the edge that takes the request and *F* the edge at which
+``bist_done`` rises.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Request the test by a write of 1 to ``BIST_CTRL.START`` while ``BUSY``,
+      ``INIT`` and ``BIST_BUSY`` are clear, or by a rising edge of ``bist_en``.
+      A request during a window waits until the window has ended.
+2     From *E* + 1, ``bp_ready`` is low and matrix writes are refused. At
+      *E* + 3 the test starts, ``bist_done`` and ``bist_fail`` fall, and
+      ``STATUS.BIST_BUSY`` is set.
+3     At *F* = *E* + 20,487 (24.1 us at 850 MHz), ``bist_done`` rises and
+      ``bist_fail`` is set if any macro failed. Both hold until the next test
+      or reset.
+4     Read ``BIST_SLICE`` and ``BIST_TOP`` for the failing macros.
+5     Wait for ``bp_ready``, which rises at *F* + 133 after the histogram
+      clear, and load the matrix again before the next window.
+====  ==========================================================================
+
+The result fields are given in the next table. Both registers are cleared
+when a test starts.
+
+======================  =====================================================
+Field or pin            Content
+======================  =====================================================
+``BIST_SLICE``          Bit 8\ *s* + 2\ *c* + *b*: macro of row bank *b* and
+                        column bank *c* in slice *s* failed
+``BIST_TOP`` bits 3:0   Matrix, LLR, histogram and pivot table macro failed
+``STATUS.BIST_BUSY``    The test is running
+``STATUS.BIST_DONE``    A test has finished, and no test has started since
+``STATUS.BIST_FAIL``    The last test found a fault in some macro
+``bist_done``           Static level, as ``STATUS.BIST_DONE``
+``bist_fail``           Static level, high when the last test found a fault
+======================  =====================================================
+
+The test writes and reads the stored words of the macros and never applies
+the slice's offset words. The edges of a test are listed in the interface
+document (Crescentmoon-OSD interface, section 5), and its method in the
+memory test document (Crescentmoon-OSD memory test).

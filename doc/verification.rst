@@ -339,6 +339,20 @@ March address direction                    Needs a fault that hits a single addr
                                            macro models do not inject
 =========================================  ====================================================
 
+On the RTL with complement passes (sign-off of slice run 12 and top run 16)
+the top's draw caught 26 of 30 and 15 of 20, and the slice's 29 of 30 and 15
+of 20. Three survivors lie in the new logic and have no killing test yet,
+which is a listed miss: ``offset_update`` stuck at 0 in one bank of collar 2
+of slice 2 (top, 94), ``refill_grant`` stuck at 1 in ``u_collar2.u_bank1``
+(slice, 97) and one pair sum of the head popcount stuck at 0 (slice, 10).
+Collars 2 and 3 hold sorted positions 512 to 1023, and in every case file the
+complemented passes that reach an output come before them, so the first two
+change no output. The planned test is a window of 1,024 columns whose rank is
+reached late, with complemented passes in both row banks of every slice in
+those positions and refills overlapping them. A bench check that a pass never
+starts before the previous pass's last write was tried in a scratch copy
+against the third and was not shown to kill it.
+
 11 Testbench checks of the complement passes
 ============================================
 

@@ -9,40 +9,53 @@ scores 37 order-two candidates and streams the winning correction. The top,
 `osd_top`, holds four copies of `osd_slice` and 36 SRAM macros, with memory
 BIST and full scan.
 
-![Routed top level](runs/osd_top-route.png)
+![Floorplan of the top: four slices with their eight regfile macros, the spine memories and the pin edges](doc/floorplan-top.png)
 
-**Status.** `osd_slice` and `osd_top` each give SIGNOFF PASS in a full
-run (runs/signoff/osd_slice.txt and osd_top.txt), and `make signoff` from a
-clean checkout rebuilt both levels to GDS and passed. Both levels also pass
-the release bars (runs/signoff-clean.rst).
-The worst-case decode bound of the specification stays open in
-`signoff/pending` (decode_bound_worst). RTL freeze is declared at commit
-50d28bc ("Assertions armed by two edges of reset"); later RTL changes need
-a reason from a report, a review or a failing test.
+**Status.** The design changed after its RTL freeze (50d28bc) for review
+finding R-12: complement passes bound every pass at 32 rows a bank, the
+histogram holds two counts a word and the egress sends one correction beat a
+cycle, so the worst full-rank window of column weight five is bounded at
+14,537 cycles and measured at 14,263. Both levels were laid out again (slice
+run 12, top run 16). Their full sign-off runs passed every group except the
+record, whose figures had moved with the change and are now recorded in
+runs/signoff.csv, and, at the top, the levels check, which waits for a
+passing run of the slice itself. A clean `make signoff` on the current
+commit has not been run yet, so neither level is signed off on it, and
+release 1.0 (doc/release.rst) is not yet made. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Every figure names the run that gave it. Slice run 11 was built from
-commit 35c615c and top run 15 from commit dc72822, and the bench figures
-are from the RTL frozen at 50d28bc. Macro views are typical only, so
-figures that touch a macro pin are estimates.
+Every figure names the run that gave it. Slice run 12 and top run 16 were
+built from commit 93b1355 (RTL at 38ed76d), and the bench figures are from
+the same RTL and the bench of commit 4f58109. Macro views are
+typical only, so figures that touch a macro pin are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.176 ns, slack >= 0 | slice +141.8 ps, top +113.5 ps, flat +106.1 ps | slice run 11; top run 15; check_flat_timing |
-| Hold at FF | slack >= 0 | slice +6.0 ps, top +11.3 ps, flat +11.4 ps | as above |
-| Decode cycles, first beat in to last index out | at most 15,000 | 9,151 (workload), 13,974 (heavy) | bench `+test=workload`, `+test=heavy` |
-| Clock insertion, flat | at most 600 ps | 383.9 ps (SS), 250.1 ps (FF) | check_flat_timing, top run 15 |
-| Clock skew, both levels | at most 100 ps | 45.9 ps (SS), 38.0 ps (FF) | check_flat_timing, top run 15 |
-| Hold buffers | under 8% of cell area | slice 3.7%, top 0.6% | check_clocks |
-| SLVT share | at most 25% of cells | slice 5.2%, top 8.3% | check_clocks |
-| Static IR drop, VDD / VSS | 1% slice, 2% top | slice 0.67% / 0.71%; top 1.27% / 1.41% at the bumps | slice run 11; top run 15 |
-| Scan | 24 chains of at most 1,500 flops | 5 x 1,223 per slice, 4 top chains; all 24 shift | sim_scan_shift |
-| Memory test | March-class on all 36 macros, failing one named | 36 of 36 named alone in netlist simulation; 20,485 cycles | sim_bist_netlist |
-| Macro paths | one test mux in, none out, 60 ps slack at SS | pass; worst slack 96.9 ps (top), 96.9 ps (slice) | check_macro_paths |
-| Cells | slice 40,000, top 36,000 planned | slice 26,199, top 17,874 synthesized | slice sign-off; runs/synthesis.rst |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 15, slice 27 and 15 | signoff mutants |
-| Coverage | 90% lines and branches | 99.2% and 99.0% | signoff coverage |
+| Clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.176 ns, slack >= 0 | slice +45.7 ps, top +115.8 ps, flat +30.0 ps | slice run 12; top run 16; check_flat_timing |
+| Hold at FF | slack >= 0 | slice +7.2 ps, top +11.5 ps, flat +7.6 ps | as above |
+| Decode cycles, first beat in to last index out | at most 15,000 | 14,263 (generated worst window of the workload); bound 14,537 | bench `+test=workload`; specification, decode bound |
+| Die area | slice at most 13,500 um2, top at most 76,000 um2 | slice 13,387 um2, top 74,704 um2 | slice run 12; top run 16 |
+| Slice utilization, routed | 54% within one point | 53.6% | check_floorplan, slice run 12 |
+| Clock insertion, flat | at most 600 ps | 394.1 ps (SS), 255.3 ps (FF) | check_flat_timing, top run 16 |
+| Clock skew, both levels | at most 100 ps | 39.3 ps (SS), 34.3 ps (FF) | check_flat_timing, top run 16 |
+| Hold buffers | under 8% of cell area | slice 3.4%, top 0.9% | check_clocks |
+| SLVT share | at most 25% of cells | slice 1.6%, top 8.2% | check_clocks |
+| Static IR drop, VDD / VSS | 1% slice, 2% top | slice 0.55% / 0.64%; top 1.54% / 1.23% at the bumps | slice run 12; top run 16 |
+| Scan | 24 chains of at most 1,500 flops | 5 chains of 1,317 to 1,318 per slice, 4 top chains of 1,122 to 1,124; all 24 shift | sim_scan_shift |
+| Memory test | March-class on all 36 macros, failing one named | 36 of 36 named alone in netlist simulation | sim_bist_netlist |
+| Macro paths | one test mux in, none out, 60 ps slack at SS | pass; worst slack 93.4 ps (slice), 83.3 ps (top) | check_macro_paths |
+| Cells | about 98,000 placed (four slices and the top) | 166,113 placed: 4 x 34,797 slice cells and 26,925 at the top | slice run 12; top run 16 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 15, top 26 and 15 | signoff mutants |
+| Coverage | 90% lines and branches | slice 100% and 100%, top 99.4% and 99.4% | signoff coverage |
+
+The placed cells exceed the estimate of about 98,000, because a slice holds
+6,589 registers where about 4,000 were planned: the window of eight cached
+columns of 128 bits, the queues and now 512 offset flops a slice, each with
+its scan mux, and the hold and repair buffers of the routed slice (2,229
+hold buffers). `WINDOW_DEPTH` was kept at 8 rather than 4, which came nearer
+the estimate, because at 4 the late-rank window took 16,917 cycles, over the
+limit (runs/window-depth.rst).
 
 ## Use
 
@@ -58,20 +71,24 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, lint, the testbench with coverage and mutants on
 both levels, the early sign-off of both levels' constraints, the slice
 through placement with its gate, the equivalence check of the placed slice
-and the floorplan check (about 23 minutes at four threads).
+and the floorplan check, in two lanes side by side (about 20 minutes on the
+15 cores).
 
 Other targets: `make synth-slice synth-top`, `make place-slice place-top`,
 `make views-slice views-top` (abstract LEF and Liberty of each routed level),
 `make checks` (the project's own sign-off scripts), `make bump-sources`,
-`make pictures`, `make scan-descriptions` and `make signoff`, which builds
-both levels and their views from the sources to GDS and runs the sign-off
-command and the own checks on each.
+`make pictures`, `make scan-descriptions`, `make eco-slice eco-top` (the
+ECO stage on each routed database), `make handoff` (the folder for chip
+integration, with its manifest) and `make signoff`, which builds both levels
+and their views from the sources to GDS, runs the sign-off command and the
+own checks on each and builds the hand-off folder.
 `build/` is the output folder and is never committed.
 
 ## Documents
 
 - `doc/specification.rst`: the design, phases, pivot loop and test
 - `doc/interface.rst`: ports, stream formats, register map and conflicts
+- `doc/release.rst`: release 1.0, its contents, figures and what is open
 - `doc/integration.rst`: hand-off views, clock reference, power and test use
 - `doc/floorplan.rst`: floorplan, power grid and clock plan
 - `doc/memory_test.rst`: memory BIST
