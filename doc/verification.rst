@@ -256,6 +256,8 @@ Collars in step         ``+bad=2``: macro 5 reports the row it      ``the collar
                         writes with bit 0 inverted                  same row in step``
 Pivot row reads         ``+bad=3``: RANK + 1 expected               ``16 pivot row reads seen in every collar,
                                                                     expected RANK 16``
+Other bank idle         Slice mutant 97 (section 10),               ``slice 0 collar 2 bank 1 reads row 18 at
+                        ``+test=complement``                        the pivot row read of row 0``
 Reference passes        RTL before the change with ``+bad=4``       ``pass 32 on row 94 wrote 0 and 33 rows,
                         (row limit 64), ``+test=complement``        expected row 94 with t0 0 t1 33, 0 and 31
                                                                     rows with the pivot row``
@@ -278,6 +280,16 @@ model, 9, while the scratch copy judged against 7. The scratch copy is not
 kept. ``+test=complement`` on the RTL before the change also ended with the
 missing complemented pass, but its message fell beyond the 40 that the
 bench prints.
+
+The check that the other row bank is idle at a pivot row read follows the
+pass table (Crescentmoon-OSD specification, section 5.3), where cycle 3
+holds refill reads off in both banks. Every macro of the bank without the
+pivot must then be without a read. It was seen to fail with the mutant
+bench of slice run 12, compiled again with the changed monitor, because
+that mutant reads a refill row in the broadcast cycle. With that mutant
+``+test=workload +seed=1`` fails on the check as well (``slice 0 collar 2
+bank 1 reads row 8 at the pivot row read of row 40``). The same bench
+passes ``+test=complement`` with no mutant on.
 
 9 Runs on the routed levels
 ===========================
@@ -341,17 +353,63 @@ March address direction                    Needs a fault that hits a single addr
 
 On the RTL with complement passes (sign-off of slice run 12 and top run 16)
 the top's draw caught 26 of 30 and 15 of 20, and the slice's 29 of 30 and 15
-of 20. Three survivors lie in the new logic and have no killing test yet,
-which is a listed miss: ``offset_update`` stuck at 0 in one bank of collar 2
-of slice 2 (top, 94), ``refill_grant`` stuck at 1 in ``u_collar2.u_bank1``
-(slice, 97) and one pair sum of the head popcount stuck at 0 (slice, 10).
-Collars 2 and 3 hold sorted positions 512 to 1023, and in every case file the
-complemented passes that reach an output come before them, so the first two
-change no output. The planned test is a window of 1,024 columns whose rank is
-reached late, with complemented passes in both row banks of every slice in
-those positions and refills overlapping them. A bench check that a pass never
-starts before the previous pass's last write was tried in a scratch copy
-against the third and was not shown to kill it.
+of 20. Three survivors lay in the new logic. Windows 9 and 10 of
+``complement.hex`` and the check of section 8 that the other bank is idle
+at a pivot row read now kill all three in ``+test=complement``. This was
+shown with the mutant benches of those two runs, the slice bench compiled
+again with the changed monitor. The draws of record still list them until
+the next sign-off run. The kills are given in the next table.
+
+========  ========================================  ======  ==============================================
+Mutant    Change                                    Window  Printed
+========  ========================================  ======  ==============================================
+Top 94    Offset load of bank 1 in collar 2 of      9       ``pass 59 on row 121 wrote 0 and 8 rows with
+          slice 2 stuck at 0                                the pivot row, expected row 127 with t0 0 t1 6,
+                                                            0 and 6 rows``, then a wrong correction,
+                                                            ``RESULT`` and ``SCORE``
+Slice 97  ``refill_grant`` stuck at 1 in the read   9       ``slice 0 collar 2 bank 1 reads row 18 at the
+          enable of ``u_collar2.u_bank1``                   pivot row read of row 0``
+Slice 10  Low bit of the pair sum of rows 114 and   10      ``the pass on pivot row 114 writes more than 32
+          115 in the slot-1 count stuck at 0                rows in slice 0 collar 0 bank 1``
+========  ========================================  ======  ==============================================
+
+Window 9 has 1,024 columns and 128 rows. A chain over rows 64 to 120 makes
+the column {64} at position 56 pivot on row 120 with 56 targets, so bank 1
+runs complemented. Rows 121 to 126 never pivot, so the search reaches every
+position. Position 528 lies in collar 2 of slice 2 and holds {69, 127}. Its
+window is loaded long after the complemented pass, and the pivot word of
+that pass is set in its column. The draw's text names
+``u_bank0.offset_update``, but that net is the collar's pivot-word strobe,
+which both banks share. The stuck input is the enable of the offset clock
+gate of bank 1. With the mutant, every bank-1 row of that column is read
+inverted, and position 528 pivots on row 121 instead of row 127.
+
+Window 9 also pivots rows 0 to 6 at positions 490 + 32\ *k* in slice 1,
+three steps after slice 0 has started to load seven of its windows in
+collar 2. Slice mutant 97 then reads a refill row in bank 1 in the broadcast
+cycle of each of these passes. The data of that read reach no output. The
+bank read register is used by a refill capture, a pass write, the pivot
+register and the pivot bank's offset load. A capture follows only a granted
+read, a pass write follows its own read in cycle 4, and the other two take
+the pivot's bank, which is bank 0 here. The memory test compares only the
+data of its own reads. No write reaches the macro in
+cycle 3, because the previous pass writes last in its cycle *L* + 6,
+before this cycle, and no scatter or clear write falls in the elimination,
+so the model's read-write clash cannot arise. The bench of record passes ``+test=complement`` with this mutant
+on. Only the check at the macro pins sees it.
+
+Window 10 has 192 columns. A chain over rows 64 to 96 and 114 makes the
+column {64} reduce to those 34 rows, and it lies at position 65 in slice 0.
+Slice 0 searches the dependent at 64 alone, because its block before ended
+at 39, and then 65 in the next cycle, so the pass shape of 65 comes from the
+slot-1 count. That column holds row 114 but not row 115, so slice mutant 10
+counts 33 rows in bank 1 instead of 34. With 32 targets the flag of bank 1
+is left clear, and the bank writes its 33 targets.
+
+The two windows lengthen ``+test=complement`` from 62 to 79 us of simulated
+time. With them, the twelve runs passed on the RTL of both levels, in 28.3 s
+at the slice and 29.0 s at the top (27.3 s and 24.0 s in the runs of
+record), on a machine shared with a full sign-off run.
 
 11 Testbench checks of the complement passes
 ============================================
@@ -396,6 +454,8 @@ Read before write      A whole-word write during a pass must        The three-cy
                                                                     rely on
 Pivot row reads        The pivot row reads of a window equal its    Every pivot of the window, and
                        RANK                                         that no pass is missed
+Other bank idle        No macro of the bank without the pivot row   Specification 5.3, refill reads
+                       reads at the pivot row read                  held off in both banks in cycle 3
 Reference passes       Each pass has the pivot row of the bench's   The complement rule of
                        own elimination of the case, writes 64 -     specification 5.1 for every
                        *t* rows of a bank with *t* > 32 targets     pass of every run, including the
@@ -444,7 +504,12 @@ Run                    Added                                        Covers
                                                                     ``ROWS``, offset words cleared
                                                                     between windows, shared
                                                                     histogram words, reset of the
-                                                                    offset words
+                                                                    offset words, a complemented
+                                                                    bank read in collar 2 and
+                                                                    refills of collar 2 across
+                                                                    passes (window 9), a pass shape
+                                                                    taken after a lone dependent
+                                                                    (window 10)
 ``reset``              Reset while the longest pass of the window   Specification 6, reset of a pass
                        writes its second row. The run fails if      in flight and of the pending
                        the pass is not cut. The window is then      rows

@@ -712,6 +712,65 @@ def both_banks_window(rng, columns=136):
     return arranged_window(rng, FULL_ROWS, sorted_lists, sorted_keys(rng, columns), 3), last
 
 
+def rising_chain(rows):
+    """Columns that pivot on rows[0], rows[1] and so on, each with the next row as its one target.
+
+    Row rows[k] then holds the sum of rows[0] to rows[k], so unit column rows[0] reduces to all of them.
+    """
+    return [[rows[index], rows[index + 1]] for index in range(len(rows) - 1)]
+
+
+LATE_CHAIN_ROWS = list(range(64, 121))
+LATE_PIVOT = 528
+LATE_REFILL_PIVOTS = [490 + 32 * step for step in range(7)]
+
+
+def late_collar_window(rng):
+    """Full size, rank below ROWS past position 528.
+
+    Rows 64 to 120 are chained, so {64} pivots on row 120 at position 56 with 56 targets and bank 1
+    runs complemented once. Position 528 (slice 2, collar 2) holds {69, 127}: its window is loaded
+    long after that pass, and every one of its bank 1 rows depends on the offset word that the pass
+    set. Rows 0 to 6 pivot in slice 1 at positions 490 + 32k, three steps after slice 0 has started
+    to load each of its windows in collar 2.
+    """
+    built = rising_chain(LATE_CHAIN_ROWS) + [[LATE_CHAIN_ROWS[0]]]
+    pool = list(built)
+    complemented = len(built) - 1
+    late = {LATE_PIVOT: [69, FULL_ROWS - 1]}
+    for row, position in enumerate(LATE_REFILL_PIVOTS):
+        late[position] = [row]
+    while len(built) < FULL_COLUMNS:
+        built.append(late.get(len(built)) or list(rng.choice(pool)))
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    lists, llrs = arrange(rng, sorted_lists, sorted_keys(rng, FULL_COLUMNS))
+    syndrome = error_syndrome(rng, FULL_ROWS, lists, llrs, 3)
+    syndrome ^= model.list_vector(model.encode_list(late[LATE_PIVOT]), FULL_ROWS)
+    return model.Window(FULL_ROWS, FULL_COLUMNS, lists, syndrome, llrs), complemented
+
+
+LONE_ROWS = list(range(64, 97)) + [114]
+LONE_PIVOT = 65
+
+
+def lone_search_window(rng, columns=192):
+    """A pivot searched right after a lone dependent of its own slice, with exactly one of rows
+    114 and 115 set and 33 targets in bank 1.
+
+    The chain over rows 64 to 96 and 114 makes {64} reduce to all 34 rows, with row 114 free. It
+    lies at position 65 in slice 0, after the dependent at 64, which slice 0 searches alone because
+    its block before ended at 39. The rest are dependents.
+    """
+    built = rising_chain(LONE_ROWS)
+    pool = list(built)
+    while len(built) < LONE_PIVOT:
+        built += copies(rng, pool, 1)
+    built.append([LONE_ROWS[0]])
+    built += copies(rng, pool, columns - len(built))
+    sorted_lists = [model.encode_list(rows) for rows in built]
+    return arranged_window(rng, FULL_ROWS, sorted_lists, sorted_keys(rng, columns), 3)
+
+
 def shared_word_keys(rng, columns):
     """Keys in beats of eight: 2i and 2i + 1 side by side, runs of one key, and the end keys."""
     keys = []
@@ -959,6 +1018,24 @@ def complement():
     number = case.windows
     case.add("keys of one word", keyed_window(rng, one_word_keys(rng, 512)))
     case.expect(number, "keys", [], "keys 2i and 2i + 1 only, in runs", pairs=8, run=16)
+
+    # Offset words read after the search has passed sorted position 512
+    window, complemented = late_collar_window(rng)
+    number = case.windows
+    case.add("bank 1 offset read in collar 2", window)
+    case.expect(number, "pass", [complemented], "t1 56, pivot row 120 in the complemented bank",
+                t1=56, comp1=True, bank=1)
+    case.expect(number, "late", [complemented, LATE_PIVOT],
+                "pivot in slice 2 collar 2 on bank 1 rows that the offset word changed", slice=2, collar=2, bank=1)
+    for position in LATE_REFILL_PIVOTS:
+        case.expect(number, "refill", [position], "pivot in bank 0 while slice 0 loads a window of collar 2",
+                    slice=0, collar=2)
+
+    # Head counts taken from slot 1
+    number = case.windows
+    case.add("pivot after a lone dependent", lone_search_window(rng))
+    case.expect(number, "lone", [LONE_PIVOT], "t1 33 with row 114, right after a lone dependent in slice 0",
+                t1=33, comp1=True, bank=1)
     return case
 
 
@@ -1023,6 +1100,49 @@ def check_property(windows, number, kind, positions, expected):
             return "the next window has the same matrix"
         return ""
 
+    if kind == "late":
+        first, late = positions
+        bank = expected["bank"]
+        if not steps[first].pivot or not pass_shape(steps[first])[1][bank]:
+            return f"the first step is not a pivot that complements bank {bank}"
+        slice_number, local = model.place(late)
+        if (slice_number, local // model.BANK_COLUMNS) != (expected["slice"], expected["collar"]):
+            return f"position {late} lies in slice {slice_number} collar {local // model.BANK_COLUMNS}"
+        if not steps[late].pivot or not bank_targets(steps[late])[bank]:
+            return f"the late step is not a pivot with targets in bank {bank}"
+
+        # The late column must hold the first pivot row when that pass runs
+        vector = model.list_vector(window.lists[result.order[late]], window.rows)
+        for step in result.steps:
+            if step.position >= first:
+                break
+            if step.pivot and (vector >> step.row) & 1:
+                vector ^= step.column & ~(1 << step.row)
+        if not (vector >> steps[first].row) & 1:
+            return "the pivot word of the complemented pass is 0 at the late column"
+        return ""
+
+    if kind == "refill":
+        position = positions[0]
+        block = position // model.BLOCK
+        loading = block - 1 + model.SLICES
+        if model.place(model.BLOCK * (block - 1))[0] != expected["slice"] or position % model.BLOCK > 2:
+            return "the step does not follow the last block of the loading slice"
+        if model.place(model.BLOCK * loading)[1] // model.BANK_COLUMNS != expected["collar"]:
+            return "the window being loaded is not in the collar"
+        if model.BLOCK * block - 1 not in steps or not steps[position].pivot or steps[position].row >= model.BANK_ROWS:
+            return "no pivot in bank 0 while the window loads"
+        return ""
+
+    if kind == "lone":
+        position = positions[0]
+        previous = steps.get(position - 1)
+        if model.place(position)[0] != 0 or position % model.BLOCK != 1 or previous is None or previous.pivot:
+            return "the pivot does not follow a lone dependent of slice 0"
+        if ((steps[position].column >> 114) & 1) == ((steps[position].column >> 115) & 1):
+            return "rows 114 and 115 are not exactly one set"
+        return check_pass(steps[position], expected)
+
     if kind == "keys":
         shared, longest = key_figures(window.llrs)
         if shared < expected["pairs"] or longest < expected["run"]:
@@ -1064,7 +1184,7 @@ def property_report(case, path):
     lines = []
     for number, kind, positions, label, expected in case.properties:
         _, window, result, _, _ = windows[number]
-        if kind in ("pass", "unconfigured", "loading", "consecutive"):
+        if kind in ("pass", "unconfigured", "loading", "consecutive", "late", "refill", "lone"):
             numbers = pivot_numbers(result)
             steps = {step.position: step for step in result.steps}
             for position in positions:

@@ -272,6 +272,12 @@ module fakeregfile_64x64 (
         macro_rows[m] = 0;
       foreach (first_write_edge[s])
         first_write_edge[s] = -1;
+
+      // Refill reads are held off in both banks in this cycle
+      for (int m = 1 - bank; m < regfile_monitor::MACROS; m += 2)
+        if (regfile_monitor::present[m] && regfile_monitor::read_now[m])
+          monitor_error($sformatf("%s reads row %0d at the pivot row read of row %0d",
+                                  macro_place(m), regfile_monitor::read_row[m], regfile_monitor::pivot_row));
     end
     all_read_before = all_read;
   endtask
