@@ -14,12 +14,10 @@ and the clock generator at its southwest corner. The ports and registers are
 specified in the interface document (Crescentmoon-OSD interface), and the
 layout in the floorplan document (Crescentmoon-OSD floorplan and clocks).
 
-Every figure below names the run that gave it. Slice run 11 and top run 15
-are the layouts of record, built from the RTL frozen before the complement
-passes of the specification (Crescentmoon-OSD specification, section 5.1).
-Both levels are laid out again on the changed RTL, and each figure that
-those runs replace is marked "(to be refreshed)". Figures that rest on the
-typical-only SRAM views are estimates.
+Every figure below names the run that gave it. Slice run 12 and top run 16
+are the layouts of record, built from the RTL with the complement passes of
+the specification (Crescentmoon-OSD specification, section 5.1). Figures
+that rest on the typical-only SRAM views are estimates.
 
 1 Hand-off folder
 =================
@@ -82,19 +80,19 @@ The flat timing reports time both levels as one netlist, each slice copy
 with its own parasitics, in each mode at both corners. A miss there fails
 the project check of its own in ``make signoff``, so ``make handoff`` only
 reports it, but it fails if any mode and corner leaves no complete report.
-The trial hand-off of slice run 11 and top run 15 gave the summary in the
-next table (to be refreshed).
+The flat timing check of slice run 12 and top run 16 gave the summary in
+the next table.
 
 =====  ======  ==========  =========  =========  =========
 Mode   Corner  Setup ps    Hold ps    Insertion  Skew ps
                                       ps
 =====  ======  ==========  =========  =========  =========
-func   slow    +106.1      +32.0      383.9      45.9
-func   fast    +302.1      +11.4      250.1      38.0
-bist   slow    +106.1      +32.0      383.9      45.9
-bist   fast    +302.1      +11.4      250.1      38.0
-shift  slow    +909.4      +32.0      383.9      45.9
-shift  fast    +1,053.2    +11.4      250.1      38.0
+func   slow    +30.0       +30.2      394.1      39.3
+func   fast    +297.9      +7.6       255.3      34.3
+bist   slow    +30.0       +30.2      394.1      39.3
+bist   fast    +297.9      +7.6       255.3      34.3
+shift  slow    +953.4      +30.2      394.1      39.3
+shift  fast    +1,070.8    +7.6       255.3      34.3
 =====  ======  ==========  =========  =========  =========
 
 2 Slice abstract and budgets
@@ -106,22 +104,20 @@ figures are given in the next table.
 =================================  ===============================================
 Item                               Value
 =================================  ===============================================
-Outline                            130.032 by 96.660 um, slice run 11
-                                   (to be refreshed)
+Outline                            134.730 by 99.360 um, slice run 12
 Routing layers                     M1 to M6
 Supply pins                        ``VDD`` and ``VSS`` on the M6 straps
-Signal pins                        393 on M6, on the east (spine) edge in R0,
-                                   slice run 11 (to be refreshed)
+Signal pins                        382 on M6, on the east (spine) edge in R0,
+                                   slice run 12
 Clock pin                          ``clk`` at y = 48.336 um on the spine edge
 Placement                          R0, MY, MX and R180 on the M6 track grid
 Views                              Routed slice, one Liberty view a corner
 =================================  ===============================================
 
-The changed RTL removes ``bc_len``, ``own_count0`` and ``own_count1`` and
-adds ``bc_comp``, ``own_len`` and ``own_comp`` (Crescentmoon-OSD
-specification, section 4), which leaves 382 signal pins. The slice's
-die-area goal allows up to 13,500 um2 for the offset words that the change
-adds.
+The slice ports follow the specification (Crescentmoon-OSD specification,
+section 4), with ``bc_comp``, ``own_len`` and ``own_comp`` for the
+complement passes. The outline of 13,387 um2 lies within the slice's
+die-area goal of 13,500 um2.
 
 Every slice port is registered on both sides, so the top and the slice each
 see a single wire and its repeaters across the boundary. The budgets are
@@ -138,10 +134,9 @@ All but ``slice_id``, each way    706 ps (60 %)   470 ps        0
 The top's share is its clock-to-output and the repeated wire from the
 spine centre to the slice pin, about 300 ps at SS with the four-slice fanout
 of ``bc_col``. The slice keeps a buffer and the wire to its port flops, about
-150 ps. In the release sign-off of slice run 11 the mean arrival at the
-1,783 slice port registers was 157.4 ps at SS and 98.3 ps at FF from the
-slice clock pin, and no port register lay more than 9.3 ps from it
-(to be refreshed).
+150 ps. In the sign-off of slice run 12 the mean arrival at the 1,734
+slice port registers was 170.8 ps at SS and 105.1 ps at FF from the slice
+clock pin, and no port register lay more than 8.2 ps from it.
 
 The slice views were timed one corner a session, on the slice's extracted
 parasitics, from the slice SDC without its driving cells. The regfile
@@ -171,7 +166,7 @@ Group                                       Edge    Layer  Pins   Place
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry power only.
 Chip-level signal wires must be kept off M8 and M9 over the block. The die
-of top run 15 is 338.580 by 212.220 um (to be refreshed), within the die-area
+of top run 16 is 343.278 by 217.620 um (74,704 um2), within the die-area
 goal of 76,000 um2.
 
 4 Clock
@@ -223,42 +218,42 @@ Ports               *B*        Launch window for a neighbour (into the block)
 --------------------
 
 The chip's tree must therefore bring the neighbours' port registers to about
-*A*, as measured on the routed top. The release sign-off of top run 15
-measured *A* as given in the next table (to be refreshed). Its 387 port
-registers in ``func`` and ``bist`` lie within 5.6 ps of *A* at every corner,
-and the 395 of ``shift``, which add the scan paths, within 23.1 ps.
+*A*, as measured on the routed top. The sign-off of top run 16 measured *A*
+as given in the next table. Its 425 port registers in ``func`` and ``bist``
+lie within 7.9 ps of *A* at every corner, and the 432 of ``shift``, which
+add the scan paths, within 7.9 ps as well.
 
 =======  ===========  ===========================  =============================
 Corner   *A*          Farthest port register       Run
 =======  ===========  ===========================  =============================
-SS       338.7 ps     +4.7 ps                      Top run 15 (to be refreshed)
-TT       258.2 ps     +5.1 ps                      Top run 15 (to be refreshed)
-FF       215.5 ps     +5.6 ps                      Top run 15 (to be refreshed)
+SS       345.6 ps     +5.9 ps                      Top run 16
+TT       263.1 ps     +7.0 ps                      Top run 16
+FF       219.3 ps     +7.9 ps                      Top run 16
 =======  ===========  ===========================  =============================
 
-*A* falls by 123 ps from SS to FF. A neighbour whose tree scales otherwise
+*A* falls by 126 ps from SS to FF. A neighbour whose tree scales otherwise
 must meet the windows of section 4.1 at each corner on its own.
 
 4.3 Insertion and skew
 ----------------------
 
 The top drives the four slice clock pins from a trunk and H-tree of its own,
-and the slices' own trees sit behind their pins. The figures of the flat
-timing check of both levels on top run 15 and slice run 11 are given in the
-next table (to be refreshed).
+and the slices' own trees sit behind their pins. The figures of top run 16
+and slice run 12 are given in the next table, the first two from the flat
+timing check of both levels and the third from the top's clock check.
 
 ======================================  ==========  ==========
 Figure                                  SS          FF
 ======================================  ==========  ==========
-Insertion, every flop and macro pin     383.9 ps    250.1 ps
-Skew across both levels                 45.9 ps     38.0 ps
-Slice clock pins reached                212.5 to    --
-                                        214.7 ps
+Insertion, every flop and macro pin     394.1 ps    255.3 ps
+Skew across both levels                 39.3 ps     34.3 ps
+Slice clock pins reached                216.0 to    142.3 to
+                                        216.4 ps    142.5 ps
 ======================================  ==========  ==========
 
-The top's own tree reads 377.1 ps of insertion and 39.0 ps of skew in the
-clock check of top run 15 (to be refreshed). The limits are 600 ps of
-insertion and 100 ps of skew.
+The top's own tree reads 379.4 ps of insertion and 24.6 ps of skew at SS in
+the clock check of top run 16. The limits are 600 ps of insertion and
+100 ps of skew.
 
 5 Reset and static pins
 =======================
@@ -339,10 +334,9 @@ analysis. The results are given in the next table.
 ==========  ==========  ===========  ===========  =======================================
 Level       Power       Drop VDD     Drop VSS     Run
 ==========  ==========  ===========  ===========  =======================================
-osd_slice   56.4 mW     0.67 %       0.71 %       Slice run 11 (to be refreshed)
-osd_top     247.2 mW    1.27 %       1.41 %       Top run 15, slices included
-                                                  (to be refreshed)
-Sum         --          1.94 %       2.12 %       Limit 3 % (to be refreshed)
+osd_slice   56.4 mW     0.55 %       0.64 %       Slice run 12
+osd_top     247.6 mW    1.54 %       1.23 %       Top run 16, slices included
+Sum         --          2.09 %       1.87 %       Limit 3 %
 ==========  ==========  ===========  ===========  =======================================
 
 Power and drop are estimates, because the macros' power is only what the
@@ -353,41 +347,41 @@ cell delays.
 ======
 
 Scan is full scan with clock gating, in 24 chains of at most 1,500 flops,
-each inside one slice or the top. The chains of top run 15 and slice run 11
-are given in the next table, from the scan descriptions of those runs
-(to be refreshed). Slice chain *k* of ``u_slice``\ *s* is chain
+each inside one slice or the top. The chains of top run 16 and slice run 12
+are given in the next table, from the scan descriptions of those runs.
+Slice chain *k* of ``u_slice``\ *s* is chain
 4 + 5\ *s* + *k* of the block.
 
 =====  ===============  ======  ===============================
 Chain  Level            Flops   Ports
 =====  ===============  ======  ===============================
-0      top              1,050   ``scan_in[0]``, ``scan_out[0]``
-1      top              1,050   ``scan_in[1]``, ``scan_out[1]``
-2      top              1,050   ``scan_in[2]``, ``scan_out[2]``
-3      top              1,048   ``scan_in[3]``, ``scan_out[3]``
-4      ``u_slice0``     1,223   ``scan_in[4]``, ``scan_out[4]``
-5      ``u_slice0``     1,223   ``scan_in[5]``, ``scan_out[5]``
-6      ``u_slice0``     1,223   ``scan_in[6]``, ``scan_out[6]``
-7      ``u_slice0``     1,223   ``scan_in[7]``, ``scan_out[7]``
-8      ``u_slice0``     1,223   ``scan_in[8]``, ``scan_out[8]``
-9      ``u_slice1``     1,223   ``scan_in[9]``, ``scan_out[9]``
-10     ``u_slice1``     1,223   ``scan_in[10]``, ``scan_out[10]``
-11     ``u_slice1``     1,223   ``scan_in[11]``, ``scan_out[11]``
-12     ``u_slice1``     1,223   ``scan_in[12]``, ``scan_out[12]``
-13     ``u_slice1``     1,223   ``scan_in[13]``, ``scan_out[13]``
-14     ``u_slice2``     1,223   ``scan_in[14]``, ``scan_out[14]``
-15     ``u_slice2``     1,223   ``scan_in[15]``, ``scan_out[15]``
-16     ``u_slice2``     1,223   ``scan_in[16]``, ``scan_out[16]``
-17     ``u_slice2``     1,223   ``scan_in[17]``, ``scan_out[17]``
-18     ``u_slice2``     1,223   ``scan_in[18]``, ``scan_out[18]``
-19     ``u_slice3``     1,223   ``scan_in[19]``, ``scan_out[19]``
-20     ``u_slice3``     1,223   ``scan_in[20]``, ``scan_out[20]``
-21     ``u_slice3``     1,223   ``scan_in[21]``, ``scan_out[21]``
-22     ``u_slice3``     1,223   ``scan_in[22]``, ``scan_out[22]``
-23     ``u_slice3``     1,223   ``scan_in[23]``, ``scan_out[23]``
+0      top              1,124   ``scan_in[0]``, ``scan_out[0]``
+1      top              1,124   ``scan_in[1]``, ``scan_out[1]``
+2      top              1,124   ``scan_in[2]``, ``scan_out[2]``
+3      top              1,122   ``scan_in[3]``, ``scan_out[3]``
+4      ``u_slice0``     1,318   ``scan_in[4]``, ``scan_out[4]``
+5      ``u_slice0``     1,318   ``scan_in[5]``, ``scan_out[5]``
+6      ``u_slice0``     1,318   ``scan_in[6]``, ``scan_out[6]``
+7      ``u_slice0``     1,318   ``scan_in[7]``, ``scan_out[7]``
+8      ``u_slice0``     1,317   ``scan_in[8]``, ``scan_out[8]``
+9      ``u_slice1``     1,318   ``scan_in[9]``, ``scan_out[9]``
+10     ``u_slice1``     1,318   ``scan_in[10]``, ``scan_out[10]``
+11     ``u_slice1``     1,318   ``scan_in[11]``, ``scan_out[11]``
+12     ``u_slice1``     1,318   ``scan_in[12]``, ``scan_out[12]``
+13     ``u_slice1``     1,317   ``scan_in[13]``, ``scan_out[13]``
+14     ``u_slice2``     1,318   ``scan_in[14]``, ``scan_out[14]``
+15     ``u_slice2``     1,318   ``scan_in[15]``, ``scan_out[15]``
+16     ``u_slice2``     1,318   ``scan_in[16]``, ``scan_out[16]``
+17     ``u_slice2``     1,318   ``scan_in[17]``, ``scan_out[17]``
+18     ``u_slice2``     1,317   ``scan_in[18]``, ``scan_out[18]``
+19     ``u_slice3``     1,318   ``scan_in[19]``, ``scan_out[19]``
+20     ``u_slice3``     1,318   ``scan_in[20]``, ``scan_out[20]``
+21     ``u_slice3``     1,318   ``scan_in[21]``, ``scan_out[21]``
+22     ``u_slice3``     1,318   ``scan_in[22]``, ``scan_out[22]``
+23     ``u_slice3``     1,317   ``scan_in[23]``, ``scan_out[23]``
 =====  ===============  ======  ===============================
 
-The 28,658 flops of those runs (to be refreshed) are shifted at 100 MHz
+The 30,850 flops of those runs are shifted at 100 MHz
 with ``scan_en`` high, with 4 ns of each period outside the block on every
 scan pin. Every clock gate takes ``scan_en`` as its
 test enable, so every flop is clocked while shifting. Each stage inverts the
@@ -400,9 +394,7 @@ cycles, with ``scan_en`` low, use the functional paths, which are timed at
 The order of each chain, its ports, its length and its number of inversions
 are in the scan descriptions of the hand-off folder. The slice description
 holds chains 0 to 4 of one copy and applies to each copy with its port
-offset of 4 + 5\ *s*. No chain ends on a synchronizer flop. The offset words
-of the changed slice add about 512 flops a slice, which leaves each slice
-chain near 1,330 flops, under the limit.
+offset of 4 + 5\ *s*. No chain ends on a synchronizer flop.
 
 8 Memory test
 =============
