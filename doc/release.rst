@@ -24,12 +24,13 @@ The release is identified as in the next table.
 Item                 Value
 ===================  ==========================================================
 Version              1.0
-Commit               not yet made (candidate layouts built from 93b1355)
-Slice layout         slice run 12
-Top layout           top run 16
-Sign-off verdicts    runs 12 and 16: every group passed except the record
-                     (recorded since) and, at the top, levels; the clean
-                     run is still to be made
+Commit               b00bcde
+Slice layout         slice run 12, rebuilt with the same DEF by the clean
+                     sign-off of the release commit
+Top layout           top run 16, rebuilt in the same way
+Sign-off verdicts    SIGNOFF PASS at both levels in the clean
+                     ``make signoff`` of the release commit, and
+                     under the release bars (``--release``)
 ===================  ==========================================================
 
 The hand-off folder's manifest names the commit of every file. A row whose
@@ -76,8 +77,9 @@ File                                 Level          View
 
 The figures are given in the next table, each with the run that gave it.
 Slice run 12 and top run 16 are the layouts of the release RTL. The clean
-``make signoff`` of the release record, which rebuilds and judges them
-again, has not been run yet.
+``make signoff`` of the release record (Release record, Crescentmoon-OSD)
+rebuilt them from commit b00bcde with the same DEF and judged them again
+with the same figures.
 Figures that touch a macro pin, and the power and drop, rest on the
 typical-only SRAM views and are estimates.
 
@@ -114,6 +116,10 @@ Scan chains                           24 of at most 1,500  24, longest 1,318 flo
 Memory test on the netlist            failing macro named  36 of 36                    Memory test check of runs 12 and 16
 Decode cycles, longest window         at most 15,000       14,263 (generated worst     Bench on the release RTL
                                                            window of ``workload``)
+Mutants caught, all and control       26 of 30, 14 of 20   slice 30 and 16,            Sign-off of the release commit
+                                                           top 26 and 16
+Coverage, lines and branches          90 %                 slice 100 % and 100 %,      Sign-off of the release commit
+                                                           top 99.4 % and 99.4 %
 ====================================  ===================  ==========================  ====================================
 
 The worst-case decode bound of the release design is derived in the
@@ -125,18 +131,6 @@ figures above stay under it.
 ============
 
 The pending list of sign-off is empty. The items below are open outside it.
-
-* The release record is not made: a clean ``make signoff`` on the release
-  commit, ``signoff run --release`` at both levels and two further DRC
-  draws.
-* Three mutants of the new logic survived the sign-off draw of runs 12 and
-  16 and have no test that kills them yet: the offset update of one bank of
-  collar 2 stuck at 0 (top draw 94), the refill grant of one bank of collar 2
-  stuck at 1 (slice draw 97), and one bit of the head popcount stuck (slice
-  draw 10). The first two survive because complemented passes in the cases
-  happen while only sorted positions below 512 reach an output. A window of
-  1,024 columns with complemented passes late in every slice is the planned
-  test.
 
 * The placed cells (166,113) exceed the planning estimate of about 98,000,
   because a slice holds 6,589 registers where about 4,000 were planned and
@@ -164,9 +158,14 @@ estimates or rest on the stated model.
 * No metal fill was inserted. The rows are filled with filler cells only.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
-* DRC ran on the windows that the sign-off deck draws: 150 of the top's 748
-  and 36 of the slice's 140, a fifth of each die with at least 36. The
-  release record is to add two further draws of other windows.
+* DRC ran on three draws of windows at each level, the sign-off draw and
+  the draws of seeds 2 and 3, each of 154 of the top's 770 windows and 36 of
+  the slice's 140. The draws may share windows, and the windows outside
+  them were not checked.
+* Within the bars, 4 mutants of the slice's draw and 8 of the top's
+  survive. Those of the top are listed with their reasons in the
+  verification document (Crescentmoon-OSD verification, section 10). The
+  slice's four, in its memory test and control points, were not traced.
 * The top's drop analysis loads each slice abstract as one load at the
   slice's centre, drawing the slice's measured power. The top's drop figure
   rests on that model, and the paths inside a slice are covered by the

@@ -357,8 +357,10 @@ of 20. Three survivors lay in the new logic. Windows 9 and 10 of
 ``complement.hex`` and the check of section 8 that the other bank is idle
 at a pivot row read now kill all three in ``+test=complement``. This was
 shown with the mutant benches of those two runs, the slice bench compiled
-again with the changed monitor. The draws of record still list them until
-the next sign-off run. The kills are given in the next table.
+again with the changed monitor. In the sign-off of the release commit
+(Release record, Crescentmoon-OSD, section 2) the same draws caught all
+three, with 30 of 30 and 16 of 20 at the slice and 26 of 30 and 16 of 20 at
+the top. The kills are given in the next table.
 
 ========  ========================================  ======  ==============================================
 Mutant    Change                                    Window  Printed

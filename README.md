@@ -11,23 +11,25 @@ BIST and full scan.
 
 ![Floorplan of the top: four slices with their eight regfile macros, the spine memories and the pin edges](doc/floorplan-top.png)
 
-**Status.** The design changed after its RTL freeze (50d28bc) for review
-finding R-12: complement passes bound every pass at 32 rows a bank, the
-histogram holds two counts a word and the egress sends one correction beat a
-cycle, so the worst full-rank window of column weight five is bounded at
-14,537 cycles and measured at 14,263. Both levels were laid out again (slice
-run 12, top run 16). Their full sign-off runs passed every group except the
-record, whose figures had moved with the change and are now recorded in
-runs/signoff.csv, and, at the top, the levels check, which waits for a
-passing run of the slice itself. A clean `make signoff` on the current
-commit has not been run yet, so neither level is signed off on it, and
-release 1.0 (doc/release.rst) is not yet made. `signoff/pending` is empty.
+**Status.** Release 1.0 is commit b00bcde, and both levels are signed off
+on it. A clean `make signoff` of that commit, from a fresh clone with an
+empty `build/`, gave SIGNOFF PASS for the slice and for the top, passed all
+eleven project checks and built the hand-off folder (runs/release.rst).
+`signoff run --release` passed at both levels on the same layouts, and two
+further DRC draws at each level found no judged marker.
+The design changed after its RTL freeze (50d28bc) for review finding R-12:
+complement passes bound every pass at 32 rows a bank, the histogram holds
+two counts a word and the egress sends one correction beat a cycle, so the
+worst full-rank window of column weight five is bounded at 14,537 cycles
+and measured at 14,263. `signoff/pending` is empty. What remains open
+outside sign-off is listed in doc/release.rst, section 4.
 
 ## Targets and measured results
 
 Every figure names the run that gave it. Slice run 12 and top run 16 were
-built from commit 93b1355 (RTL at 38ed76d), and the bench figures are from
-the same RTL and the bench of commit 4f58109. Macro views are
+built from commit 93b1355 (RTL at 38ed76d), and the clean sign-off of the
+release commit b00bcde rebuilt them with the same DEF at both levels. The
+bench and mutant figures are from the release commit. Macro views are
 typical only, so figures that touch a macro pin are estimates.
 
 | Target | Limit | Measured | Run |
@@ -46,7 +48,7 @@ typical only, so figures that touch a macro pin are estimates.
 | Memory test | March-class on all 36 macros, failing one named | 36 of 36 named alone in netlist simulation | sim_bist_netlist |
 | Macro paths | one test mux in, none out, 60 ps slack at SS | pass; worst slack 93.4 ps (slice), 83.3 ps (top) | check_macro_paths |
 | Cells | about 98,000 placed (four slices and the top) | 166,113 placed: 4 x 34,797 slice cells and 26,925 at the top | slice run 12; top run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 15, top 26 and 15 | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 16, top 26 and 16 | signoff mutants, release commit |
 | Coverage | 90% lines and branches | slice 100% and 100%, top 99.4% and 99.4% | signoff coverage |
 
 The placed cells exceed the estimate of about 98,000, because a slice holds
@@ -95,4 +97,5 @@ own checks on each and builds the hand-off folder.
 - `doc/model.rst`: reference model, test cases and the cycle bound
 - `doc/verification.rst`: the own sign-off checks
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `runs/release.rst`: the release record of 1.0
 - `runs/`: synthesis and layout runs
