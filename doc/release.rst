@@ -163,9 +163,11 @@ estimates or rest on the stated model.
   the slice's 140. The draws may share windows, and the windows outside
   them were not checked.
 * Within the bars, 4 mutants of the slice's draw and 8 of the top's
-  survive. Those of the top are listed with their reasons in the
-  verification document (Crescentmoon-OSD verification, section 10). The
-  slice's four, in its memory test and control points, were not traced.
+  survive. Both sets are listed in the verification document
+  (Crescentmoon-OSD verification, section 10), each with the reason, found
+  by reading the RTL, that no test at the ports catches it.
+  The slice's four were traced after the release; no test or design file
+  changed for them.
 * The top's drop analysis loads each slice abstract as one load at the
   slice's centre, drawing the slice's measured power. The top's drop figure
   rests on that model, and the paths inside a slice are covered by the

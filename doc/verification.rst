@@ -328,8 +328,10 @@ The mutant draw of the top catches 26 of 30 over all modules and 15 of 20
 in control logic, and that of the slice 27 of 30 and 15 of 20, so both
 levels meet their bars. The survivors of the top that were traced are
 listed in the next table with the reason that no test at the ports
-reaches them. The slice's survivors in the window popcount, the group
-count and five control points were not traced.
+reaches them. The slice's survivors of that draw, in the window popcount,
+the group count and five control points, were not traced. The four
+survivors of the slice's draw on the release commit are traced in the
+last table of this section.
 
 =========================================  ====================================================
 Survivor                                   Reason
@@ -412,6 +414,51 @@ The two windows lengthen ``+test=complement`` from 62 to 79 us of simulated
 time. With them, the twelve runs passed on the RTL of both levels, in 28.3 s
 at the slice and 29.0 s at the top (27.3 s and 24.0 s in the runs of
 record), on a machine shared with a full sign-off run.
+
+The four survivors of the slice's draw in the sign-off of the release
+commit are all control mutants. They were traced by reading the RTL of
+the slice and of the top that drives it, and each one changes the slice
+only in a state that the top never brings about while its ports are used
+as the interface document allows. No test at the ports can reach them, so
+none was added. The reasons are given in the next table.
+
+=========  ===================================  ==============================================
+Mutant     Change                               Reason
+=========  ===================================  ==============================================
+Slice 95   ``drain == 1`` taken as true in the  The slice's memory test ends two cycles early,
+           slice's memory test engine           before its last compare has landed. The
+                                                sequencer reads a slice's ``done`` only to
+                                                finish the whole test, and that waits for the
+                                                matrix engine, whose 2,048 words take 20,480
+                                                access cycles against the slice's 896. The
+                                                fail bits are sticky until the next start, so
+                                                the late compare still reaches ``bist_fail``.
+Slice 98   Reset of ``pivot_arrived`` removed   The register then takes ``pivot_fetch``, which
+           in collar 3                          its own reset clears at the first reset edge,
+                                                so it is 0 from the second edge. Reset lasts at
+                                                least four cycles at the pins (interface,
+                                                section 6) and the same inside the slice.
+Slice 101  ``!clear_busy`` taken as true in     The queue of bank 1 would mark its entries done
+           the done update of bank 1's          while the slice clears its macros, and drop
+           scatter queue                        their writes. Entries reach the slice only in
+                                                the top's scatter phase, which starts after the
+                                                ingress and the histogram prefix (260
+                                                cycles) of the window whose first beat raised
+                                                ``ctl_clear``, while the clear lasts 65 cycles.
+                                                The next clear needs a new window, which the
+                                                ingress accepts only in the idle phase, long
+                                                after the queues have drained.
+Slice 104  ``active`` set in place of cleared   ``active`` then stays high after reset and after
+           on reset, stop and clear             a stop or a clear. A search in the slice needs a
+                                                request from the hub or a run in
+                                                ``request_valid``. The hub sends none after the
+                                                edge that raises ``ctl_stop``: it leaves its run
+                                                state, and its timer and pivot searches are
+                                                gated by the stop. ``request_valid`` is cleared
+                                                with ``active``, and after reset no request
+                                                comes before ``ctl_start``, which sets
+                                                ``active`` in both designs.
+=========  ===================================  ==============================================
 
 11 Testbench checks of the complement passes
 ============================================
