@@ -284,7 +284,11 @@ into ``u_regs.write_data[22]``: the port budget of 590 ps after the
 370 ps clock arrival of the port registers, then a NAND and three buffers of
 the write-enable fanout, 115.8 ps spare. The worst hold path at FF is a
 scan shift from ``u_ingress.b_key_q[3]`` into ``u_ingress.c_key_q[1]``,
-11.5 ps, with no logic between the flops.
+11.5 ps, with no logic between the flops. The setup path is limited by
+the input budget of the register port and the fanout of the write enable
+behind it; a register copy of the enable for each half of the register
+file would be tried first if the budget grew. The hold path is limited by
+the 8 ps hold uncertainty on a flop-to-flop shift path, and needs nothing.
 
 The flat timing across both levels (project check, both netlists with their
 SPEF) reads setup +30.0 ps at SS, on the popcount path of slice 3's window
