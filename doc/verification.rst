@@ -265,6 +265,8 @@ Complemented decode     Same, ``+test=bist``, decode before the     ``no window 
                         memory test                                 complemented the pivot's bank``
 Reset cuts a pass       ``+bad=5``: reset 60 cycles late,           ``reset in a pass: reset did not cut
                         ``+test=reset``                             pass 11``
+Reset at a pass start   ``PASS_RESET_LEAD`` of 4 instead of 5,      ``reset at a pass start: pivot reads seen
+                        ``+test=reset``                             111 at leads 3 to 5, expected 110``
 Beat rate               RTL before the change, ``+test=stream``     ``7 correction beats came later than the
                                                                     edge after the one before, with corr_ready
                                                                     high between``
@@ -280,6 +282,22 @@ model, 9, while the scratch copy judged against 7. The scratch copy is not
 kept. ``+test=complement`` on the RTL before the change also ended with the
 missing complemented pass, but its message fell beyond the 40 that the
 bench prints.
+
+The RTL assertion ``first_write_in_cycle_7`` of the bank once looked back
+four edges to a pass start without asking whether reset had come between.
+With the reset at a pass start of ``+test=reset`` (section 11.2), the RTL
+of release 1.0 stops at it (``Assertion failed in
+osd_tb.dut.u_slice0.u_collar0.u_bank0.first_write_in_cycle_7``) at the
+lead of 5, where the slices enter reset on the start edge and the pass is
+cut before its first write. The assertion now also needs ``rst_n`` high at
+each of the four edges from the start on; only the assertion changed, and
+the synthesized netlists of both levels are byte for byte those of the
+release 1.0 RTL. The changed assertion was run on a scratch copy of the
+bank in which the first target read of every pass comes a cycle late, so
+that the first write lands in cycle 8: it stops ``+test=complement`` and
+``+test=reset`` with ``Assertion failed in
+osd_tb.dut.u_slice0.u_collar0.u_bank1.first_write_in_cycle_7`` (bank 0 in
+the reset run). The scratch copies are not kept.
 
 The check that the other row bank is idle at a pivot row read follows the
 pass table (Crescentmoon-OSD specification, section 5.3), where cycle 3
@@ -561,8 +579,17 @@ Run                    Added                                        Covers
                                                                     (window 10)
 ``reset``              Reset while the longest pass of the window   Specification 6, reset of a pass
                        writes its second row. The run fails if      in flight and of the pending
-                       the pass is not cut. The window is then      rows
-                       decoded again.
+                       the pass is not cut. The window is then      rows; a pass cut at its start
+                       decoded again. Then a reset that reaches     before its first write
+                       the slices one edge before, on and one
+                       edge after the start edge of the earliest
+                       pass that writes rows, the window's first
+                       pass left out (here its second pass), each
+                       followed by the window again. The time
+                       from the pass before is measured on a first
+                       decode of the window, and the run fails
+                       unless the pass's pivot read is seen at the
+                       two later resets and not at the earliest.
 ``bist``               A memory test right after a decode whose     Specification 7, the test reads
                        passes complemented the pivot's bank, which  the stored words and never
                        must find no fault, then the matrix loaded   applies the offset words

@@ -279,10 +279,14 @@ module osd_bank #(
   // The first write of a pass is presented four cycles after the broadcast
   // leaves the slice input register, which is cycle 7 of the search. The
   // history is compared with !== so that the cycles before reset, which are
-  // unknown in a four-state run, do not count as a pass.
+  // unknown in a four-state run, do not count as a pass. A reset at any of
+  // the four edges from the start on cuts the pass before its first write,
+  // so the check also needs rst_n high at each of them.
   first_write_in_cycle_7 : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1 || reset_edges != 2'd2)
-    ($past(pass_start && (|written), 4) !== 1'b1) || pass_write
+    ($past(pass_start && (|written), 4) !== 1'b1) || pass_write ||
+    ($past(rst_n, 1) !== 1'b1) || ($past(rst_n, 2) !== 1'b1) ||
+    ($past(rst_n, 3) !== 1'b1) || ($past(rst_n, 4) !== 1'b1)
   );
 
   at_most_32_rows_a_pass : assert property (

@@ -1665,6 +1665,86 @@ module osd_tb;
       fail($sformatf("%s: reset did not cut pass %0d", context_text, chosen));
   endtask
 
+  // Applies reset so that it reaches the slices on the edge that ends the
+  // start cycle of a pass (cycle 3, when the slice input register holds the
+  // pivot), and one edge before and after it. The slices take rst_n through
+  // the top's two-stage synchronizer and their own input register, so they
+  // are in reset from the fourth edge after the fall. The macro monitor sees
+  // the pass at its pivot row read, which the banks present in the start
+  // cycle itself, and the bench sees the monitor's count at the next drive
+  // point. The time from one pass to the next depends on the window alone, so
+  // a first decode measures it, and three more decodes of the same window
+  // fall rst_n at leads of PASS_RESET_LEAD - 1, PASS_RESET_LEAD and
+  // PASS_RESET_LEAD + 1 drive points before the pass would be seen. At the
+  // middle lead the slices are in reset from the start edge: the pass has
+  // started and read its pivot row, and is cut before its first write, which
+  // the RTL assertions must not take for a late write. The pivot read is seen
+  // at the two shorter leads and not at the longest, where the slices are in
+  // reset one edge before the start; that shows where each fall landed.
+  localparam int PASS_RESET_LEAD = 5;
+
+  task automatic reset_at_pass_start(input int group, input string context_text);
+    int  job;
+    int  chosen;
+    int  base;
+    int  waited;
+    int  gap;
+    int  seen_edge [2];
+    bit  seen;
+    string pattern;
+    job = new_job(group, $sformatf("%s window %0d timed for a reset at a pass start", case_name, group));
+    reference_passes(job);
+    chosen = -1;
+    for (int k = 1; k < reference_count && chosen < 0; k++)
+      if (reference_rows[0][k] > 0 || reference_rows[1][k] > 0)
+        chosen = k;
+    if (chosen < 0)
+      give_up($sformatf("%s: %s has no pass after the first that writes", context_text, job_label[job]));
+
+    // The decode that measures the gap between passes chosen - 1 and chosen
+    base = regfile_monitor::passes;
+    launch(job);
+    for (int k = 0; k < 2; k++) begin
+      waited = 0;
+      while (waited < OUTPUT_WAIT && regfile_monitor::passes - base < chosen + k) begin
+        next_cycle();
+        waited++;
+      end
+      if (waited >= OUTPUT_WAIT)
+        give_up($sformatf("%s: pass %0d not seen", context_text, chosen - 1 + k));
+      seen_edge[k] = edge_count;
+    end
+    gap = seen_edge[1] - seen_edge[0];
+    wait_idle();
+    if (gap <= PASS_RESET_LEAD + 1)
+      give_up($sformatf("%s: passes %0d and %0d only %0d edges apart", context_text, chosen - 1, chosen, gap));
+
+    pattern = "";
+    for (int lead = PASS_RESET_LEAD - 1; lead <= PASS_RESET_LEAD + 1; lead++) begin
+      job = new_job(group, $sformatf("%s window %0d cut by reset %0d before pass %0d", case_name, group, lead, chosen));
+      base = regfile_monitor::passes;
+      launch(job);
+      waited = 0;
+      while (waited < OUTPUT_WAIT && regfile_monitor::passes - base < chosen) begin
+        next_cycle();
+        waited++;
+      end
+      if (waited >= OUTPUT_WAIT)
+        give_up($sformatf("%s: pass %0d not seen", context_text, chosen - 1));
+      wait_cycles(gap - lead);
+      apply_reset(4, reset_fraction());
+      seen = regfile_monitor::passes - base > chosen;
+      pattern = {pattern, seen ? "1" : "0"};
+      $display("%s: rst_n fell %0d drive points before pass %0d of %s, pivot read %s",
+               context_text, lead, chosen, job_label[job], seen ? "seen" : "not seen");
+      wait_ready($sformatf("after a reset %0d before a pass start", lead));
+      write_config(group_setting(group));
+    end
+    if (pattern != "110")
+      fail($sformatf("%s: pivot reads seen %s at leads %0d to %0d, expected 110",
+                     context_text, pattern, PASS_RESET_LEAD - 1, PASS_RESET_LEAD + 1));
+  endtask
+
   task automatic test_reset();
     int          group;
     int          job;
@@ -1757,6 +1837,12 @@ module osd_tb;
     wait_ready("after a reset in a pass");
     write_config(group_setting(group));
     job = new_job(group, $sformatf("%s window %0d after a reset in a pass", case_name, group));
+    launch(job);
+    wait_idle();
+
+    // Reset that reaches the slices at the start of a pass, then the window
+    reset_at_pass_start(group, "reset at a pass start");
+    job = new_job(group, $sformatf("%s window %0d after a reset at a pass start", case_name, group));
     launch(job);
     wait_idle();
 
