@@ -281,6 +281,14 @@ and ``bist_fail``. Memory contents are kept, except the histogram, which is
 cleared after reset. Detector lists loaded before the reset stay valid unless
 a memory test has run since, so the matrix need not be loaded again.
 
+The RTL carries concurrent assertions for simulation, which synthesis
+drops. They are armed by two clock edges in reset and held off while the
+block is in reset. The bench's reset run resets the block while idle, on
+each stream, in mid-decode, in a pass and on the start edge of a pass, with
+all of them on (Crescentmoon-OSD verification, section 11.2); release 1.0
+could stop on the last of these (Crescentmoon-OSD release 1.0.1, section
+1.1).
+
 The block takes reset at the third edge that samples ``rst_n`` low, and no
 port completes a transfer from then until reset has ended. The first
 accesses after reset are given in the next table, with R1 the first edge

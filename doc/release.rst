@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release.rst   Release 1.0 of Crescentmoon-OSD
+.. release.rst   Release 1.0.1 of Crescentmoon-OSD
 .. ============================================================================
 
-==============================
-Crescentmoon-OSD release 1.0
-==============================
+================================
+Crescentmoon-OSD release 1.0.1
+================================
 
 Crescentmoon-OSD is the ordered-statistics post-processor of a BP decoder,
 delivered as the hard block ``osd_top`` in ASAP7 at 850 MHz. It holds four
@@ -12,8 +12,10 @@ copies of the hardened slice ``osd_slice`` and 36 SRAM macros, with memory
 test and full scan. Release 1.0 is the design with complement passes
 (Crescentmoon-OSD specification, section 5.1), which bound every pass at 32
 rows a bank, with the histogram at two counts a word and the egress at one
-beat a cycle. Its use in a chip is given in the integration notes
-(Crescentmoon-OSD integration notes).
+beat a cycle. Release 1.0.1 corrects one RTL assertion of release 1.0
+(section 1.1); its netlists and layouts are those of release 1.0. Its use
+in a chip is given in the integration notes (Crescentmoon-OSD integration
+notes).
 
 1 Identity
 ==========
@@ -23,8 +25,9 @@ The release is identified as in the next table.
 ===================  ==========================================================
 Item                 Value
 ===================  ==========================================================
-Version              1.0
-Commit               b00bcde
+Version              1.0.1
+Commit               28506b5
+Earlier release      1.0, commit b00bcde
 Slice layout         slice run 12, rebuilt with the same DEF by the clean
                      sign-off of the release commit
 Top layout           top run 16, rebuilt in the same way
@@ -36,6 +39,25 @@ Sign-off verdicts    SIGNOFF PASS at both levels in the clean
 The hand-off folder's manifest names the commit of every file. A row whose
 commit ends in ``-dirty`` was built from a tree with uncommitted changes and
 is not part of the release.
+
+1.1 Changes from release 1.0
+----------------------------
+
+* The bank's RTL assertion ``first_write_in_cycle_7`` looked back four
+  edges to a pass start without asking whether reset had come between. A
+  reset that reaches the slices on the start edge of a pass cuts the pass
+  before its first write, and the assertion then stopped the simulation.
+  It now also needs ``rst_n`` high at each of the four edges from the
+  start on. A chip simulation of the release 1.0 RTL with assertions on
+  can stop there when a reset reaches the block in mid-decode.
+* The testbench's reset run adds a reset that reaches the slices on the
+  start edge of a pass and one edge either side (Crescentmoon-OSD
+  verification, sections 8 and 11.2).
+
+Only the assertion changed in the RTL. The synthesized netlists and the
+final DEF of both levels are byte for byte those of release 1.0, and the
+GDS of both levels differ from them only in the date records of the
+library and its cells.
 
 2 Contents
 ==========
@@ -78,7 +100,7 @@ File                                 Level          View
 The figures are given in the next table, each with the run that gave it.
 Slice run 12 and top run 16 are the layouts of the release RTL. The clean
 ``make signoff`` of the release record (Release record, Crescentmoon-OSD)
-rebuilt them from commit b00bcde with the same DEF and judged them again
+rebuilt them from commit 28506b5 with the same DEF and judged them again
 with the same figures.
 Figures that touch a macro pin, and the power and drop, rest on the
 typical-only SRAM views and are estimates.
@@ -138,10 +160,6 @@ The pending list of sign-off is empty. The items below are open outside it.
 * The slice's setup margin at SS is 45.7 ps alone and 30.0 ps in the flat
   run of both levels, set by the one-cycle popcount of a row bank in the
   window. Splitting it into two registered halves would be tried first.
-* The offset words' RTL assertion ``first_write_in_cycle_7`` looks back
-  across a reset with ``$past`` and can fire when a reset reaches the slices
-  within four edges of a pass start. The bench's reset runs reset later in
-  a pass. It was seen in a trial of the bench, not on the committed runs.
 
 5 Not checked
 =============
@@ -166,7 +184,7 @@ estimates or rest on the stated model.
   survive. Both sets are listed in the verification document
   (Crescentmoon-OSD verification, section 10), each with the reason, found
   by reading the RTL, that no test at the ports catches it.
-  The slice's four were traced after the release; no test or design file
+  The slice's four were traced after release 1.0; no test or design file
   changed for them.
 * The top's drop analysis loads each slice abstract as one load at the
   slice's centre, drawing the slice's measured power. The top's drop figure

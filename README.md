@@ -11,12 +11,16 @@ BIST and full scan.
 
 ![Floorplan of the top: four slices with their eight regfile macros, the spine memories and the pin edges](doc/floorplan-top.png)
 
-**Status.** Release 1.0 is commit b00bcde, and both levels are signed off
+**Status.** Release 1.0.1 is commit 28506b5, and both levels are signed off
 on it. A clean `make signoff` of that commit, from a fresh clone with an
 empty `build/`, gave SIGNOFF PASS for the slice and for the top, passed all
 eleven project checks and built the hand-off folder (runs/release.rst).
-`signoff run --release` passed at both levels on the same layouts, and two
-further DRC draws at each level found no judged marker.
+`signoff run --release` passed at both levels on the same layouts. Release
+1.0.1 corrects one RTL assertion of release 1.0 (b00bcde), which could stop
+a simulation when reset reached the slices on the start edge of a pass; its
+netlists and layouts are those of 1.0 (doc/release.rst, section 1.1). Two
+further DRC draws at each level, run on the 1.0 layouts, found no judged
+marker.
 The design changed after its RTL freeze (50d28bc) for review finding R-12:
 complement passes bound every pass at 32 rows a bank, the histogram holds
 two counts a word and the egress sends one correction beat a cycle, so the
@@ -28,7 +32,7 @@ outside sign-off is listed in doc/release.rst, section 4.
 
 Every figure names the run that gave it. Slice run 12 and top run 16 were
 built from commit 93b1355 (RTL at 38ed76d), and the clean sign-off of the
-release commit b00bcde rebuilt them with the same DEF at both levels. The
+release commit 28506b5 rebuilt them with the same DEF at both levels. The
 bench and mutant figures are from the release commit. Macro views are
 typical only, so figures that touch a macro pin are estimates.
 
@@ -90,12 +94,12 @@ own checks on each and builds the hand-off folder.
 
 - `doc/specification.rst`: the design, phases, pivot loop and test
 - `doc/interface.rst`: ports, stream formats, register map and conflicts
-- `doc/release.rst`: release 1.0, its contents, figures and what is open
+- `doc/release.rst`: release 1.0.1, its contents, figures and what is open
 - `doc/integration.rst`: hand-off views, clock reference, power and test use
 - `doc/floorplan.rst`: floorplan, power grid and clock plan
 - `doc/memory_test.rst`: memory BIST
 - `doc/model.rst`: reference model, test cases and the cycle bound
 - `doc/verification.rst`: the own sign-off checks
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `runs/release.rst`: the release record of 1.0
+- `runs/release.rst`: the release record of 1.0.1
 - `runs/`: synthesis and layout runs
