@@ -45,12 +45,14 @@ endef
 # synthesized netlist is installed as the flow's synthesis result, and make
 # gets -o on it, because the flow's own copy keeps the old time stamp and would
 # redo every stage on each call.
-layout_results = $(BUILD)/$(1)/layout/results/asap7/$(1)/base
+# A second argument gives the layout another work folder, as for an ECO.
+layout_home    = $(or $(2),$(BUILD)/$(1)/layout)
+layout_results = $(call layout_home,$(1),$(2))/results/asap7/$(1)/base
 layout_flow    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/layout \
+    DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(call layout_home,$(1),$(2)) \
     OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
-    -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc
+    -o $(call layout_results,$(1),$(2))/1_2_yosys.v -o $(call layout_results,$(1),$(2))/1_2_yosys.sdc
 
 # $(call install_netlist,LEVEL): a new netlist restarts the layout at the floorplan
 define install_netlist
@@ -68,8 +70,8 @@ define export_layout
 	laypnr -no_init -no_splash -exit -threads $(THREADS) -log $(2)/export.log $(2)/export.tcl > /dev/null
 endef
 
-# $(call write_views,LEVEL,STAGE,OUT): abstract LEF and one Liberty view a
-# corner, on the stage's extracted parasitics where it has them. Each corner
+# $(call write_views,LEVEL,STAGE,OUT[,WORK]): abstract LEF and one Liberty
+# view a corner, on the stage's extracted parasitics where it has them. Each corner
 # gets a session of its own, because with several loaded the fast view takes
 # the slow clock-to-output. The stage's SDC is copied
 # without its driving cells, which name the slow library and would otherwise
@@ -77,11 +79,11 @@ endef
 define write_views
 	rm -rf $(3)
 	mkdir -p $(3)/work/logs
-	cp $(call layout_results,$(1))/$(2).odb $(3)/work/
-	[ ! -f $(call layout_results,$(1))/$(2).spef ] || cp $(call layout_results,$(1))/$(2).spef $(3)/work/
-	grep -v '^set_driving_cell' $(call layout_results,$(1))/$(2).sdc > $(3)/work/$(2).sdc
+	cp $(call layout_results,$(1),$(4))/$(2).odb $(3)/work/
+	[ ! -f $(call layout_results,$(1),$(4))/$(2).spef ] || cp $(call layout_results,$(1),$(4))/$(2).spef $(3)/work/
+	grep -v '^set_driving_cell' $(call layout_results,$(1),$(4))/$(2).sdc > $(3)/work/$(2).sdc
 	for corner in slow fast typical; do \
-	    $(call layout_flow,$(1)) RESULTS_DIR=$(3)/work LOG_DIR=$(3)/work/logs \
+	    $(call layout_flow,$(1),$(4)) RESULTS_DIR=$(3)/work LOG_DIR=$(3)/work/logs \
 	        CORNERS=$$corner ABSTRACT_SOURCE=$(2) \
 	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	        do-generate_abstract > $(3)/$$corner.log 2>&1 || { tail -20 $(3)/$$corner.log; exit 1; }; \
@@ -142,18 +144,40 @@ export SIMULATE LAYOUT_SHELL
 # ECO
 # ------------------------------------------------------------------------------
 
-# $(call eco,LEVEL,OUT): repair of the routed database in the flow's
+# $(call eco,LEVEL,OUT[,WORK]): repair of the routed database in the flow's
 # environment. The router's database (5_3_fillcell.odb, which the flow copies
 # to 5_route.odb) is read, and the result is written as 5_route.odb, the input
 # of fill, the final report and the GDS. The copy of a clean database keeps its
 # old time stamp, so it is touched to make the finish steps run again.
 define eco
 	mkdir -p $(2)
-	ECO_INPUT=$(call layout_results,$(1))/5_3_fillcell.odb \
-	ECO_OUTPUT=$(call layout_results,$(1))/5_route.odb \
-	ECO_SDC=$(call layout_results,$(1))/5_route.sdc ECO_REPORTS=$(2) \
-	    $(call layout_flow,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl LOG_DIR=$(2) RUN_LOG_NAME_STEM=eco \
+	ECO_INPUT=$(call layout_results,$(1),$(3))/5_3_fillcell.odb \
+	ECO_OUTPUT=$(call layout_results,$(1),$(3))/5_route.odb \
+	ECO_SDC=$(call layout_results,$(1),$(3))/5_route.sdc ECO_REPORTS=$(2) \
+	    $(call layout_flow,$(1),$(3)) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl LOG_DIR=$(2) RUN_LOG_NAME_STEM=eco \
 	    > /dev/null 2>&1 || { tail -20 $(2)/eco.log; exit 1; }
-	touch $(call layout_results,$(1))/5_route.odb
+	touch $(call layout_results,$(1),$(3))/5_route.odb
 	cat $(2)/eco.rpt
+endef
+
+# $(call functional_eco,START,PATCH,WORK,OUT): ECO 1 on a copy of the routed
+# top. The start database, its SDC, SPEF and the synthesized patch are read,
+# and the edited, rerouted database is written as the router's database of
+# the work folder, where the repair stage and the finish steps take it.
+define functional_eco
+	rm -rf $(4) $(call layout_home,osd_top,$(3))
+	mkdir -p $(4) $(call layout_results,osd_top,$(3))
+	cp $(1).sdc $(call layout_results,osd_top,$(3))/5_route.sdc
+	ECO1_START=$(1).odb ECO1_SDC=$(1).sdc ECO1_SPEF=$(1).spef ECO1_PATCH=$(2) \
+	ECO1_OUTPUT=$(call layout_results,osd_top,$(3))/5_3_fillcell.odb \
+	ECO1_SCAN=$(4)/osd_top_scan.json ECO1_REPORTS=$(4) \
+	    $(call layout_flow,osd_top,$(3)) run RUN_SCRIPT=$(PROJECT)/flow/eco1.tcl LOG_DIR=$(4) RUN_LOG_NAME_STEM=eco1 \
+	    > /dev/null 2>&1 || { tail -20 $(4)/eco1.log; exit 1; }
+	cat $(4)/eco1.rpt
+endef
+
+# $(call finish_layout,LEVEL,WORK): fill, final report and GDS on the
+# repaired database of a work folder that holds no earlier stages
+define finish_layout
+	$(call layout_flow,$(1),$(2)) do-finish do-gds
 endef
