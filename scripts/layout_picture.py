@@ -263,11 +263,12 @@ def pin_mark(box, die, length):
 # Routed level
 # ------------------------------------------------------------------------------
 
-def routed(args):
-    if not args.gds.exists():
-        fail(f"{args.gds} is missing")
+def route_view(gds):
+    """A view of a GDS with the routing layers M1 to M7 shown in their colours."""
+    if not gds.exists():
+        fail(f"{gds} is missing")
     view = lay.LayoutView()
-    view.load_layout(str(args.gds), True)
+    view.load_layout(str(gds), True)
     view.load_layer_props(str(PLATFORM / "KLayout" / "asap7.lyp"))
     view.max_hier()
     view.set_config("background-color", "#000000")
@@ -289,6 +290,11 @@ def routed(args):
         layer.next()
     if shown != len(ROUTE_COLOURS):
         fail(f"{shown} of {len(ROUTE_COLOURS)} layers found in the layer properties")
+    return view
+
+
+def routed(args):
+    view = route_view(args.gds)
 
     # Height follows the die's aspect ratio
     box = view.active_cellview().layout().top_cell().dbbox()
@@ -296,6 +302,51 @@ def routed(args):
     view.zoom_fit()
     view.save_image(str(args.png), args.width, height)
     print(f"layout_picture: wrote {args.png} ({args.width} x {height})")
+
+
+# ------------------------------------------------------------------------------
+# ECO region
+# ------------------------------------------------------------------------------
+
+def eco_region(args):
+    """Routed layers around the cells that an ECO added, with those cells framed."""
+    sizes = read_lef_sizes(KIT_LEFS)
+    start = {name for name, _, _, _, _ in Design(args.start_def).components}
+    final = Design(args.final_def)
+    added = [(name, master, box) for name, master, box in final.boxes(sizes)
+             if name not in start and not is_physical(master, sizes)]
+    if not added:
+        fail(f"no cell of {args.final_def} is new against {args.start_def}")
+    region = db.DBox()
+    for _, _, box in added:
+        region += box
+    region = region.enlarged(args.margin, args.margin)
+
+    view = route_view(args.gds)
+
+    # The new cells are framed on a layer of their own: flops, the clock
+    # buffer and the other gates in three colours.
+    layout = view.active_cellview().layout()
+    top = layout.top_cell()
+    frames = {}
+    for kind, colour in (("flop", 0xFFFFFF), ("clock", 0xFFE000), ("gate", 0x00FFFF)):
+        index = layout.layer(db.LayerInfo(1000 + len(frames), 0, f"eco {kind}"))
+        frames[kind] = index
+        props = lay.LayerPropertiesNode()
+        props.source_layer_index = index
+        props.frame_color = colour
+        props.fill_color = colour
+        props.dither_pattern = 1
+        props.width = 2
+        view.insert_layer(view.end_layers(), props)
+    for name, master, box in added:
+        kind = "flop" if is_register(master) else "clock" if name.startswith("clkbuf") else "gate"
+        top.shapes(frames[kind]).insert(box)
+    height = round(args.width * region.height() / region.width())
+    view.zoom_box(region)
+    view.save_image(str(args.png), args.width, height)
+    print(f"layout_picture: wrote {args.png} ({args.width} x {height}), {len(added)} new cells in "
+          f"{region.left:.1f} to {region.right:.1f} by {region.bottom:.1f} to {region.top:.1f} um")
 
 
 # ------------------------------------------------------------------------------
@@ -479,6 +530,15 @@ def main():
     plan.add_argument("--text", type=float, default=0.022, help="text height as a share of the die width")
     plan.add_argument("--width", type=int, default=800)
     plan.set_defaults(draw=floorplan)
+
+    eco = kinds.add_parser("eco", help="routed region of an ECO's new cells")
+    eco.add_argument("gds", type=Path)
+    eco.add_argument("start_def", type=Path)
+    eco.add_argument("final_def", type=Path)
+    eco.add_argument("png", type=Path)
+    eco.add_argument("--margin", type=float, default=3.0, help="microns around the new cells")
+    eco.add_argument("--width", type=int, default=800)
+    eco.set_defaults(draw=eco_region)
 
     args = parser.parse_args()
     args.draw(args)
