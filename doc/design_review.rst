@@ -130,3 +130,52 @@ C-4    The bench still expected the 256-cycle      minor     The bench takes the
        clear (bp_ready low until R261 and                    (R133, F + 133, a beat taken at F + 134)    check
        F + 261)
 =====  ==========================================  ========  ==========================================  ==========================================
+
+3 Review of ECO 1
+=================
+
+ECO 1 adds the register ``MAX_CYCLES`` to release 1.0.1 as a functional ECO
+on the routed top (specification, section 9). The review of the change as
+proposed, against the requirements and the released design, found B-1 to
+B-5. It found no failing case in the value and update edge against
+``CYCLES``, ``DECODES`` and the read rule, or in the compare and read path
+against the 1.176 ns period. Bench runs are those of
+``designs/osd_top_eco1.json``. The findings are listed in the next table.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Item   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+B-1    The released flow fills every free site     serious   The frozen table keeps ports, pins, pin     The ``[frozen]`` table of
+       after routing, so the new flops can go                order, outline, placement and clock tree,   ``signoff/osd_top_eco1.toml`` and its
+       only where fill is removed, and a frozen              with an except list for the new flops and   frozen check in the ECO sign-off run.
+       placement counts every removed cell.                  their own leaf buffer. The frozen check     The ECO removed 1,138 fill cells and
+       Loading an existing clock leaf with 32                counts no fill cell, and the repair         resized no start cell, and the check
+       more sinks adds sinks and can upsize its              resized no start cell, so neither is        fails an except entry that matches no
+       buffer, which a frozen clock tree counts              listed. The cells-removed goal is 0         change
+B-2    Top chain 0 grows from 1,124 to 1,156       serious   The scan description is written again from  Scan-shift simulation (``sim_scan_shift``)
+       flops. The released make copies the scan              the ECO database, and the scan-shift        of the ECO netlist with the description
+       description written at placement into the             simulation runs on the ECO netlist          written from the ECO database, top chain
+       final folder and the hand-off, so the                 (specification, section 9.2)                0 of 1,156 flops
+       scan-shift simulation expects 1,124 shifts
+       and fails on the ECO netlist, and the
+       hand-off states the wrong shift count
+B-3    At the completion edge D the counter still  minor     The patched RTL has one next-value          Equivalence check of the ECO sign-off run
+       holds D - 1 - S. RTL written as CYCLES + 1            expression, which loads CYCLES and is       (the ECO netlist against the netlist
+       differs from a netlist that takes the                 offered to MAX_CYCLES (specification,       synthesized again from the patched RTL),
+       counter's input in a state with BUSY                  section 9.1)                                and its rtl check (the ECO netlist against
+       clear, so a register-by-register                                                                  the patched RTL)
+       equivalence check fails, or a second
+       32-bit incrementer must be built
+B-4    With a clear by write, a read first         minor     The register clears on read at the          ``max_cycles`` (reads first sampled at a
+       sampled at edge E returns the value before            first-sample edge and compares after the    completion edge and one edge before and
+       E and the earliest clearing write takes               clear, so a window ending at that edge is   after it, each followed by a second read,
+       effect at E + 3, so a window ending at E,             kept. A write has no effect (interface,     writes to 0x07, failed windows, reset in
+       E + 1 or E + 2 is in neither                          section 4.3)                                a window)
+B-5    The views, hand-off and top check targets   minor     The ECO builds in its own folder            ``make eco1`` in ``build/osd_top_eco1``
+       read only the top's final folder, so an               (``build/osd_top_eco1``), and the top's     and the hand-off of release 1.1, with the
+       ECO written there overwrites its own                  views, checks and hand-off targets take     final folder set to the ECO top, and the
+       frozen start, and one written elsewhere is            the final folder as a make variable. It     same targets on release 1.0.1 by default
+       never checked or handed off                           names release 1.0.1 by default and the
+                                                             ECO top under ``make eco1`` and in the
+                                                             hand-off of release 1.1
+=====  ==========================================  ========  ==========================================  ==========================================

@@ -13,6 +13,13 @@ the memory test and reads status. Every port is synchronous to ``clk``. This
 document gives what is seen at the ports and registers, in enough detail to
 verify the block from it.
 
+The document describes release 1.1, which is release 1.0.1 with ECO 1. ECO 1
+adds one register, ``MAX_CYCLES`` at address 0x07 (section 4.3). Release
+1.0.1 does not have it, and in that release 0x07 is unmapped. Every other
+register is the same in both releases, and so are the ports, except that
+scan chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds 32 more flops in
+release 1.1 (Crescentmoon-OSD specification, section 9.2).
+
 1 Ports
 =======
 
@@ -182,15 +189,18 @@ the cycle after the acknowledge. A ``reg_req`` still high at the edge after
 the acknowledge is a new request. For a read, ``reg_rdata`` carries, in the
 acknowledge cycle, the register's value in the cycle before the edge at
 which the request was first sampled. ``reg_rdata`` is 0 in every other
-cycle, in reset too.
+cycle, in reset too. A read changes no register, except a read of
+``MAX_CYCLES``, which clears it at the edge at which the request was first
+sampled (section 4.3).
 
 4.1 Register map
 ----------------
 
 The registers are listed in the next table. ``reg_addr`` selects a 32-bit
-register. Fields not named read as 0. A read of an unmapped address returns
-0, and a write to it, or to a read-only register, is acknowledged and has no
-effect.
+register. Fields not named read as 0. Addresses 0x0D and 0x10 to 0xFF are
+unmapped. A read of an unmapped address returns 0, and a write to it, or to
+a read-only register, is acknowledged and has no effect. Access RC marks a
+read-only register that a read clears.
 
 =======  ==============  ======  ============================================
 Address  Name            Access  Function
@@ -202,6 +212,10 @@ Address  Name            Access  Function
 0x04     ``MAT_ADDR``    RW      9:0 index of the next detector list
 0x05     ``MAT_LOW``     W       Bits 31:0 of a detector list
 0x06     ``MAT_HIGH``    W       6:0 bits 38:32 of a detector list
+0x07     ``MAX_CYCLES``  RC      Largest ``CYCLES`` of the windows completed
+                                 since the last read or reset. A window
+                                 completed at the edge that clears it is
+                                 kept (release 1.1)
 0x08     ``DECODES``     R       Windows completed since reset
 0x09     ``CYCLES``      R       Cycles of the current or last window
 0x0A     ``RESULT``      R       Outcome of the last window
@@ -310,6 +324,56 @@ always accepted, during a window too, and empties the holding register.
 ``BIST_BUSY`` is set: a refused write sets ``ERROR.MAT_BUSY`` alone and leaves
 the holding register, ``MAT_ADDR`` and the memory unchanged.
 
+4.3 Peak window cycles
+----------------------
+
+``MAX_CYCLES`` (release 1.1) holds the largest number of cycles taken by a
+window completed since reset or since the last read of the register. It
+shows the longest window of a burst, which ``CYCLES`` cannot show once a
+later window has started. A window completes at edge *D*, the edge that
+takes its last correction beat, and offers *D* - *S*, the value that
+``CYCLES`` takes at that edge (section 4.1). Failed windows offer their
+value too, a window that fails early included. At edge *D* the register
+takes the offered value if it is larger than the register's value, both read
+as unsigned 32-bit numbers, and otherwise keeps its value. A window ended by
+reset offers nothing.
+
+A read of ``MAX_CYCLES`` first sampled at edge *E* returns, in its
+acknowledge cycle, the register's value in the cycle before *E*, as for
+every register, and clears the register at *E*. A window that completes at
+*E* is compared after the clear, so after *E* the register holds that
+window's *D* - *S* and the next read returns it. The read first sampled at
+*E* therefore returns the largest *D* - *S* of the windows with
+*E*\ :sub:`0` <= *D* < *E*, or 0 if there is none, where *E*\ :sub:`0` is
+the edge at which the previous read of ``MAX_CYCLES`` was first sampled, or
+the end of reset if there was no read since. Every window is counted by the
+first read first sampled after its edge *D*, and by no other.
+
+A write to 0x07 is acknowledged and has no effect. It does not clear the
+register, and a window that completes at the edge at which the write is
+first sampled, or at its acknowledge edge, is compared as usual. Reset
+clears the register to 0 (section 6), and a memory test leaves it
+unchanged. ``ID`` reads 0x4F534431 in both releases.
+
+The outcome of each case in which a read, a write and a completion meet is
+given in the next table. A read at an edge is a read of ``MAX_CYCLES`` first
+sampled at that edge, and *V* is the register's value in the cycle before
+the edge named in the case.
+
+====================================  =======================  ======================
+Case                                  Read returns             Register after the
+                                                               edge
+====================================  =======================  ======================
+Completion at *D*, no read at *D*     No read                  Larger of *V* and
+                                                               *D* - *S*
+Read at *E*, no completion at *E*     *V*                      0
+Read at *D*                           *V*, without the window  *D* - *S*
+Read at *D* + 1, none at *D*          *V*, with the window     0
+Write to 0x07 at any edge             No read                  As without the write
+Reset                                 No read                  0
+Read held through reset               0 (sampled at R3)        0
+====================================  =======================  ======================
+
 5 Memory test
 =============
 
@@ -361,10 +425,11 @@ and neither is a rise while a test runs.
 ``rst_n`` must be held low for at least 4 cycles of ``clk``, with ``clk``
 running. Its fall and rise may be asynchronous. Reset returns every control
 register to its reset value, ends any window in progress without further
-output, stops a memory test, and clears ``ERROR``, the counters, the results
-and the test results, with ``bist_done`` and ``bist_fail``. Memory contents
-are kept, except the histogram, which is cleared after reset. Detector lists
-loaded before the reset stay valid unless a memory test has run since.
+output, stops a memory test, and clears ``ERROR``, the counters,
+``MAX_CYCLES``, the results and the test results, with ``bist_done`` and
+``bist_fail``. Memory contents are kept, except the histogram, which is
+cleared after reset. Detector lists loaded before the reset stay valid
+unless a memory test has run since.
 
 The edges of a reset are given in the next table. F1 is the first rising
 edge of ``clk`` at which ``rst_n`` is sampled low, and R1 the first at which
@@ -426,6 +491,15 @@ edge after it                                  ended
 A read of ``CYCLES`` or ``DECODES`` while it   Value in the cycle before the
 counts                                         edge at which the request was
                                                first sampled
+A read of ``MAX_CYCLES`` first sampled at the  Value in the cycle before that
+edge that takes a window's last correction     edge, without the window. The
+beat                                           register is cleared and then
+                                               takes the window's *D* - *S*,
+                                               which the next read returns
+A write to ``MAX_CYCLES`` at any edge, the     Acknowledged, no effect. The
+edge of a completion included                  register is not cleared, and
+                                               the window is compared as
+                                               usual
 ``bp_last`` before beat *B* - 1                The window fails: one failure
                                                beat, ``ERROR.STREAM_SHORT``
 No ``bp_last`` on beat *B* - 1                 Later beats up to and including

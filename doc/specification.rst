@@ -19,7 +19,8 @@ alone, from its first input beat to its last output beat.
 The ports, beat formats, register map and the result of a decode are given
 in the interface document (Crescentmoon-OSD interface). This document gives
 the structure, the timing of each phase as built and the reasons for the
-main sizes.
+main sizes. It describes release 1.1, which is release 1.0.1 with ECO 1, the
+register ``MAX_CYCLES`` (section 9).
 
 1 Structure
 ===========
@@ -31,7 +32,8 @@ Module                  Level     Function
 ======================  ========  ===============================================
 ``osd_top``             top       Ports, reset synchronizer, phase sequencing,
                                   memory multiplexers
-``osd_regs``            top       Register port, configuration, matrix loading
+``osd_regs``            top       Register port, configuration, matrix loading,
+                                  window counters
 ``osd_ingress``         top       BP stream, LLR memory, histogram counts
 ``osd_sort``            top       Prefix sums, scatter, histogram clear
 ``osd_hub``             top       Elimination control, broadcast, syndrome,
@@ -624,14 +626,14 @@ depth choice, section 1).
 distributed as a synchronous reset, registered once more at each slice
 input. Reset returns all control state to its reset value: the phase
 sequencer, the register file (``CONFIG``, ``ERROR``, ``MAT_ADDR`` and the
-holding flag, counters, results and test results), the stream, sort, hub,
-score and egress control, the slice control, the offset words of the row
-banks and the memory test. Memory contents and data registers (syndrome,
-dependents, queues, window vectors) are not reset, because each is written
-before it is read. The histogram is cleared by the 128-cycle clear that
-follows every reset. ``bp_ready``,
-``corr_valid`` and ``reg_ack`` are ANDed with the synchronized reset after
-their flops, and every clock gate is open while reset is asserted.
+holding flag, counters, ``MAX_CYCLES``, results and test results), the
+stream, sort, hub, score and egress control, the slice control, the offset
+words of the row banks and the memory test. Memory contents and data
+registers (syndrome, dependents, queues, window vectors) are not reset,
+because each is written before it is read. The histogram is cleared by the
+128-cycle clear that follows every reset. ``bp_ready``, ``corr_valid`` and
+``reg_ack`` are ANDed with the synchronized reset after their flops, and
+every clock gate is open while reset is asserted.
 
 The edges at which reset takes effect are given in the next table. F1 is the
 first rising edge of ``clk`` at which ``rst_n`` is sampled low, and R1 the
@@ -728,3 +730,100 @@ slice figures are from the clock check of the routed slice (Crescentmoon-OSD
 project checks, section 9). The flat timing check of both routed levels
 (top run 15) measures 383.9 ps of insertion and 45.9 ps of skew at the slow
 corner, with the slice clock pins reached at 212.5 to 214.7 ps.
+
+9 ECO 1: peak window cycles
+===========================
+
+Release 1.1 adds the read-only register ``MAX_CYCLES`` at 0x07 to release
+1.0.1 (Crescentmoon-OSD interface, section 4.3). It is made as a functional
+ECO on the routed top of release 1.0.1. The other change seen at the ports
+is in scan shift, because top scan chain 0 grows by the 32 flops of the
+register (section 9.2). The released RTL, testbench, constraints and
+scripts are kept as they are, so ``make`` still builds release 1.0.1 into
+its own folders. The RTL and
+testbench changes are patches (``eco/rtl.patch`` and ``eco/tb.patch``) that
+``make eco1`` applies to a copy in the ECO's own build folder
+(``build/osd_top_eco1``).
+
+9.1 Logic
+---------
+
+The change lies in ``osd_regs``. The cycle counter behind ``CYCLES`` gets
+one next-value expression, given in the next table. It loads ``CYCLES`` and
+is also the value that a completing window offers to ``MAX_CYCLES``.
+
+===============================  ==========================
+Condition at the edge            Next value of the counter
+===============================  ==========================
+The edge takes a first beat      0
+``BUSY`` set                     ``CYCLES`` + 1
+Otherwise                        ``CYCLES``
+===============================  ==========================
+
+At the edge *D* that takes a window's last correction beat
+(``window_done``), ``BUSY`` is still set and the next value is *D* - *S*.
+Offering the counter's next value, rather than a second ``CYCLES`` + 1,
+builds no second incrementer. The two expressions also differ in a state
+with ``BUSY`` clear and ``window_done`` high. Reset never leads there, but a
+register-by-register equivalence check takes every state, so only the
+single expression lets it match the RTL to the netlist.
+
+The next value of ``MAX_CYCLES`` is formed in two steps, given in the next
+table. A read of ``MAX_CYCLES`` is first sampled at an edge where
+``reg_req`` is high and ``reg_ack`` low, with ``reg_we`` low and
+``reg_addr`` 0x07.
+
+=====  =====================================================================
+Step   Value
+=====  =====================================================================
+Base   0 at an edge that first samples a read of ``MAX_CYCLES``, otherwise
+       ``MAX_CYCLES``
+Next   The counter's next value if ``window_done`` is high and that value is
+       above the base (unsigned), otherwise the base
+=====  =====================================================================
+
+Because the clear comes before the compare, a window that completes at the
+read's edge is kept for the next read. A write to 0x07 reaches neither step.
+The clear is decoded from ``reg_req``, ``reg_we`` and ``reg_addr`` in the
+cycle in which they are first sampled, as the read multiplexer is, so the
+register port's input budget of 590 ps applies to these paths into the 32
+flops of ``MAX_CYCLES``.
+
+9.2 Layout
+----------
+
+The top netlist is synthesized again from the patched RTL, and only the
+changed logic enters the routed top database of release 1.0.1: the 32 flops
+of ``MAX_CYCLES``, the 32-bit compare, the clear and the new input of the
+read multiplexer. These cells are placed in the rows beside the register
+logic near the south pins. Those rows hold fill cells after routing, so the
+fill of the ECO region is removed, and every other cell keeps its place. The
+new flops get a clock leaf buffer of their own on the register group's
+branch, so no existing leaf takes more load. They are scan flops stitched
+into top chain 0, and the scan description of the ECO top is written again
+from its own database. Routing is incremental. The slices are untouched,
+with the same abstract, views and GDS.
+
+The two releases differ at the top as given in the next table.
+
+=============================  ====================  ====================
+Item                           Release 1.0.1         Release 1.1
+=============================  ====================  ====================
+Address 0x07                   Unmapped, reads 0     ``MAX_CYCLES``
+``ID``                         0x4F534431            0x4F534431
+Flops in top scan chain 0      1,124                 1,156
+Top layout                     Top run 16            Top run 16 with
+                                                     ECO 1
+Slice layout                   Slice run 12          Slice run 12
+=============================  ====================  ====================
+
+The ECO has its own sign-off configuration (``signoff/osd_top_eco1.toml``)
+with the top's limits and a frozen table. Its start is the routed top of
+release 1.0.1, whose ports, pins, pin order, outline, placement and clock
+tree must stay unchanged, except for the new flops with their leaf buffer.
+The removed fill of the ECO region and cells that timing repair resizes
+would be listed too, but the frozen check counts no fill cell, and the
+repair of the ECO top resized no start cell (ECO 1 run record). The
+top's views, checks and hand-off targets take the top's final folder as a
+make variable. It names release 1.0.1 by default and the ECO top under
+``make eco1``, and the hand-off of release 1.1 carries the ECO top.
