@@ -643,3 +643,201 @@ the RTL before the change. On that RTL every run with a pass of more than
 32 rows in a bank stops at the first such pass. Across both runs the first
 write of every slice came 8 cycles after its search and no pass wrote more
 than 32 rows in a bank.
+
+12 Testbench of ECO 1
+=====================
+
+ECO 1 adds the read-only, clear-on-read register ``MAX_CYCLES`` at 0x07
+(Crescentmoon-OSD interface, section 4.3). The bench of release 1.0.1 stays
+in ``tb/``. Its changes for the ECO are a patch in ``eco/``, which make
+applies with the RTL patch to a copy before the bench is built, and the
+sign-off configuration of the ECO top runs that copy on the patched RTL.
+
+12.1 Reference at the ports
+---------------------------
+
+The port monitor keeps the value that ``MAX_CYCLES`` must hold after every
+edge. For each edge it applies the events of that edge in the order below.
+
+1. From F3 to R2 the block is in reset and the value is 0.
+2. A read of 0x07 first sampled at the edge records the value held before
+   it, and the value becomes 0. A request is first sampled at an edge when
+   ``reg_req`` is high and ``reg_ack`` is low in the cycle before it, and
+   no request was first sampled at the edge before.
+3. A window whose last correction beat is taken at the edge offers *D* -
+   *S*, where *S* is the edge that took its first beat. The value becomes
+   the larger of the two.
+
+In the acknowledge cycle of every read of 0x07 the monitor compares
+``reg_rdata`` with the recorded value, and also requires that the read was
+first sampled at the edge before. Writes leave the reference unchanged.
+The rule does not depend on the run, so it judges every read of 0x07 in
+every run, beside the values that the tests expect on their own. Those
+come from the window lengths that the checker measures, each of which it
+also compares with a read of ``CYCLES``.
+
+12.2 Runs
+---------
+
+The bench holds at most twelve runs, so ``+test=max_cycles +seed=7`` takes
+the place of ``+test=heavy`` in the plusargs list of the ECO top. It begins
+with the two windows of ``heavy.hex`` under the settings of
+``+test=heavy``, and they decode in 8,560 and 8,176 cycles, as in the
+specification's measured table (Crescentmoon-OSD specification, section
+5.6). ``+test=heavy`` still runs by hand, and passes on the patched RTL
+with the same edges.
+
+The aimed reads of ``+test=max_cycles`` use a window with a single
+correction beat, a failure beat after a short stream or an empty
+correction. The test holds ``corr_ready`` low, so the beat waits, and then
+raises it in the cycle before edge *D* and presents the read so that it is
+first sampled at *D* - 1, *D* or *D* + 1. It checks with the monitor's
+edges that the aim was met. The length of such a window is set by how long
+its beat is held.
+
+The steps of ``+test=max_cycles`` are given in the next table. The figures
+are those of the run of record.
+
+==============  ==========================================  ==============================
+Step            Windows and requests                        Reads of ``MAX_CYCLES``
+==============  ==========================================  ==============================
+Reset           First request after the initial reset       0
+Heavy           Windows 0 and 1 of ``heavy.hex`` (8,560     8,560, then 0
+                and 8,176 cycles)
+Sequence        Windows 0, 2 and 1 of ``smoke.hex`` (905,   6,690, then 0
+                6,690 and 892 cycles). The run fails
+                unless the middle one is the longest.
+Failed          A short stream alone (``bp_last`` on the    137
+                first beat, ``ERROR.STREAM_SHORT``)
+Failed, held    Window 1 of ``smoke.hex`` (889 cycles),     1,076
+                then a short stream held to 1,076 cycles
+Read at *D*     A short stream of 2,637 cycles, then an     2,637 at *D*, then 1,072
+                empty correction of 1,072 cycles
+Before *D*      A short stream of 1,037 cycles, then one    1,037 at *D* - 1, then 438
+                of 438
+After *D*       A short stream of 187 cycles, then one of   537 at *D* + 1, then 0
+                537
+Writes          A short stream of 837 cycles, then writes   837, then 0 after one more
+                of 0xFFFFFFFF, 0, 838 and 0x00010001 to     write
+                0x07, each acknowledged, with ``CONFIG``,
+                ``MAT_ADDR`` and ``ERROR`` unchanged
+Reset in use    Window 0 of ``smoke.hex``, then the same    0 in the first cycle after
+                window cut by reset 100 to 499 cycles       reset, then 902 after the
+                after its last beat was taken               next window
+==============  ==========================================  ==============================
+
+The runs of release 1.0.1 that change are listed in the next table. The
+other runs are as released, and all of them pass on the patched RTL.
+
+================  ===========================================================
+Run               Change
+================  ===========================================================
+``regs``          0x07 reads 0 among the reset values, and 0x47 takes its
+                  place among the unmapped addresses. 0x07 joins the
+                  read-only registers that are written with 0xFFFFFFFF and
+                  read back as 0. A read during a window returns the
+                  longest of the two windows before it, and a read at the
+                  end the longest of the three after it.
+``reset``         A read of 0x07 in the first cycle after the reset during
+                  a decode returns 0, with one window completed and not read
+                  before the reset.
+================  ===========================================================
+
+12.3 Seen to fail
+-----------------
+
+Each new check was run once on a bad input. The bad inputs are the RTL of
+release 1.0.1, and scratch copies of the patched ``osd_regs.sv`` and of the
+bench. In the RTL copy a plusarg ``+rtl_fault=N`` selects one fault of the
+register, and in the bench copy ``+bad=N`` one wrong step of the test. The
+runs are listed in the next table, each with the first line that the check
+printed. The scratch copies are not kept.
+
+==================  ==================================  ===========================================
+Check               Bad input                           Printed
+==================  ==================================  ===========================================
+Reference value     RTL of release 1.0.1,               ``MAX_CYCLES read 0x00000000, first sampled
+                    ``+test=max_cycles``                at edge 25112, expected 0x00002170``
+Reference edge      ``+bad=4``: the monitor records     ``MAX_CYCLES read acknowledged in cycle 8,
+                    the first sample one edge late      first sampled at edge 9``
+Longest             Fault 7: every window replaces      ``after the heavy windows: MAX_CYCLES read
+                    the value                           0x00001ff0, expected 0x00002170``
+Value offered       Fault 5: the value offered is       ``after the heavy windows: MAX_CYCLES read
+                    *D* - 1 - *S*                       0x0000216f, expected 0x00002170``
+Read clears         Fault 8: no clear on read           ``second read after the heavy windows:
+                                                        MAX_CYCLES read 0x00002170, expected
+                                                        0x00000000``
+Failed windows      RTL of release 1.0.1                ``after a failed window alone: MAX_CYCLES
+                                                        read 0x00000000, expected 0x00000089``
+Read at *D*         Fault 3: compare with the value     ``read after one at the last beat's edge:
+                    before the clear. Fault 6: clear    MAX_CYCLES read 0x00000000, expected
+                    one edge late                       0x00000430`` (both)
+Before, after *D*   RTL of release 1.0.1                ``read first sampled one edge before the
+                                                        last beat: MAX_CYCLES read 0, expected
+                                                        1037``, and the same for *D* + 1
+Aim                 ``+bad=1``: ``corr_ready`` raised   ``MAX_CYCLES read first sampled at edge
+                    in the cycle of the read            45644, 0 edges from the last beat at edge
+                                                        45644, aimed at -1``
+Step lengths        ``+bad=2``: windows in the order    ``the middle window of 905, 889 and 6692
+                    0, 1, 2. ``+bad=3``: no beat held   cycles is not the longest`` and ``held
+                                                        failed window of 137 cycles, not longer
+                                                        than the 889 before``
+Writes              Fault 10: a write clears. Fault     ``after writes to MAX_CYCLES: MAX_CYCLES
+                    11: a write loads the data          read 0x00000000, expected 0x00000345`` and
+                                                        ``MAX_CYCLES read 0x00010001``
+Other registers     Fault 12: 0x07 written as           ``after writes to MAX_CYCLES: CONFIG read
+                    ``CONFIG``. Fault 13: as            0x00010001, expected 0x00100028`` and
+                    ``MAT_ADDR``                        ``MAT_ADDR read 0x00000001, expected
+                                                        0x00000028``
+Read-only           Fault 11, ``+test=regs``            ``after writes to read-only registers:
+                                                        MAX_CYCLES read 0xffffffff, expected
+                                                        0x00000000``
+Reads in ``regs``   RTL of release 1.0.1,               ``during a window: MAX_CYCLES read
+                    ``+test=regs``                      0x00000000, expected 0x0000038d``
+Reset               Fault 2: no reset of the            ``first request after a reset during the
+                    register, ``+test=reset`` and       decode: MAX_CYCLES read 0x00000386,
+                    ``+test=max_cycles``                expected 0x00000000``
+Reset value         Fault 2 from random register        ``reset values: MAX_CYCLES read
+                    values (the simulator's             0x7348be8b, expected 0x00000000``
+                    ``+verilator+rand+reset+2``)
+==================  ==================================  ===========================================
+
+The patched RTL passes the scratch bench with no ``+bad`` and no fault, and
+``+test=max_cycles`` also passes from random register values. A read of
+0x07 in the first cycle after reset returns 0 on the release RTL as well,
+so the reset checks were seen to fail only with fault 2.
+
+12.4 Results
+------------
+
+The sign-off configuration of the ECO top was run on the patched RTL with
+the checks of the bench, coverage and mutants. Coverage and mutants ran
+with the bench one change before the final patch, which removed a read of
+0x07 after the histogram clear that follows the reset in
+``+test=max_cycles`` and added the write of 0x00010001. The bench runs were
+repeated with the final patch. The results are given in the next table.
+
+=====================  ==================================================
+Check                  Result
+=====================  ==================================================
+Bench                  12 of 12 runs pass, 26.1 s together
+                       (``+test=max_cycles`` 2.2 s for 59 us)
+Lines                  99.413 % (1,524 of 1,533)
+Branches               99.387 % (648 of 652)
+Mutants, all           26 of 30 caught
+Mutants, control       16 of 20 caught
+=====================  ==================================================
+
+The lines and branches that no run reaches lie in ``osd_sort`` and
+``osd_top``, and none in ``osd_regs``. No mutant of the draw lies in the
+new logic, so the faults of section 12.3 are its only fault test. A draw
+with another seed was not run. The eight survivors are the survivors of
+the release draw traced in section 10: the March element 6 entry, the
+clock of scatter list entry 15, the ``count > 3`` bit, the pivot-table
+state, the read enables of the matrix and LLR RAMs, the ``drain`` constant
+and ``ends_drop``.
+
+Three cases of the interface are not made by any run: a write to 0x07 at
+the edge that takes a last correction beat, a memory test between a window
+and the next read of 0x07, and a read of 0x07 held through reset. The port
+reference would judge each of them, but none is tested.
