@@ -14,17 +14,27 @@ and the clock generator at its southwest corner. The ports and registers are
 specified in the interface document (Crescentmoon-OSD interface), and the
 layout in the floorplan document (Crescentmoon-OSD floorplan and clocks).
 
-Every figure below names the run that gave it. Slice run 12 and top run 16
-are the layouts of record, built from the RTL with the complement passes of
-the specification (Crescentmoon-OSD specification, section 5.1). Figures
-that rest on the typical-only SRAM views are estimates.
+These notes are for release 1.1, which is release 1.0.1 with ECO 1: the
+register ``MAX_CYCLES`` at 0x07 (section 9), made as a functional ECO on the
+routed top (Crescentmoon-OSD specification, section 9). Every figure below
+names the run that gave it. Slice run 12 and top run 16 are the layouts of
+release 1.0.1, built from the RTL with the complement passes of the
+specification (section 5.1), and the ECO top is top run 16 with ECO run 1.
+The slice is unchanged, so its abstract, views, netlist, SPEF and GDS are
+those of release 1.0.1. The top's views, netlist, SPEF, scan description and
+GDS are the ECO top's. Figures that rest on the typical-only SRAM views are
+estimates.
 
 1 Hand-off folder
 =================
 
 ``make handoff`` collects the views of both routed levels into one folder,
-``build/handoff``, which the ``HANDOFF`` variable moves. ``make signoff``
-ends with it. The folder holds a generated ``MANIFEST.txt`` that gives the
+``build/handoff``, which the ``HANDOFF`` variable moves. The top's final
+folder and views are make variables, release 1.0.1 by default, and ``make
+eco1-handoff`` builds the folder of release 1.1 from the ECO top. ``make
+signoff`` ends with it. The manifest of release 1.1 names the release, the
+ECO and the SHA-256 of its two patches, and gives ``eco1`` as the make
+target of the top's own files. The folder holds a generated ``MANIFEST.txt`` that gives the
 size, SHA-256, level, view, commit and make target of every file, and the
 target fails if a required file is missing or a file has no known view. The
 commit is taken from ``git describe --dirty``, so a folder built from a tree
@@ -80,7 +90,7 @@ The flat timing reports time both levels as one netlist, each slice copy
 with its own parasitics, in each mode at both corners. A miss there fails
 the project check of its own in ``make signoff``, so ``make handoff`` only
 reports it, but it fails if any mode and corner leaves no complete report.
-The flat timing check of slice run 12 and top run 16 gave the summary in
+The flat timing check of slice run 12 and the ECO top gave the summary in
 the next table.
 
 =====  ======  ==========  =========  =========  =========
@@ -88,11 +98,11 @@ Mode   Corner  Setup ps    Hold ps    Insertion  Skew ps
                                       ps
 =====  ======  ==========  =========  =========  =========
 func   slow    +30.0       +30.2      394.1      39.3
-func   fast    +297.9      +7.6       255.3      34.3
+func   fast    +268.8      +7.6       255.4      34.4
 bist   slow    +30.0       +30.2      394.1      39.3
-bist   fast    +297.9      +7.6       255.3      34.3
-shift  slow    +953.4      +30.2      394.1      39.3
-shift  fast    +1,070.8    +7.6       255.3      34.3
+bist   fast    +268.8      +7.6       255.4      34.4
+shift  slow    +953.3      +30.2      394.1      39.3
+shift  fast    +1,070.8    +7.6       255.4      34.4
 =====  ======  ==========  =========  =========  =========
 
 2 Slice abstract and budgets
@@ -218,17 +228,20 @@ Ports               *B*        Launch window for a neighbour (into the block)
 --------------------
 
 The chip's tree must therefore bring the neighbours' port registers to about
-*A*, as measured on the routed top. The sign-off of top run 16 measured *A*
-as given in the next table. Its 425 port registers in ``func`` and ``bist``
-lie within 7.9 ps of *A* at every corner, and the 432 of ``shift``, which
-add the scan paths, within 7.9 ps as well.
+*A*, as measured on the routed top. The sign-off of the ECO top (ECO run 1)
+measured *A* as given in the next table. The 32 flops of ``MAX_CYCLES`` are
+port registers too, because the register port's read select reaches them,
+so the ECO top has 457 port registers in ``func`` and ``bist`` and 464 in
+``shift``, which add the scan paths. All lie within 9.5 ps of *A* at every
+corner. Top run 16 of release 1.0.1 read 345.6, 263.1 and 219.3 ps, with
+425 port registers within 7.9 ps.
 
 =======  ===========  ===========================  =============================
 Corner   *A*          Farthest port register       Run
 =======  ===========  ===========================  =============================
-SS       345.6 ps     +5.9 ps                      Top run 16
-TT       263.1 ps     +7.0 ps                      Top run 16
-FF       219.3 ps     +7.9 ps                      Top run 16
+SS       346.0 ps     +9.5 ps (``max_cycles_q``)   ECO run 1
+TT       263.4 ps     +8.2 ps (``max_cycles_q``)   ECO run 1
+FF       219.5 ps     +8.1 ps                      ECO run 1
 =======  ===========  ===========================  =============================
 
 *A* falls by 126 ps from SS to FF. A neighbour whose tree scales otherwise
@@ -238,21 +251,23 @@ must meet the windows of section 4.1 at each corner on its own.
 ----------------------
 
 The top drives the four slice clock pins from a trunk and H-tree of its own,
-and the slices' own trees sit behind their pins. The figures of top run 16
+and the slices' own trees sit behind their pins. The figures of the ECO top
 and slice run 12 are given in the next table, the first two from the flat
 timing check of both levels and the third from the top's clock check.
 
 ======================================  ==========  ==========
 Figure                                  SS          FF
 ======================================  ==========  ==========
-Insertion, every flop and macro pin     394.1 ps    255.3 ps
-Skew across both levels                 39.3 ps     34.3 ps
+Insertion, every flop and macro pin     394.1 ps    255.4 ps
+Skew across both levels                 39.3 ps     34.4 ps
 Slice clock pins reached                216.0 to    142.3 to
                                         216.4 ps    142.5 ps
 ======================================  ==========  ==========
 
-The top's own tree reads 379.4 ps of insertion and 24.6 ps of skew at SS in
-the clock check of top run 16. The limits are 600 ps of insertion and
+The top's own tree reads 381.9 ps of insertion and 27.0 ps of skew at SS in
+the clock check of the ECO top, against 379.4 ps and 24.6 ps in top run 16.
+Behind their own leaf buffer, the flops of ``MAX_CYCLES`` are the latest
+port registers, 9.5 ps after *A* at SS. The limits are 600 ps of insertion and
 100 ps of skew.
 
 5 Reset and static pins
@@ -355,15 +370,18 @@ cell delays.
 ======
 
 Scan is full scan with clock gating, in 24 chains of at most 1,500 flops,
-each inside one slice or the top. The chains of top run 16 and slice run 12
-are given in the next table, from the scan descriptions of those runs.
+each inside one slice or the top. The chains of the ECO top and slice run 12
+are given in the next table, from the scan descriptions of the hand-off of
+release 1.1. Chain 0 holds the 32 flops of ``MAX_CYCLES`` after
+``u_regs.decodes_q[13]``, so it is 32 flops longer than in release 1.0.1,
+and a tester program for 1.0.1 must shift it 32 more cycles.
 Slice chain *k* of ``u_slice``\ *s* is chain
 4 + 5\ *s* + *k* of the block.
 
 =====  ===============  ======  ===============================
 Chain  Level            Flops   Ports
 =====  ===============  ======  ===============================
-0      top              1,124   ``scan_in[0]``, ``scan_out[0]``
+0      top              1,156   ``scan_in[0]``, ``scan_out[0]``
 1      top              1,124   ``scan_in[1]``, ``scan_out[1]``
 2      top              1,124   ``scan_in[2]``, ``scan_out[2]``
 3      top              1,122   ``scan_in[3]``, ``scan_out[3]``
@@ -449,3 +467,18 @@ The test writes and reads the stored words of the macros and never applies
 the slice's offset words. The edges of a test are listed in the interface
 document (Crescentmoon-OSD interface, section 5), and its method in the
 memory test document (Crescentmoon-OSD memory test).
+
+9 Peak window cycles
+====================
+
+``MAX_CYCLES`` (0x07, read-only, cleared on read) holds the largest cycle
+count of any window whose last correction beat was taken since reset or
+since the last read of the register, failed windows included
+(Crescentmoon-OSD interface, section 4.3). Software that reads ``CYCLES``
+only after a burst of windows can read ``MAX_CYCLES`` at the same time to
+learn whether any window of the burst came near the 15,000-cycle limit. A
+read returns the value before the edge at which it was first sampled and
+clears the register at that edge, and a window that completes at that edge
+is kept for the next read, so successive reads together see every window.
+A write to 0x07 is acknowledged and has no effect. In release 1.0.1 the
+address is unmapped and reads 0.

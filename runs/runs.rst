@@ -45,6 +45,7 @@ Top       13   Sign-off            +89.9    0        +12.7    0         0     57
 Top       14   Sign-off            +106.4   0        +10.0    0         0     57,932
 Top       15   Sign-off            +113.5   0        +11.3    0         0     58,025
 Top       16   Sign-off            +115.8   0        +11.5    0         0     61,425
+ECO 1     1    Sign-off            +62.7    0        +11.4    --        0     61,454
 ========  ===  ==================  =======  =======  =======  ========  ====  =========
 
 Area is that of the placed cells and macros, fill and taps left out, the
@@ -55,7 +56,9 @@ Slice run 12 and top run 16, on the RTL with complement passes, are the
 runs of record; slice run 11 and top run 15 were before the change. Top run 14 missed the
 static drop limit once the slices counted with their own power. Run 15 is
 fed at the bumps of the power plan, with the grid rebuilt for it, and meets
-the limit, as the route record states.
+the limit, as the route record states. ECO run 1 is top run 16 with ECO 1,
+routed incrementally, so it has no overflow figure of its own (the ECO
+record, ``eco1.rst``).
 
 Pictures
 ========
@@ -66,6 +69,8 @@ and ``osd_top-route.png`` (top run 16), are drawn from each level's GDS by
 ``osd_slice-place.png`` and ``osd_top-place.png`` (the same runs), are drawn
 by the same target from the placed DEF, with the registers coloured by module,
 and so is the floorplan picture of the README (``doc/floorplan-top.png``).
+``osd_top_eco1-region.png`` (ECO run 1) shows the routed ECO region of the
+ECO top from its GDS, with the new cells framed.
 
 Scan descriptions
 =================
@@ -73,8 +78,9 @@ Scan descriptions
 The stitching step of placement writes each level's scan description: for
 every chain its scan input and output, length, number of inverting stages
 and the ordered cells. Those of slice run 12 and top run 16 are kept in
-``runs/scan/`` (``make scan-descriptions`` copies them from the build). The
-chains are given in the next table. Every stage of a chain inverts, because
+``runs/scan/`` (``make scan-descriptions`` copies them from the build), and
+so is that of the ECO top (``osd_top_eco1_scan.json``), which ECO 1 traces
+from its own database. The chains are given in the next table. Every stage of a chain inverts, because
 the scan flops have only an inverted output.
 
 =========  ======  ================  ==========================  =====
@@ -82,6 +88,7 @@ Level      Chains  Scan inputs       Lengths                     Flops
 =========  ======  ================  ==========================  =====
 osd_slice  5       ``scan_in[0:4]``  1,318 four times, 1,317     6,589
 osd_top    4       ``scan_in[0:3]``  1,124, 1,124, 1,124, 1,122  4,494
+ECO top    4       ``scan_in[0:3]``  1,156, 1,124, 1,124, 1,122  4,526
 =========  ======  ================  ==========================  =====
 
 The top's other 20 scan inputs feed the chains of its four slices.

@@ -26,3 +26,17 @@ osd_top,setup_slack_ns,0.113523
 osd_top,synth_cells,18868
 osd_top,timed_endpoints,30106
 osd_top,wire_length_um,257666
+osd_top_eco1,bench_decode_cycles,14263
+osd_top_eco1,cell_area_um2,3755.95
+osd_top_eco1,core_area_um2,74425
+osd_top_eco1,die_area_um2,74704.2
+osd_top_eco1,excepted_endpoints,116
+osd_top_eco1,exceptions,11
+osd_top_eco1,hold_slack_ns,0.011407
+osd_top_eco1,max_delays_ns,1.176
+osd_top_eco1,period_ns,1.176
+osd_top_eco1,power_mw,247.647
+osd_top_eco1,setup_slack_ns,0.062747
+osd_top_eco1,synth_cells,18982
+osd_top_eco1,timed_endpoints,30298
+osd_top_eco1,wire_length_um,264940
