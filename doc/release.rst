@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release.rst   Release 1.0.1 of Crescentmoon-OSD
+.. release.rst   Release 1.1 of Crescentmoon-OSD
 .. ============================================================================
 
-================================
-Crescentmoon-OSD release 1.0.1
-================================
+==============================
+Crescentmoon-OSD release 1.1
+==============================
 
 Crescentmoon-OSD is the ordered-statistics post-processor of a BP decoder,
 delivered as the hard block ``osd_top`` in ASAP7 at 850 MHz. It holds four
@@ -12,10 +12,11 @@ copies of the hardened slice ``osd_slice`` and 36 SRAM macros, with memory
 test and full scan. Release 1.0 is the design with complement passes
 (Crescentmoon-OSD specification, section 5.1), which bound every pass at 32
 rows a bank, with the histogram at two counts a word and the egress at one
-beat a cycle. Release 1.0.1 corrects one RTL assertion of release 1.0
-(section 1.1); its netlists and layouts are those of release 1.0. Its use
-in a chip is given in the integration notes (Crescentmoon-OSD integration
-notes).
+beat a cycle. Release 1.0.1 corrected one RTL assertion of release 1.0, and
+kept its netlists and layouts. Release 1.1 is release 1.0.1 with ECO 1, the
+register ``MAX_CYCLES`` at 0x07, made as a functional ECO on the routed top
+(section 1.1). Its use in a chip is given in the integration notes
+(Crescentmoon-OSD integration notes).
 
 1 Identity
 ==========
@@ -25,45 +26,56 @@ The release is identified as in the next table.
 ===================  ==========================================================
 Item                 Value
 ===================  ==========================================================
-Version              1.0.1
-Commit               28506b5
-Earlier release      1.0, commit b00bcde
-Slice layout         slice run 12, rebuilt with the same DEF by the clean
-                     sign-off of the release commit
-Top layout           top run 16, rebuilt in the same way
-Sign-off verdicts    SIGNOFF PASS at both levels in the clean
-                     ``make signoff`` of the release commit, and
-                     under the release bars (``--release``)
+Version              1.1
+Commit               1cf7792
+Earlier releases     1.0.1, commit 28506b5, and 1.0, commit b00bcde
+Slice layout         slice run 12, as in release 1.0.1
+Top layout           top run 16 with ECO 1 (ECO run 1), built by
+                     ``make eco1`` from the routed top of release 1.0.1
+Sign-off             SIGNOFF PASS for ``osd_slice``, ``osd_top``
+configurations       (release 1.0.1) and ``osd_top_eco1`` under the
+                     release bars on the clean build of the release
+                     commit, and for the first two in its clean
+                     ``make signoff`` (Release record,
+                     Crescentmoon-OSD)
 ===================  ==========================================================
 
 The hand-off folder's manifest names the commit of every file. A row whose
 commit ends in ``-dirty`` was built from a tree with uncommitted changes and
 is not part of the release.
 
-1.1 Changes from release 1.0
-----------------------------
+1.1 Changes from release 1.0.1
+------------------------------
 
-* The bank's RTL assertion ``first_write_in_cycle_7`` looked back four
-  edges to a pass start without asking whether reset had come between. A
-  reset that reaches the slices on the start edge of a pass cuts the pass
-  before its first write, and the assertion then stopped the simulation.
-  It now also needs ``rst_n`` high at each of the four edges from the
-  start on. A chip simulation of the release 1.0 RTL with assertions on
-  can stop there when a reset reaches the block in mid-decode.
-* The testbench's reset run adds a reset that reaches the slices on the
-  start edge of a pass and one edge either side (Crescentmoon-OSD
-  verification, sections 8 and 11.2).
-
-Only the assertion changed in the RTL. The synthesized netlists and the
-final DEF of both levels are byte for byte those of release 1.0, and the
-GDS of both levels differ from them only in the date records of the
-library and its cells.
+* ``MAX_CYCLES`` (0x07, read-only, cleared on read) holds the largest cycle
+  count of any window whose last correction beat was taken since reset or
+  since the last read of the register, failed windows included
+  (Crescentmoon-OSD interface, section 4.3). In release 1.0.1 the address
+  was unmapped.
+* The change was made as ECO 1 on the routed top of release 1.0.1
+  (Crescentmoon-OSD specification, section 9). The released RTL, testbench,
+  constraints and scripts are unchanged, and ``make`` still builds release
+  1.0.1. The RTL and bench changes are the patches ``eco/rtl.patch`` and
+  ``eco/tb.patch``. The ECO top holds 206 more cells: the 32 flops, their
+  own clock leaf buffer and 173 cells of logic, in a region beside the
+  register logic whose fill was removed. No start cell moved or was
+  removed.
+* Top scan chain 0 holds the 32 new flops and is 1,156 flops long in place
+  of 1,124. The scan description of the top is written from the ECO
+  database.
+* The top's worst setup path at SS is now the register port into the read
+  data registers, at +62.7 ps in place of +115.8 ps.
+* The slice is unchanged. The top's abstract LEF is the same file as in
+  release 1.0.1, and its Liberty views, netlist, SPEF, scan description
+  and GDS are the ECO top's.
 
 2 Contents
 ==========
 
-The release is the folder that ``make handoff`` builds from a clean checkout
-of the release commit. Its views are given in the next table, and their use
+The release is the folder that ``make eco1-handoff`` builds from a clean
+checkout of the release commit, as the last step of ``make signoff``, with
+the top's files taken from the ECO top. Its manifest names release 1.1, the
+ECO and the SHA-256 of its two patches. Its views are given in the next table, and their use
 in section 1 of the integration notes.
 
 ===================================  =============  ===========================
@@ -98,50 +110,56 @@ File                                 Level          View
 ===================
 
 The figures are given in the next table, each with the run that gave it.
-Slice run 12 and top run 16 are the layouts of the release RTL. The clean
-``make signoff`` of the release record (Release record, Crescentmoon-OSD)
-rebuilt them from commit 28506b5 with the same DEF and judged them again
-with the same figures.
-Figures that touch a macro pin, and the power and drop, rest on the
-typical-only SRAM views and are estimates.
+Slice run 12 is the slice of release 1.0.1, and the ECO top is top run 16
+with ECO run 1. The ECO figures are from ECO run 1 and its sign-off and
+project checks. The clean build of the release record (Release record,
+Crescentmoon-OSD) rebuilt the ECO top byte for byte from commit 1cf7792,
+and its checks and its run under the release bars gave the same
+figures. Figures that touch a macro pin, and the power and drop,
+rest on the typical-only SRAM views and are estimates.
 
 ====================================  ===================  ==========================  ====================================
 Figure                                Limit                Value                       Run
 ====================================  ===================  ==========================  ====================================
-Setup slack, SS, ``func``             at least 0           slice +45.7 ps,             Slice run 12, top run 16, flat check
-                                                           top +115.8 ps,              of both
+Setup slack, SS, ``func``             at least 0           slice +45.7 ps,             Slice run 12, ECO run 1, flat check
+                                                           top +62.7 ps,               of both
                                                            flat +30.0 ps
-Hold slack, FF                        at least 0           slice +7.2 ps,              Slice run 12, top run 16, flat check
-                                                           top +11.5 ps,               of both
+Hold slack, FF                        at least 0           slice +7.2 ps,              Slice run 12, ECO run 1, flat check
+                                                           top +11.4 ps,               of both
                                                            flat +7.6 ps
-Clock insertion, both levels          at most 600 ps       394.1 ps SS, 255.3 ps FF    Flat check of runs 12 and 16
-Clock skew, both levels               at most 100 ps       39.3 ps SS, 34.3 ps FF      Flat check of runs 12 and 16
-Port clock reference *A*              --                   345.6 ps SS, 263.1 ps TT,   Sign-off of top run 16
-                                                           219.3 ps FF
-Power, TT, ``+test=workload``         --                   slice 56.4 mW,              Slice run 12, top run 16
+Clock insertion, both levels          at most 600 ps       394.1 ps SS, 255.4 ps FF    Flat check of slice run 12 and ECO
+                                                                                       run 1
+Clock skew, both levels               at most 100 ps       39.3 ps SS, 34.4 ps FF      As above
+Port clock reference *A*              --                   346.0 ps SS, 263.4 ps TT,   Sign-off of ECO run 1
+                                                           219.5 ps FF
+Power, TT, ``+test=workload``         --                   slice 56.4 mW,              Slice run 12, ECO run 1
                                                            top 247.6 mW
-Static drop, VDD and VSS              slice 1 %, top 2 %   slice 0.55 % and 0.64 %,    Slice run 12, top run 16 at the
-                                                           top 1.54 % and 1.23 %       bumps
-Hold buffers, share of cell area      under 8 %            slice 3.4 %, top 0.9 %      Clock check of runs 12 and 16
-SLVT cells                            at most 25 %         slice 1.6 %, top 8.2 %      Clock check of runs 12 and 16
-Memory path slack, SS                 at least 60 ps       slice 93.4 ps,              Memory path check of runs 12 and 16
-                                                           top 83.3 ps
-Cells, synthesized                    slice 40,000,        slice 30,144, top 18,868    Sign-off of runs 12 and 16
-                                      top 36,000
-Cells, placed, all levels             about 98,000         166,113 (4 x 34,797 and     Sign-off of runs 12 and 16
-                                                           26,925)
-Die area                              slice 13,500 um2,    slice 13,387 um2,           Sign-off of runs 12 and 16
+Static drop, VDD and VSS              slice 1 %, top 2 %   slice 0.55 % and 0.64 %,    Slice run 12, ECO run 1 at the bumps
+                                                           top 1.54 % and 1.23 %
+Hold buffers, share of cell area      under 8 %            slice 3.4 %, top 0.9 %      Clock check of slice run 12 and ECO
+                                                                                       run 1
+SLVT cells                            at most 25 %         slice 1.6 %, top 8.3 %      As above
+Memory path slack, SS                 at least 60 ps       slice 93.4 ps,              Memory path check of slice run 12
+                                                           top 83.3 ps                 and ECO run 1
+Cells, synthesized                    slice 40,000,        slice 30,144, top 18,982    Sign-off of slice run 12 and ECO
+                                      top 36,000                                       run 1
+Cells, placed, all levels             about 98,000         166,319 (4 x 34,797 and     As above
+                                                           27,131)
+Die area                              slice 13,500 um2,    slice 13,387 um2,           As above
                                       top 76,000 um2       top 74,704 um2
-Slice utilization, routed             54 % within one      53.6 %                      Floorplan check of run 12
+Slice utilization, routed             54 % within one      53.6 %                      Floorplan check of slice run 12
                                       point
-Scan chains                           24 of at most 1,500  24, longest 1,318 flops     Scan shift check of runs 12 and 16
-Memory test on the netlist            failing macro named  36 of 36                    Memory test check of runs 12 and 16
-Decode cycles, longest window         at most 15,000       14,263 (generated worst     Bench on the release RTL
+Scan chains                           24 of at most 1,500  24, longest 1,318 flops     Scan shift check of slice run 12
+                                                           (top chain 0: 1,156)        and ECO run 1
+Memory test on the netlist            failing macro named  36 of 36                    Memory test check of ECO run 1
+Decode cycles, longest window         at most 15,000       14,263 (generated worst     Bench on the patched RTL
                                                            window of ``workload``)
 Mutants caught, all and control       26 of 30, 14 of 20   slice 30 and 16,            Sign-off of the release commit
-                                                           top 26 and 16
+                                                           ECO top 26 and 16
 Coverage, lines and branches          90 %                 slice 100 % and 100 %,      Sign-off of the release commit
-                                                           top 99.4 % and 99.4 %
+                                                           ECO top 99.4 % and 99.4 %
+ECO 1 cells added, removed, resized,  the goals of the     206, 0, 0, 0 and 434        Frozen check of ECO run 1
+moved, nets rerouted                  ECO configuration
 ====================================  ===================  ==========================  ====================================
 
 The worst-case decode bound of the release design is derived in the
@@ -154,12 +172,28 @@ figures above stay under it.
 
 The pending list of sign-off is empty. The items below are open outside it.
 
+* The clean ``make signoff`` of the release commit judged the slice and the
+  top of release 1.0.1, ran every project check on both tops and built the
+  hand-off, but its run of the ECO configuration stopped on a full disk.
+  That configuration passed under the release bars on the same build. One
+  ``make signoff`` that judges all three configurations to the end is
+  still to be run.
+
 * The placed cells (166,113) exceed the planning estimate of about 98,000,
   because a slice holds 6,589 registers where about 4,000 were planned and
   because ``WINDOW_DEPTH`` stays at 8 to meet the decode limit.
 * The slice's setup margin at SS is 45.7 ps alone and 30.0 ps in the flat
   run of both levels, set by the one-cycle popcount of a row bank in the
   window. Splitting it into two registered halves would be tried first.
+* The top's setup margin at SS fell from 115.8 ps to 62.7 ps with ECO 1,
+  on the register port's path into the read data registers, which now
+  passes the OR of ``MAX_CYCLES`` under the read select. The path has the
+  port's 590 ps input budget.
+* CI runs the bench, coverage and mutants of the released top and of the
+  ECO top side by side. On a fresh clone of commit b2e682f it passed in
+  32 minutes on the 15 cores while an 8-thread sign-off run shared the
+  machine, against 20 minutes for release 1.0.1. No check was dropped to
+  shorten it.
 
 5 Not checked
 =============
@@ -180,6 +214,12 @@ estimates or rest on the stated model.
   the draws of seeds 2 and 3, each of 154 of the top's 770 windows and 36 of
   the slice's 140. The draws may share windows, and the windows outside
   them were not checked.
+* No mutant of the ECO top's draw fell in the logic of ECO 1, so that
+  logic is tested by the bench's own runs, each seen to fail once on a bad
+  input (Crescentmoon-OSD verification, section 12). A write to 0x07 at
+  the edge that takes a last beat, a memory test between a window and the
+  next read, and a read of 0x07 held through reset are stated in the
+  interface but exercised by no bench run.
 * Within the bars, 4 mutants of the slice's draw and 8 of the top's
   survive. Both sets are listed in the verification document
   (Crescentmoon-OSD verification, section 10), each with the reason, found

@@ -15,8 +15,9 @@ on its own, and ``flow/eco1.tcl`` brings that logic into a copy of the
 database. The repair stage (``flow/eco.tcl``) and the flow's fill, final
 report and GDS merge then run in the ECO's own work folder
 (``build/osd_top_eco1/layout``). The figures below are from ECO run 1, made
-by ``make eco1`` at 6 threads from commit 21bf363 on the top of release
-1.0.1 (top run 16), and from its sign-off run ``signoff run
+by ``make eco1`` at 6 threads on the top of release 1.0.1 (top run 16), from
+the tree that was then committed as 21bf363 (the commit also dropped one
+unused procedure from the script), and from its sign-off run ``signoff run
 signoff/osd_top_eco1.toml --record``.
 
 1 The changed logic
@@ -170,10 +171,10 @@ Out of ``max_cycles_q``, hold      --               +27.5
 checks, with antenna, rebuilt, faults and record not applicable (record
 wrote the configuration's 14 figures to ``runs/signoff.csv``). Its
 ``levels`` check failed in that build folder because it read an older,
-failed slice run there (``osd_slice.r12``). The clean ``make signoff`` of
-the release record runs the slice's sign-off first and judges all three
-configurations (Release record, Crescentmoon-OSD). Some lines of the
-report::
+failed slice run there (``osd_slice.r12``). On the clean build of the
+release record, where the slice's own run comes first, the configuration
+passed with 31 checks under the release bars (Release record,
+Crescentmoon-OSD). Some lines of the report of ECO run 1::
 
     PASS  frozen       7 of 7 items passed, 74 s
             note: clock_tree: frozen.except allows 33 changes

@@ -1,150 +1,94 @@
 .. ============================================================================
-.. release.rst   Release record of Crescentmoon-OSD 1.0.1
+.. release.rst   Release record of Crescentmoon-OSD 1.1
 .. ============================================================================
 
 =================================
 Release record, Crescentmoon-OSD
 =================================
 
-Release 1.0.1 is commit 28506b5. ``make signoff THREADS=7`` was run on a
-fresh clone of that commit with an empty ``build/`` and an empty ``HOME``.
-The lock check found its reference there and compared the limits. It
-synthesized both levels, built the slice and then the top to GDS with their
-views, ran the ECO stage of both levels, ran the sign-off command on the
-slice and then on the top, ran the eleven project checks and built the
-hand-off folder. The run took 89 minutes (5,330 s) and ended with exit
-status 0. From its 24th minute the slice's release run, and later the
-top's, ran beside it on the same layouts (section 5).
+Release 1.1 is commit 1cf7792: release 1.0.1 with ECO 1 (Crescentmoon-OSD
+release 1.1, section 1.1). It was built and judged from two fresh clones of
+that commit, each with an empty ``build/`` and an empty ``HOME``.
 
-Release 1.0 was commit b00bcde. Its record is this file at commit 8ca1a75.
-Release 1.0.1 changes one RTL assertion and the testbench (Crescentmoon-OSD
-release 1.0.1, section 1.1).
+* Clean run A, ``make signoff THREADS=12``, built the slice, the top of
+  release 1.0.1 and the ECO top to GDS with their views, judged the slice
+  and the top of release 1.0.1 (SIGNOFF PASS at both), ran the eleven
+  project checks of release 1.0.1 and the seven top checks on the ECO top
+  (all passed) and built the hand-off folder of release 1.1. Its sign-off
+  run of the ECO configuration stopped with tracebacks when the machine's
+  disk filled (``OSError: [Errno 28] No space left on device``, at drc,
+  bench, power, ir, rtl, routing and macros), because builds of earlier
+  sessions and three runs under the release bars, started beside it, held
+  the disk. The target ended after 4,547 s with exit status 2. The old
+  builds were then removed.
+* The runs under the release bars (``signoff run --release``) of all three
+  configurations were started again on run A's build (section 5).
+* Clean run B, ``make signoff THREADS=8`` on a second fresh clone, began
+  to repeat the whole target with the disk free. It built the same three
+  layouts and gave SIGNOFF PASS for the slice, and was stopped by hand
+  during the top's sign-off run, 75 minutes in, to leave the machine to
+  the runs under the release bars within the session. So no single run of
+  ``make signoff`` on this commit has yet judged the ECO configuration to
+  its end; the run under the release bars did (section 5).
+
+Release 1.0.1 was commit 28506b5, and its record is this file at commit
+312031e.
 
 1 Layouts
 =========
 
-The synthesized netlists and the final DEF, netlists, SPEF, abstracts and
-Liberty views of both levels are byte for byte those of the clean run of
-release 1.0, and so those of slice run 12 and top run 16, built from commit
-93b1355 with the RTL of 38ed76d. The GDS of both levels, and the merged GDS
-of the hand-off folder, differ from release 1.0's only in the date records
-of the library and its cells: a comparison of every GDS record, those two
-record types taken without their dates, found them equal (5,518,932
-records at the slice, 9,949,682 at the top). The ECO stage found nothing
-to repair at either level and passed both databases through unchanged. Its
-report for the slice begins as follows.
+In both clean runs the synthesized netlists and the final DEF, netlists,
+SPEF and views of the slice and of the top of release 1.0.1 are byte for
+byte those of release 1.0.1's clean run (slice run 12 and top run 16). The
+ECO top's final DEF, netlist, scan description and timing views are byte
+for byte those of ECO run 1 (ECO 1 run record), built at 6 threads, and
+its abstract LEF is the same file as the top's of release 1.0.1. The ECO
+stage's report of the clean runs gives the same figures as ECO run 1.
 
 .. code-block:: text
 
-   slack before
-     setup   slow     29.7 ps   fast    256.3 ps   TNS 0.0 ps, 0 endpoints failing
-     hold    slow     25.9 ps   fast      5.6 ps   TNS 0.0 ps, 0 endpoints failing
-     limits  slew 0, capacitance 0, fanout 0 pins over
+   ECO region: 145.25 to 163.25 um by 42.19 to 60.19 um, 1138 fill cells removed (94.9 um2), new cells 28.5 um2
+   scan: chain 0 runs u_regs.decodes_q\[13\]$_SDFFE_PP0P_ -> 32 new flops -> u_regs.decodes_q\[4\]$_SDFFE_PP0P_
+   register read path after   setup slow +57.4 ps, hold fast +25.7 ps
+   MAX_CYCLES inputs  after   setup slow +77.4 ps, hold fast +53.8 ps
+     cells added             206
+     fill cells removed     1138
+     nets rerouted           322
+     router markers            0
 
-   nothing to repair: every corner meets setup, hold is 3 ps or more, and no pin is over a limit
+The repair stage found nothing to repair on the ECO top and passed it
+through.
 
-2 Sign-off of the clean run
-===========================
+2 Sign-off
+==========
 
-Both levels gave SIGNOFF PASS, with 29 checks passed for the slice and 30
-for the top, the lock, the top's levels check and the die-area goals
-included. The record check found every figure in runs/signoff.csv and
-within its tolerance of the recorded value. Of the 92 figures of the slice
-report and 93 of the top's, all but the bench's simulation time equal those
-of the clean run of release 1.0. The report lines are given below without their notes.
+In run A the slice gave SIGNOFF PASS with 29 checks passed and the top of
+release 1.0.1 with 30, the lock, the top's levels check and the die-area
+goals included, and the record check found every figure within its
+tolerance of runs/signoff.csv. Their figures equal those of the clean run
+of release 1.0.1 but for the bench's simulation time. The verdict lines
+follow. Run B gave the same verdict for the slice.
 
 .. code-block:: text
 
-   signoff 1.6d: osd_slice (block, asap7); logs in build/signoff/osd_slice
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 20 s
-   PASS  grid         7 of 7 items passed, 26 s
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  structure    6 of 6 items passed, 33 s
-   PASS  design       14 of 14 items passed, 62 s
-   PASS  equiv        6 of 6 items passed, 94 s
-   PASS  lvs          7 of 7 items passed, 110 s
-   PASS  crossings    4 of 4 items passed, 136 s
-   PASS  macros       7 of 7 items passed, 168 s
-   PASS  parasitics   3 of 3 items passed, 184 s
-   PASS  electrical   19 of 19 items passed, 185 s
-   PASS  slack        54 of 54 items passed, 186 s
-   PASS  corners      14 of 14 items passed, 186 s
-   PASS  rtl          7 of 7 items passed, 301 s
-   PASS  coverage     3 of 3 items passed, 1244 s
-   PASS  exceptions   3 of 3 items passed, 1377 s
-   PASS  constrained  26 of 26 items passed, 1378 s
-   PASS  clocks       15 of 15 items passed, 1378 s
-   PASS  sdc          29 of 29 items passed, 1378 s
-   PASS  routing      6 of 6 items passed, 1388 s
-   PASS  drc          3 of 3 items passed, 1688 s
-   PASS  gatesim      24 of 24 items passed, 1777 s
-   PASS  bench        15 of 15 items passed, 1783 s
-   PASS  power        3 of 3 items passed, 1786 s
-   PASS  ir           2 of 2 items passed, 1838 s
-   PASS  mutants      2 of 2 items passed, 1919 s
-   N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        1 of 1 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   PASS  record       15 of 15 items passed, 0 s
    figures: bench_decode_cycles=14263 synth_cells=30144 die_area_um2=13387 core_area_um2=13271 cell_area_um2=5238.9 wire_length_um=2.4973e+05 power_mw=56.373 period_ns=1.176 setup_slack_ns=0.045727 hold_slack_ns=0.007185 timed_endpoints=43545 exceptions=1 excepted_endpoints=0
    SIGNOFF PASS osd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-.. code-block:: text
-
-   signoff 1.6d: osd_top (block, asap7); logs in build/signoff/osd_top
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 19 s
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  grid         7 of 7 items passed, 31 s
-   PASS  structure    6 of 6 items passed, 32 s
-   PASS  design       14 of 14 items passed, 36 s
-   PASS  equiv        6 of 6 items passed, 60 s
-   PASS  lvs          7 of 7 items passed, 427 s
-   PASS  parasitics   3 of 3 items passed, 1080 s
-   PASS  electrical   19 of 19 items passed, 1080 s
-   PASS  slack        54 of 54 items passed, 1081 s
-   PASS  corners      14 of 14 items passed, 1081 s
-   PASS  crossings    5 of 5 items passed, 1089 s
-   PASS  rtl          6 of 6 items passed, 1104 s
-   PASS  bench        15 of 15 items passed, 1104 s
-   PASS  macros       19 of 19 items passed, 1105 s
-   PASS  constrained  26 of 26 items passed, 1225 s
-   PASS  clocks       15 of 15 items passed, 1225 s
-   PASS  exceptions   3 of 3 items passed, 1225 s
-   PASS  sdc          29 of 29 items passed, 1226 s
-   PASS  power        3 of 3 items passed, 1328 s
-   PASS  coverage     3 of 3 items passed, 1388 s
-   PASS  routing      6 of 6 items passed, 1416 s
-   PASS  ir           2 of 2 items passed, 1570 s
-   PASS  gatesim      24 of 24 items passed, 2085 s
-   PASS  drc          3 of 3 items passed, 2754 s
-   PASS  mutants      2 of 2 items passed, 3054 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        2 of 2 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   PASS  record       16 of 16 items passed, 0 s
    figures: bench_decode_cycles=14263 synth_cells=18868 die_area_um2=74704 core_area_um2=74425 cell_area_um2=3727.1 wire_length_um=2.6186e+05 power_mw=247.59 period_ns=1.176 setup_slack_ns=0.11578 hold_slack_ns=0.011536 timed_endpoints=30106 exceptions=11 excepted_endpoints=116 max_delays_ns=1.176
    SIGNOFF PASS osd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The slice's mutant draw caught 30 of 30 mutants over all modules and 16 of
-20 in control logic, and the top's 26 of 30 and 16 of 20, with the same
-survivors as on release 1.0 (Crescentmoon-OSD verification, section 10).
-Coverage of lines and branches was 100 % and 100 % at the slice and 99.4 %
-and 99.4 % at the top. Both bench groups passed their 12 runs, the reset
-run with the reset at a pass start included.
+The run of the ECO configuration in run A passed lock, placement, grid,
+size, structure, frozen, parasitics, electrical, slack, corners, design,
+crossings, equiv, constrained, exceptions, clocks, sdc and lvs before the
+disk filled, and then stopped with ERROR at drc, bench, power, ir, rtl and
+routing and a traceback. It is judged in full under the release bars in
+section 5.
 
 3 Project checks
 ================
 
-Every project check passed. Their verdict lines are given below, in the
-order of the run.
+Every project check passed in run A, the eleven of release 1.0.1 first and
+then the seven top checks on the ECO top (``make eco1-checks``). Their
+verdict lines are given below, in the order of the run.
 
 .. code-block:: text
 
@@ -159,99 +103,75 @@ order of the run.
    check_flat_timing: PASS setup 30.0 ps, hold 7.6 ps, insertion 394.1 ps, skew 39.3 ps over 6 mode and corner sessions (parasitics osd_slice.spef, osd_top.spef)
    bump_sources: signoff/osd_top.bumps.toml matches the layout
    PASS  osd_slice  total utilization 53.6% of the core (5239 um2 cells, 1873 um2 macros) within 53 to 55% at final
-   osd_slice: 0 failed
    ci: 11 passed, 0 failed
+
+   sim_scan_shift: PASS 24 of 24 chains of osd_top deliver their pattern in the described order (30882 flops, 256 bits a chain)
+   sim_reset_x: PASS 0 unknown or early outputs over 432 cycles after reset
+   sim_bist_netlist: PASS 36 of 36 faulty macros named alone on osd_top.v with the slice netlist
+   check_clocks: PASS osd_top: insertion 381.9 ps, skew 27.0 ps, hold buffers 0.9%, SLVT 8.3%, 6 mode and corner sessions
+   check_macro_paths: PASS osd_top: 0 inputs behind extra multiplexers, 0 logic loads on read data, worst slack 83.3 ps over 289 pins at SS in func
+   check_flat_timing: PASS setup 30.0 ps, hold 7.6 ps, insertion 394.1 ps, skew 39.3 ps over 6 mode and corner sessions (parasitics osd_slice.spef, osd_top.spef)
+   bump_sources: signoff/osd_top.bumps.toml matches the layout
+   ci: 7 passed, 0 failed
+
+The reset simulation of the ECO top runs on the patched RTL. The scan shift
+of the ECO top counts 32 more flops, those of chain 0. With the scan
+description of release 1.0.1 in place of the ECO's own, the same
+simulation of the ECO netlist fails (chain 0 delivers its pattern after
+1,156 cycles, 148 of 256 bits wrong), as review finding B-2 foresaw.
 
 4 Hand-off folder
 =================
 
-``make handoff`` wrote the SDC files of both levels (``write_mode_sdc: PASS
-3 modes`` for each), the flat timing reports and the manifest below, which
-it generates. Paths count from ``build/handoff``. Against the manifest of
-release 1.0, every file has the same size and checksum except the merged
-GDS, whose date records differ, and the six flat timing reports, which
-carry the paths of their build folder and the tool's run times.
+``make eco1-handoff`` wrote the SDC files of both levels (``write_mode_sdc:
+PASS 3 modes`` for each), the flat timing reports and the manifest, which
+it generates. Its head is given below. Against the manifest of release
+1.0.1, the slice's files and the top's abstract LEF have the same size and
+checksum, and the top's GDS, Liberty views, netlist, scan description, SDC
+files, SPEF and the flat timing files differ, being the ECO top's.
 
 .. code-block:: text
 
-   # Crescentmoon-OSD hand-off manifest, generated by make handoff at 2026-12-24 22:40 UTC. Do not edit.
-   # Built from commit 28506b5. Paths are relative to this folder.
+   # Crescentmoon-OSD hand-off manifest, generated by make handoff at 2026-12-25 06:19 UTC. Do not edit.
+   # Built from commit 1cf7792. Paths are relative to this folder.
+   # Release 1.1.
+   # The top carries ECO 1, MAX_CYCLES, with these patches against the released RTL and bench:
+   #   eco/rtl.patch  sha256 9736327aa279ba16329eaf65496870203d8d28e0f98556edaa12560c8d415e1f
+   #   eco/tb.patch  sha256 f7872123f74b1b5289863fdbc49ebd8c6e63c0672cfb2763bd8d142e1155a5d3
    # Scan: 24 chains, 4 in osd_top and 5 in each of 4 copies of osd_slice.
    #
    # file                        bytes     sha256                                                            level      view          commit   target
-     gds/osd_top.gds             90143610  c907183e4648d5a7b6638976b712dd37dc9516c348b86b9cf5e455f4bb9bdcc5  osd_top    gds           28506b5  final-top
-     lef/osd_slice.lef           60575     af4609e1824aab79b84772b1a0eb5c8117eb63a66ef82937668eb1edaa6494a7  osd_slice  abstract      28506b5  views-slice
-     lef/osd_top.lef             37910     7065bdb22ec8dd1c6b0bb41d0f94b6ac637f9ca56870f83379c6457c9129bbd4  osd_top    abstract      28506b5  views-top
-     lib/osd_slice_fast.lib      1065603   585d2c4bb023e62bc8e3de0b3d590cfc82bd833ecd7f0338a403f91da60a8cfb  osd_slice  liberty-fast  28506b5  views-slice
-     lib/osd_slice_slow.lib      1044661   ea32b14db769324dd536396b890a396e0856dee14b39b3b39cb305d76a609d4f  osd_slice  liberty-slow  28506b5  views-slice
-     lib/osd_slice_typical.lib   1031029   b611b5e3b419fba361c2bca4902d206e5c018ca210f71926ad43902a154bd23c  osd_slice  liberty-typ   28506b5  views-slice
-     lib/osd_top_fast.lib        519633    fb290f4e583725a644d88d1a210d68b198ac60f38c9f81bf1b1a67e4f3e5a6ce  osd_top    liberty-fast  28506b5  views-top
-     lib/osd_top_slow.lib        532020    123485efc6c1d6ff36a4412d15d048c4a6e1ea9865a44de2601363e4c5f61145  osd_top    liberty-slow  28506b5  views-top
-     lib/osd_top_typical.lib     488630    8798b6172b33d30b5bbb0724e85167e6d1013804e9c100f6655d2672c19757aa  osd_top    liberty-typ   28506b5  views-top
-     netlist/osd_slice.v         6427855   3b1a112acd4d26e8f93f5fb5d0905aafa27e2047eb9764ad8bdd9b8176c56b95  osd_slice  netlist       28506b5  final-slice
-     netlist/osd_top.v           5583389   ffeb17560c9039560b6fe30f80c1a9619bcb7a41b47c71d12dc1a4a8b265706b  osd_top    netlist       28506b5  final-top
-     scan/osd_slice_scan.json    346709    cd6b87427b8c6a9b17aa3209601c024c7294a17f27f5bcea6d62ff94b75664e3  osd_slice  scan          28506b5  final-slice
-     scan/osd_top_scan.json      203525    522e0bc36e7183b2ba33e1d525822e13464acd96d7892b6d2c3359b20d1d9436  osd_top    scan          28506b5  final-top
-     sdc/osd_slice_bist.sdc      166629    8085d520270f0ca169e85e131db0ddb1d51f1ee649faaf8250721d039ca07ccd  osd_slice  sdc-bist      28506b5  handoff
-     sdc/osd_slice_budget.sdc    163327    0ce9bbff76aa42f5817a49139fb5a32115c75781fda2d4ddee23ca9f01a05f03  osd_slice  sdc-budget    28506b5  handoff
-     sdc/osd_slice_func.sdc      166629    aea4a02b7fd06a033d8680b56485fd8d7f5fddcc1fe5908931822cb00c18fe6c  osd_slice  sdc-func      28506b5  handoff
-     sdc/osd_slice_shift.sdc     167012    8d3ed790c064ddbac925d254da0e4ec16ed3c2c6973be8646cff14d36de15ca6  osd_slice  sdc-shift     28506b5  handoff
-     sdc/osd_top_bist.sdc        80390     32550d52dee6eaebcc66dd1106c25f022c5f7db3fcf83d90fa5524406426557e  osd_top    sdc-bist      28506b5  handoff
-     sdc/osd_top_func.sdc        80390     f3013c5c53c92fde1fbd2145917933bb3ddd64ead48c751e8837d6a6ff4b3993  osd_top    sdc-func      28506b5  handoff
-     sdc/osd_top_shift.sdc       92445     de33d96a9f408671bbf8a52727f2d064ca93dcfc7a5edd050ccf96a2a14f3a4e  osd_top    sdc-shift     28506b5  handoff
-     spef/osd_slice.spef         43273628  960ec1275a3a96ee6627d114b4309f567221c03cdd1c4a1f38a187fe90351675  osd_slice  spef          28506b5  final-slice
-     spef/osd_top.spef           35298813  26956da8ab029c4361cad186367b394eb0ee85a30cd7db11686b178f2a11ae2c  osd_top    spef          28506b5  final-top
-     timing/flat_bist_fast.rpt   19775     b15d9c2bc2c5f8937b756840d1f52ccd8825fe253bc92b8cd41bb3d5df5411b3  both       flat-timing   28506b5  handoff
-     timing/flat_bist_slow.rpt   22063     eda3f322dad14f664f774b70e2fe600da7116c97871961e67d2fa846d2409ae9  both       flat-timing   28506b5  handoff
-     timing/flat_func_fast.rpt   19775     5970c766daad3693e674f334b9dcc76924153557fcff661ce74db00164850f8a  both       flat-timing   28506b5  handoff
-     timing/flat_func_slow.rpt   22063     84427e02a1d80e79e5c59f7784dd484da954ffdaecd0bfe193201eeb1ed188b4  both       flat-timing   28506b5  handoff
-     timing/flat_shift_fast.rpt  18788     61fefed073cf0931da45b4e62a2f0b2f69eb048052b1d3b998652f6471565578  both       flat-timing   28506b5  handoff
-     timing/flat_shift_slow.rpt  18792     ca40c80aa04b553959994112d3c3b36c968ba7d1bbcb9960bfe27f18389847d3  both       flat-timing   28506b5  handoff
-     timing/flat_timing.txt      740       4c380c76705a95ffb375eefb63216adf459079e64fa6dfbe41421b4e5fd80097  both       flat-summary  28506b5  handoff
+     gds/osd_top.gds             90777958  81ccd391d1deea35f291a0241679c1f45b7100c11f593ff970f25ba6282398e3  osd_top    gds           1cf7792  eco1
+     lef/osd_top.lef             37910     7065bdb22ec8dd1c6b0bb41d0f94b6ac637f9ca56870f83379c6457c9129bbd4  osd_top    abstract      1cf7792  eco1
+     netlist/osd_top.v           5607811   8621df7d7ac0d87d331f6e7e7ec2521a88e4a62b0a4e9944f5d0000093a123c0  osd_top    netlist       1cf7792  eco1
+     scan/osd_top_scan.json      205051    026e5ad70b730a0aa3caa2ce69cd60cc1977c826aa73b3aacea020c1b7c8b645  osd_top    scan          1cf7792  eco1
+
+The folder holds 29 files.
 
 5 Release bars
 ==============
 
-The release bars were then applied on the same clone and layouts, with
-``signoff run signoff/<level>.toml --release`` and an output folder of its
-own for each level (``osd_slice.release`` and ``osd_top.release``). Under
-them nothing may be open and the extra benches do not count.
+``signoff run --release`` ran on run A's build for all three
+configurations, each with its own ``--out`` and 3 threads, side by side.
+All three gave SIGNOFF PASS: the slice with 29 checks, the top of release
+1.0.1 with 30 and the ECO configuration with 31, its frozen check, the
+goals on the ECO's size, the levels check on the slice and the record check
+included. The ECO configuration's run took 112 minutes. Its figures equal
+those of ECO run 1 recorded in runs/signoff.csv. Its last lines follow.
 
-Both levels passed, the lock, levels and goals included, with the figures
-of the clean run::
+.. code-block:: text
 
-   SIGNOFF PASS osd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 110 s
+   PASS  equiv        6 of 6 items passed, 843 s
+   PASS  rtl          6 of 6 items passed, 2783 s
+   PASS  slack        54 of 54 items passed, 3368 s
+   PASS  bench        15 of 15 items passed, 4061 s
+   PASS  drc          3 of 3 items passed, 6326 s
+   PASS  mutants      2 of 2 items passed, 6745 s
+   figures: bench_decode_cycles=14263 synth_cells=18982 die_area_um2=74704 core_area_um2=74425 cell_area_um2=3756 wire_length_um=2.6494e+05 power_mw=247.65 period_ns=1.176 setup_slack_ns=0.062747 hold_slack_ns=0.011407 timed_endpoints=30298 exceptions=11 excepted_endpoints=116 max_delays_ns=1.176
+   SIGNOFF PASS osd_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS osd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS osd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Both reports carry ``"release": true`` and the verdict PASS. The slice's run
-took 33 minutes, beside the clean run, and the top's 51, started once the
-slice's release run had passed; the top's levels check read that run's
-report.
-
-6 DRC draws
-===========
-
-The sign-off deck checks a draw of the die's windows, about a fifth of
-them. The sign-off draw ran again in the clean run, and its marker list
-at each level is line for line that of release 1.0, with no judged marker.
-The further draws of seeds 2 and 3 were run on the
-layouts of release 1.0 and were not run again, since the layouts of 1.0.1
-are the same (section 1). Their markers are given in the next table, from
-the record of release 1.0. A marker in the judged rules fails the check.
-The stock markers lie in rules that the kit's own blocks break too, and are
-counted but not judged.
-
-=====  ============  ==========  ==============  =============  =======
-Level  Draw          Windows     Judged markers  Stock markers  Verdict
-=====  ============  ==========  ==============  =============  =======
-slice  sign-off      36 of 140   0               15,707         PASS
-slice  ``--seed 2``  36 of 140   0               17,514         PASS
-slice  ``--seed 3``  36 of 140   0               17,041         PASS
-top    sign-off      154 of 770  0               127,096        PASS
-top    ``--seed 2``  154 of 770  0               128,078        PASS
-top    ``--seed 3``  154 of 770  0               129,236        PASS
-=====  ============  ==========  ==============  =============  =======
-
-The draws may share windows, and the deck's reports do not give the places
-of the windows, so the number of distinct windows checked over the three
-draws was not counted. No draw found a judged marker.
+A first attempt of the three runs, started with run A, stopped on the full
+disk and was removed before these were started.
