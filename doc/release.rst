@@ -216,10 +216,7 @@ estimates or rest on the stated model.
   them were not checked.
 * No mutant of the ECO top's draw fell in the logic of ECO 1, so that
   logic is tested by the bench's own runs, each seen to fail once on a bad
-  input (Crescentmoon-OSD verification, section 12). A write to 0x07 at
-  the edge that takes a last beat, a memory test between a window and the
-  next read, and a read of 0x07 held through reset are stated in the
-  interface but exercised by no bench run.
+  input (Crescentmoon-OSD verification, section 12).
 * Within the bars, 4 mutants of the slice's draw and 8 of the top's
   survive. Both sets are listed in the verification document
   (Crescentmoon-OSD verification, section 10), each with the reason, found

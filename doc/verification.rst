@@ -693,7 +693,8 @@ correction. The test holds ``corr_ready`` low, so the beat waits, and then
 raises it in the cycle before edge *D* and presents the read so that it is
 first sampled at *D* - 1, *D* or *D* + 1. It checks with the monitor's
 edges that the aim was met. The length of such a window is set by how long
-its beat is held.
+its beat is held. Writes of 0 to 0x07 are aimed in the same way, first
+sampled at *D*, or at *D* - 1 so that they are acknowledged at *D*.
 
 The steps of ``+test=max_cycles`` are given in the next table. The figures
 are those of the run of record.
@@ -721,9 +722,22 @@ Writes          A short stream of 837 cycles, then writes   837, then 0 after on
                 of 0xFFFFFFFF, 0, 838 and 0x00010001 to     write
                 0x07, each acknowledged, with ``CONFIG``,
                 ``MAT_ADDR`` and ``ERROR`` unchanged
+Write at *D*    A short stream of 137 cycles, then one of   437, then 1,037
+                437 whose beat is taken at the edge at
+                which a write of 0 to 0x07 is first
+                sampled. Then one of 1,037, and a write
+                aimed in the same way at one of 337.
+Acked at *D*    The same with the write acknowledged at     438, then 1,037
+                *D* (first sampled at *D* - 1), with
+                windows of 137, 438, 1,037 and 338 cycles
 Reset in use    Window 0 of ``smoke.hex``, then the same    0 in the first cycle after
                 window cut by reset 100 to 499 cycles       reset, then 902 after the
                 after its last beat was taken               next window
+Held read       A short stream of 137 cycles, then a read   0 sampled at R3, then 0,
+                of 0x07 presented in cycle F1 and held      both times
+                through reset. The same again with the
+                read presented in cycle F2 or F3 (F2 in
+                the run of record).
 ==============  ==========================================  ==============================
 
 The runs of release 1.0.1 that change are listed in the next table. The
@@ -741,6 +755,10 @@ Run               Change
 ``reset``         A read of 0x07 in the first cycle after the reset during
                   a decode returns 0, with one window completed and not read
                   before the reset.
+``bist``          0x07 is read before the window during which ``bist_en``
+                  rises, and again after the memory test that follows that
+                  window. The second read returns the window's length (906
+                  cycles).
 ================  ===========================================================
 
 12.3 Seen to fail
@@ -789,6 +807,18 @@ Other registers     Fault 12: 0x07 written as           ``after writes to MAX_CY
                     ``CONFIG``. Fault 13: as            0x00010001, expected 0x00100028`` and
                     ``MAT_ADDR``                        ``MAT_ADDR read 0x00000001, expected
                                                         0x00000028``
+Write at *D*        Fault 14: a write clears at its     ``write first sampled at the last beat's
+                    first sample. Fault 16: a write     edge of a shorter window: MAX_CYCLES read
+                    at its first sample drops the       0x00000151, expected 0x0000040d`` and
+                    compare                             ``write first sampled at the last beat's
+                                                        edge of a longer window: MAX_CYCLES read
+                                                        0x00000089, expected 0x000001b5``
+Write acked at *D*  Fault 15: a write clears at its     ``write acknowledged at the last beat's
+                    acknowledge edge. Fault 17: a       edge of a shorter window: MAX_CYCLES read
+                    write at its acknowledge edge       0x00000152, expected 0x0000040d`` and
+                    drops the compare                   ``write acknowledged at the last beat's
+                                                        edge of a longer window: MAX_CYCLES read
+                                                        0x00000089, expected 0x000001b6``
 Read-only           Fault 11, ``+test=regs``            ``after writes to read-only registers:
                                                         MAX_CYCLES read 0xffffffff, expected
                                                         0x00000000``
@@ -800,28 +830,40 @@ Reset               Fault 2: no reset of the            ``first request after a 
 Reset value         Fault 2 from random register        ``reset values: MAX_CYCLES read
                     values (the simulator's             0x7348be8b, expected 0x00000000``
                     ``+verilator+rand+reset+2``)
+Memory test         Fault 18: the register clears as    ``after a window and a memory test:
+                    a test starts, ``+test=bist``       MAX_CYCLES read 0x00000000, expected
+                                                        0x0000038a``
+Held read           Fault 19: reset leaves the          ``read held through reset: MAX_CYCLES read
+                    register as it is while             0x00000089, expected 0x00000000`` for the
+                    ``reg_req`` is high                 read presented in cycle F2. The one
+                                                        presented in cycle F1 passes, because it
+                                                        clears the register at F2.
+After a held read   Fault 20: fault 19, and a read      ``after a read held through reset:
+                    first sampled at R3 returns 0       MAX_CYCLES read 0x00000089, expected
+                    and does not clear                  0x00000000``
+Held read edge      Fault 21: ``reg_ack`` held low in   ``read held through reset acknowledged in
+                    cycle R3                            cycle 54020, expected cycle 54018 (R3)``
 ==================  ==================================  ===========================================
 
 The patched RTL passes the scratch bench with no ``+bad`` and no fault, and
 ``+test=max_cycles`` also passes from random register values. A read of
 0x07 in the first cycle after reset returns 0 on the release RTL as well,
-so the reset checks were seen to fail only with fault 2.
+so the reset checks were seen to fail only with fault 2. Faults 14 to 21
+were run with the final bench, which passes on that RTL copy with no fault
+selected, and from random register values.
 
 12.4 Results
 ------------
 
 The sign-off configuration of the ECO top was run on the patched RTL with
-the checks of the bench, coverage and mutants. Coverage and mutants ran
-with the bench one change before the final patch, which removed a read of
-0x07 after the histogram clear that follows the reset in
-``+test=max_cycles`` and added the write of 0x00010001. The bench runs were
-repeated with the final patch. The results are given in the next table.
+the checks of the bench, coverage and mutants, with the final patch. The
+results are given in the next table.
 
 =====================  ==================================================
 Check                  Result
 =====================  ==================================================
-Bench                  12 of 12 runs pass, 26.1 s together
-                       (``+test=max_cycles`` 2.2 s for 59 us)
+Bench                  12 of 12 runs pass, 27.4 s together
+                       (``+test=max_cycles`` 2.5 s for 64 us)
 Lines                  99.413 % (1,524 of 1,533)
 Branches               99.387 % (648 of 652)
 Mutants, all           26 of 30 caught
@@ -837,7 +879,7 @@ clock of scatter list entry 15, the ``count > 3`` bit, the pivot-table
 state, the read enables of the matrix and LLR RAMs, the ``drain`` constant
 and ``ends_drop``.
 
-Three cases of the interface are not made by any run: a write to 0x07 at
-the edge that takes a last correction beat, a memory test between a window
-and the next read of 0x07, and a read of 0x07 held through reset. The port
-reference would judge each of them, but none is tested.
+A write to 0x07 at the edge that takes a last correction beat, a memory
+test between a window and the next read of 0x07, and a read of 0x07 held
+through reset are made by the steps "Write at *D*", "Acked at *D*" and
+"Held read" of ``+test=max_cycles`` and by the ``bist`` run (section 12.2).

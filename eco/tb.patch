@@ -221,7 +221,26 @@
      wait_ready("after a reset during the decode");
      write_config(group_setting(group));
      job = new_job(group, $sformatf("%s window %0d after a reset during the decode", case_name, group));
-@@ -2038,6 +2105,208 @@
+@@ -1980,7 +2047,9 @@
+     wait_ready("after the memory test from bist_en");
+     run_groups(0, group);
+ 
+-    // bist_en raised during a window waits for its end
++    // bist_en raised during a window waits for its end. MAX_CYCLES is read
++    // before the window and after the test, which must leave it unchanged.
++    expect_max_cycles("before a window and a memory test");
+     job = new_job(group, $sformatf("%s window %0d with bist_en raised", case_name, group));
+     launch(job);
+     while (awaiting_output == 0)
+@@ -1992,6 +2061,7 @@
+     wait_bist_start("memory test requested during a window");
+     wait_bist_done("memory test requested during a window", cycles);
+     check_bist_results("memory test requested during a window", 32'h0, 4'h0);
++    expect_max_cycles("after a window and a memory test");
+     bist_en <= 1'b0;
+     wait_ready("after the memory test requested during a window");
+     run_groups(0, group);
+@@ -2038,6 +2108,302 @@
      wait_idle();
    endtask
  
@@ -243,12 +262,16 @@
 +
 +  // Runs a window of one correction beat and holds that beat for `hold`
 +  // cycles under back-pressure. With `aim` set, the beat is then taken at
-+  // edge D while a read of MAX_CYCLES is first sampled at edge D + offset
-+  // (offset -1, 0 or 1). The task returns once the window has been checked.
++  // edge D while a request to MAX_CYCLES, a read or with `write` a write of
++  // 0, is first sampled at edge D + offset (offset -1, 0 or 1). A write
++  // aimed at -1 is acknowledged at D. The task returns once the window has
++  // been checked.
 +  task automatic held_window(input int job, input int hold, input bit aim, input int offset,
-+                             output logic [31:0] value);
-+    int sample_edge;
-+    int waited;
++                             input bit write, output logic [31:0] value);
++    int    sample_edge;
++    int    waited;
++    string access;
++    access = write ? "MAX_CYCLES write" : "MAX_CYCLES read";
 +    wait_idle();
 +    corr_mode = 7;
 +    corr_ready <= 1'b0;
@@ -275,7 +298,7 @@
 +      begin
 +        wait_cycles(aim && offset > 0 ? 1 : 0);
 +        if (aim)
-+          reg_transfer(1'b0, ADDR_MAX_CYCLES, 32'h0, value, sample_edge);
++          reg_transfer(write, ADDR_MAX_CYCLES, 32'h0, value, sample_edge);
 +      end
 +    join
 +    reg_lock = 1'b0;
@@ -283,11 +306,11 @@
 +    wait_idle();
 +
 +    if (aim) begin
-+      $display("%s: %0d cycles, MAX_CYCLES read first sampled at edge %0d, last beat taken at edge %0d",
-+               job_label[job], job_cycles[job], sample_edge, last_end_edge);
++      $display("%s: %0d cycles, %s first sampled at edge %0d, last beat taken at edge %0d",
++               job_label[job], job_cycles[job], access, sample_edge, last_end_edge);
 +      if (sample_edge - last_end_edge != offset)
-+        fail($sformatf("%s: MAX_CYCLES read first sampled at edge %0d, %0d edges from the last beat at edge %0d, aimed at %0d",
-+                       job_label[job], sample_edge, sample_edge - last_end_edge, last_end_edge, offset));
++        fail($sformatf("%s: %s first sampled at edge %0d, %0d edges from the last beat at edge %0d, aimed at %0d",
++                       job_label[job], access, sample_edge, sample_edge - last_end_edge, last_end_edge, offset));
 +    end
 +  endtask
 +
@@ -303,6 +326,12 @@
 +    int          longest;
 +    int          earlier;
 +    int          length;
++    int          offsets [2];
++    int          leads [2];
++    int          acked_cycle;
++    int          waited;
++    real         fraction;
++    string       aim_text;
 +    logic [31:0] value;
 +    logic [31:0] config_before;
 +    logic [31:0] address_before;
@@ -349,7 +378,7 @@
 +    wait_idle();
 +    earlier = job_cycles[job];
 +    job = short_window_job(1, "short stream held past the window before");
-+    held_window(job, earlier + 50, 1'b0, 0, value);
++    held_window(job, earlier + 50, 1'b0, 0, 1'b0, value);
 +    if (job_cycles[job] <= earlier)
 +      fail($sformatf("held failed window of %0d cycles, not longer than the %0d before", job_cycles[job], earlier));
 +    reg_expect(ADDR_MAX_CYCLES, job_cycles[job], 32'hFFFF_FFFF, "after a held failed window");
@@ -358,11 +387,11 @@
 +    // Read first sampled at the edge that takes the last beat, after a
 +    // longer window: it returns the longer one, and keeps the new one
 +    job = short_window_job(0, "short stream held 2,500 cycles");
-+    held_window(job, 2500, 1'b0, 0, value);
++    held_window(job, 2500, 1'b0, 0, 1'b0, value);
 +    earlier = job_cycles[job];
 +    apply_setup(0);
 +    job = empty_window_job(0, $sformatf("%s window 0 empty, beat taken at the read", case_name));
-+    held_window(job, 200, 1'b1, 0, value);
++    held_window(job, 200, 1'b1, 0, 1'b0, value);
 +    expect_value(value, earlier, "read first sampled at the last beat's edge");
 +    if (job_cycles[job] >= earlier)
 +      fail($sformatf("window of %0d cycles at the read, not shorter than the %0d before", job_cycles[job], earlier));
@@ -370,19 +399,19 @@
 +
 +    // Read first sampled one edge before the last beat
 +    job = short_window_job(0, "short stream held 900 cycles");
-+    held_window(job, 900, 1'b0, 0, value);
++    held_window(job, 900, 1'b0, 0, 1'b0, value);
 +    earlier = job_cycles[job];
 +    job = short_window_job(0, "short stream, beat taken one edge after the read");
-+    held_window(job, 300, 1'b1, -1, value);
++    held_window(job, 300, 1'b1, -1, 1'b0, value);
 +    expect_value(value, earlier, "read first sampled one edge before the last beat");
 +    reg_expect(ADDR_MAX_CYCLES, job_cycles[job], 32'hFFFF_FFFF, "read after one an edge before the last beat");
 +
 +    // Read in the first cycle after the update, after a shorter window
 +    job = short_window_job(0, "short stream held 50 cycles");
-+    held_window(job, 50, 1'b0, 0, value);
++    held_window(job, 50, 1'b0, 0, 1'b0, value);
 +    earlier = job_cycles[job];
 +    job = short_window_job(0, "short stream, beat taken one edge before the read");
-+    held_window(job, 400, 1'b1, 1, value);
++    held_window(job, 400, 1'b1, 1, 1'b0, value);
 +    if (job_cycles[job] <= earlier)
 +      fail($sformatf("window of %0d cycles before the read, not longer than the %0d before", job_cycles[job], earlier));
 +    expect_value(value, job_cycles[job], "read first sampled one edge after the last beat");
@@ -391,7 +420,7 @@
 +
 +    // Writes are acknowledged and change nothing
 +    job = short_window_job(0, "short stream held 700 cycles");
-+    held_window(job, 700, 1'b0, 0, value);
++    held_window(job, 700, 1'b0, 0, 1'b0, value);
 +    length = job_cycles[job];
 +    reg_read(ADDR_CONFIG, config_before);
 +    reg_read(ADDR_MAT_ADDR, address_before);
@@ -405,6 +434,34 @@
 +    reg_expect(ADDR_MAX_CYCLES, length, 32'hFFFF_FFFF, "after writes to MAX_CYCLES");
 +    reg_write(ADDR_MAX_CYCLES, 32'h0000_5A5A);
 +    reg_expect(ADDR_MAX_CYCLES, 32'h0, 32'hFFFF_FFFF, "write after the read");
++    longest_since_read = 0;
++
++    // Writes first sampled at the last beat's edge, and acknowledged at it,
++    // each with a longer and with a shorter window than the value before
++    offsets = '{0, -1};
++    foreach (offsets[i]) begin
++      aim_text = offsets[i] == 0 ? "first sampled at" : "acknowledged at";
++      job = short_window_job(0, "short stream before a write");
++      launch(job);
++      wait_idle();
++      earlier = job_cycles[job];
++      job = short_window_job(0, $sformatf("short stream, beat taken as a write is %s its edge", aim_text));
++      held_window(job, 300, 1'b1, offsets[i], 1'b1, value);
++      if (job_cycles[job] <= earlier)
++        fail($sformatf("window of %0d cycles at the write, not longer than the %0d before", job_cycles[job], earlier));
++      reg_expect(ADDR_MAX_CYCLES, job_cycles[job], 32'hFFFF_FFFF,
++                 $sformatf("write %s the last beat's edge of a longer window", aim_text));
++
++      job = short_window_job(0, "short stream held 900 cycles before a write");
++      held_window(job, 900, 1'b0, 0, 1'b0, value);
++      earlier = job_cycles[job];
++      job = short_window_job(0, $sformatf("short stream, beat taken as a write is %s its edge", aim_text));
++      held_window(job, 200, 1'b1, offsets[i], 1'b1, value);
++      if (job_cycles[job] >= earlier)
++        fail($sformatf("window of %0d cycles at the write, not shorter than the %0d before", job_cycles[job], earlier));
++      reg_expect(ADDR_MAX_CYCLES, earlier, 32'hFFFF_FFFF,
++                 $sformatf("write %s the last beat's edge of a shorter window", aim_text));
++    end
 +    longest_since_read = 0;
 +
 +    // Reset in the middle of a decode, and a read in the first cycle after it
@@ -424,13 +481,69 @@
 +    launch(job);
 +    wait_idle();
 +    expect_max_cycles("after a reset in a window and one window");
++
++    // Reads held through reset, each after a failed window not yet read. The
++    // first is presented in the cycle after F1, so it is sampled once before
++    // the block is in reset, and the second in the cycle after F2 or F3.
++    // Both must be sampled again at R3.
++    leads = '{0, 1 + random_below(STREAM_TEST, 2)};
++    foreach (leads[i]) begin
++      job = short_window_job(0, "short stream before a read held through reset");
++      launch(job);
++      wait_idle();
++      while (reg_lock)
++        next_cycle();
++      reg_lock = 1'b1;
++      fraction = reset_fraction();
++      acked_cycle = -1;
++      value = '0;
++      #(fraction * period_ns);
++      rst_n = 1'b0;
++      abort = 1'b1;
++      for (int cycle = 0; cycle < 4; cycle++) begin
++        @(negedge clk);
++        if (reg_ack === 1'b1 && acked_cycle < 0)
++          acked_cycle = edge_count;
++        next_cycle();
++        if (cycle == leads[i]) begin
++          reg_req   <= 1'b1;
++          reg_we    <= 1'b0;
++          reg_addr  <= ADDR_MAX_CYCLES;
++          reg_wdata <= 32'h0;
++        end
++      end
++      #(fraction * period_ns);
++      rst_n = 1'b1;
++      waited = 0;
++      while (acked_cycle < 0 && waited < 12) begin
++        @(negedge clk);
++        if (reg_ack === 1'b1) begin
++          acked_cycle = edge_count;
++          value = reg_rdata;
++        end
++        waited++;
++      end
++      $display("read of MAX_CYCLES presented in cycle F%0d, rst_n sampled high from edge %0d, acknowledged in cycle %0d",
++               leads[i] + 1, rise_cycle + 1, acked_cycle);
++      if (acked_cycle != rise_cycle + 3)
++        fail($sformatf("read held through reset acknowledged in cycle %0d, expected cycle %0d (R3)",
++                       acked_cycle, rise_cycle + 3));
++      else if (value !== 32'h0)
++        fail($sformatf("read held through reset: MAX_CYCLES read 0x%08h, expected 0x00000000", value));
++      next_cycle();
++      reg_req <= 1'b0;
++      reg_lock = 1'b0;
++      reset_bench_state();
++      reg_expect(ADDR_MAX_CYCLES, 32'h0, 32'hFFFF_FFFF, "after a read held through reset");
++      wait_ready("after a read held through reset");
++    end
 +    $display("%0d MAX_CYCLES reads checked against the port model", max_reads_checked);
 +  endtask
 +
    task automatic test_bist_fault();
      int          macro_number;
      int          cycles;
-@@ -2125,6 +2394,7 @@
+@@ -2125,6 +2491,7 @@
        "reset":      test_reset();
        "bist":       test_bist();
        "bist_fault": test_bist_fault();

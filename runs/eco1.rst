@@ -226,9 +226,9 @@ white, the leaf buffer in yellow and the other gates in cyan. It is drawn by
 The slices were not laid out again, and their abstract, views and GDS are
 those of release 1.0.1. No mutant of the drawn 50 fell in the new logic,
 so its fault tests are the bench's own seen-to-fail runs (Crescentmoon-OSD
-verification, section 12). Three cases that the interface states are not
-exercised by any bench run: a write to 0x07 at the edge that takes a last
-beat, a memory test between a window and the next read, and a read of 0x07
-held through reset. Macro views are typical only, so paths that touch a
+verification, section 12). The bench runs were added to after ECO run 1:
+writes to 0x07 at the edge that takes a last beat, a memory test between a
+window and the next read, and a read of 0x07 held through reset are now
+tested, with the design and the layout unchanged. Macro views are typical only, so paths that touch a
 macro are estimates, as in release 1.0.1. Antenna rules, metal fill and
 device-level LVS are not checked, for the reasons of release 1.0.1.
