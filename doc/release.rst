@@ -27,16 +27,15 @@ The release is identified as in the next table.
 Item                 Value
 ===================  ==========================================================
 Version              1.1
-Commit               1cf7792
+Commit               8952edf
 Earlier releases     1.0.1, commit 28506b5, and 1.0, commit b00bcde
 Slice layout         slice run 12, as in release 1.0.1
 Top layout           top run 16 with ECO 1 (ECO run 1), built by
                      ``make eco1`` from the routed top of release 1.0.1
 Sign-off             SIGNOFF PASS for ``osd_slice``, ``osd_top``
-configurations       (release 1.0.1) and ``osd_top_eco1`` under the
-                     release bars on the clean build of the release
-                     commit, and for the first two in its clean
-                     ``make signoff`` (Release record,
+configurations       (release 1.0.1) and ``osd_top_eco1`` in the clean
+                     ``make signoff`` of the release commit, and under
+                     the release bars on its build (Release record,
                      Crescentmoon-OSD)
 ===================  ==========================================================
 
@@ -113,9 +112,9 @@ The figures are given in the next table, each with the run that gave it.
 Slice run 12 is the slice of release 1.0.1, and the ECO top is top run 16
 with ECO run 1. The ECO figures are from ECO run 1 and its sign-off and
 project checks. The clean build of the release record (Release record,
-Crescentmoon-OSD) rebuilt the ECO top byte for byte from commit 1cf7792,
-and its checks and its run under the release bars gave the same
-figures. Figures that touch a macro pin, and the power and drop,
+Crescentmoon-OSD) rebuilt the ECO top byte for byte from commit 8952edf,
+and its sign-off runs, its checks and its runs under the release bars
+gave the same figures. Figures that touch a macro pin, and the power and drop,
 rest on the typical-only SRAM views and are estimates.
 
 ====================================  ===================  ==========================  ====================================
@@ -172,14 +171,7 @@ figures above stay under it.
 
 The pending list of sign-off is empty. The items below are open outside it.
 
-* The clean ``make signoff`` of the release commit judged the slice and the
-  top of release 1.0.1, ran every project check on both tops and built the
-  hand-off, but its run of the ECO configuration stopped on a full disk.
-  That configuration passed under the release bars on the same build. One
-  ``make signoff`` that judges all three configurations to the end is
-  still to be run.
-
-* The placed cells (166,113) exceed the planning estimate of about 98,000,
+* The placed cells (166,319) exceed the planning estimate of about 98,000,
   because a slice holds 6,589 registers where about 4,000 were planned and
   because ``WINDOW_DEPTH`` stays at 8 to meet the decode limit.
 * The slice's setup margin at SS is 45.7 ps alone and 30.0 ps in the flat
@@ -190,10 +182,10 @@ The pending list of sign-off is empty. The items below are open outside it.
   passes the OR of ``MAX_CYCLES`` under the read select. The path has the
   port's 590 ps input budget.
 * CI runs the bench, coverage and mutants of the released top and of the
-  ECO top side by side. On a fresh clone of commit b2e682f it passed in
-  32 minutes on the 15 cores while an 8-thread sign-off run shared the
-  machine, against 20 minutes for release 1.0.1. No check was dropped to
-  shorten it.
+  ECO top side by side. On a fresh clone of commit 8952edf it passed in
+  36 minutes on the 15 cores while two runs under the release bars, of 3
+  and 8 threads, shared the machine, against 20 minutes for release 1.0.1.
+  No check was dropped to shorten it.
 
 5 Not checked
 =============

@@ -11,7 +11,7 @@ BIST and full scan.
 
 ![Floorplan of the top: four slices with their eight regfile macros, the spine memories and the pin edges](doc/floorplan-top.png)
 
-**Status.** Release 1.1 is commit 1cf7792: release 1.0.1 (28506b5) with
+**Status.** Release 1.1 is commit 8952edf: release 1.0.1 (28506b5) with
 ECO 1, the read-only, clear-on-read register `MAX_CYCLES` at 0x07, which
 holds the largest cycle count of the windows completed since its last read.
 ECO 1 is a functional ECO on the routed top of release 1.0.1: the released
@@ -22,17 +22,14 @@ routed top beside the register logic, with no start cell moved or removed,
 and routes them incrementally (runs/eco1.rst). The ECO top has a sign-off
 configuration of its own, `signoff/osd_top_eco1.toml`, with the top's
 locked limits, a frozen table on the release's routed top and goals on the
-ECO's size. A clean `make signoff` of 1cf7792 from a fresh clone with an empty
-`build/` rebuilt the slice and the top of release 1.0.1 byte for byte and
-the ECO top byte for byte as ECO run 1, gave SIGNOFF PASS for `osd_slice`
-and `osd_top`, passed all eleven project checks and the seven top checks on
-the ECO top, and built the hand-off folder of release 1.1 (29 files); its
-run of the ECO configuration stopped when the machine's disk filled, and a
-second clean run was stopped before it reached that configuration
-(runs/release.rst). On the same build, `signoff run --release` gave
-SIGNOFF PASS for all three configurations, the ECO's with 31 checks. A
-single clean `make signoff` that judges all three configurations to the end
-is still to be run.`signoff/pending` is empty. What remains
+ECO's size. A clean `make signoff` of 8952edf from a fresh clone with an
+empty `build/` and `HOME` rebuilt the slice and the top of release 1.0.1
+byte for byte and the ECO top byte for byte as ECO run 1, gave SIGNOFF PASS
+for `osd_slice`, `osd_top` and `osd_top_eco1`, passed all eleven project
+checks and the seven top checks on the ECO top, and built the hand-off
+folder of release 1.1 (29 files) in 104 minutes at 12 threads. On the same
+build, `signoff run --release` gave SIGNOFF PASS for all three
+configurations (runs/release.rst). `signoff/pending` is empty. What remains
 open outside sign-off is listed in doc/release.rst, section 4.
 
 ## Targets and measured results
@@ -41,7 +38,7 @@ Every figure names the run that gave it. Slice run 12 is the slice of
 releases 1.0.1 and 1.1. The ECO top is top run 16 (release 1.0.1) with ECO
 run 1, made by `make eco1` from the tree of commit 21bf363 and judged by `signoff run
 signoff/osd_top_eco1.toml`; the clean sign-off of the release commit
-1cf7792 built and judged it again (runs/release.rst). The bench, mutant and
+8952edf built and judged it again (runs/release.rst). The bench, mutant and
 coverage figures of the top are those of the ECO's configuration on the
 patched RTL. Macro views are typical only, so figures that touch a macro
 pin are estimates.
@@ -89,7 +86,7 @@ It runs the model tests, lint, the testbench with coverage and mutants on
 both levels and on the ECO top's patched RTL, the early sign-off of the
 constraints of both levels and of the ECO's synthesized netlist, the slice
 through placement with its gate, the equivalence check of the placed slice
-and the floorplan check, in three lanes side by side (32 minutes on the 15
+and the floorplan check, in three lanes side by side (36 minutes on the 15
 cores in the run that doc/release.rst, section 4, gives).
 
 Other targets: `make synth-slice synth-top`, `make place-slice place-top`,
