@@ -59,7 +59,7 @@
       "+test=bist_fault +fault=1400",
       "+test=bist_fault +fault=755",
       "+test=bist_fault +fault=2299 +mask_fault=2937",
-      "+test=heavy"
+      "+test=max_cycles +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

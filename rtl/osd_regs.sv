@@ -62,6 +62,7 @@ module osd_regs (
   localparam logic [7:0]  ADDR_MAT_ADDR   = 8'h04;
   localparam logic [7:0]  ADDR_MAT_LOW    = 8'h05;
   localparam logic [7:0]  ADDR_MAT_HIGH   = 8'h06;
+  localparam logic [7:0]  ADDR_MAX_CYCLES = 8'h07;
   localparam logic [7:0]  ADDR_DECODES    = 8'h08;
   localparam logic [7:0]  ADDR_CYCLES     = 8'h09;
   localparam logic [7:0]  ADDR_RESULT     = 8'h0A;
@@ -98,6 +99,8 @@ module osd_regs (
   logic [31:0] low_half_q;
   logic [31:0] decodes_q;
   logic [31:0] cycles_q;
+  logic [31:0] cycles_next;
+  logic [31:0] max_cycles_q;
   logic        busy_q;
   logic [19:0] result_q;
   logic [23:0] score_q;
@@ -180,6 +183,7 @@ module osd_regs (
       ADDR_STATUS:     read_value = status_value;
       ADDR_ERROR:      read_value = {25'd0, error_q};
       ADDR_MAT_ADDR:   read_value = {22'd0, mat_index_q};
+      ADDR_MAX_CYCLES: read_value = max_cycles_q;
       ADDR_DECODES:    read_value = decodes_q;
       ADDR_CYCLES:     read_value = cycles_q;
       ADDR_RESULT:     read_value = {12'd0, result_q};
@@ -283,6 +287,18 @@ module osd_regs (
   // Window counters and results
   // --------------------------------------------------------------------------
 
+  // The counter's next value. It loads CYCLES and is the value that a window
+  // offers to MAX_CYCLES at the edge that takes its last correction beat.
+  always_comb begin
+    if (window_start) begin
+      cycles_next = '0;
+    end else if (busy_q) begin
+      cycles_next = cycles_q + 32'd1;
+    end else begin
+      cycles_next = cycles_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q    <= 1'b0;
@@ -291,11 +307,9 @@ module osd_regs (
       result_q  <= '0;
       score_q   <= '0;
     end else begin
+      cycles_q <= cycles_next;
       if (window_start) begin
-        busy_q   <= 1'b1;
-        cycles_q <= '0;
-      end else if (busy_q) begin
-        cycles_q <= cycles_q + 32'd1;
+        busy_q <= 1'b1;
       end
       if (window_done) begin
         busy_q    <= 1'b0;
@@ -303,6 +317,41 @@ module osd_regs (
         result_q  <= {result_empty, result_failed, result_winner, result_held, result_rank};
         score_q   <= {result_length, result_score};
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Peak window cycles
+  // --------------------------------------------------------------------------
+
+  // MAX_CYCLES clears at the edge at which a read of it is first sampled, and
+  // the read returns the value before that edge. A window whose last
+  // correction beat is taken at that same edge is compared after the clear,
+  // so it is kept for the next read. A write to 0x07 has no effect.
+  //
+  // The compare is made on the counter's present value, so that it does not
+  // wait for the incrementer. While busy the next value is one more than the
+  // present one, unless the count wraps to 0, and a window start loads 0.
+  logic read_max_cycles;
+  logic count_wraps;
+  logic beats_held;
+  logic beats_zero;
+  logic take_max;
+
+  assign read_max_cycles = first_sample && !reg_we && (reg_addr == ADDR_MAX_CYCLES);
+  assign count_wraps     = busy_q && (&cycles_q);
+  assign beats_held      = busy_q ? (cycles_q >= max_cycles_q) : (cycles_q > max_cycles_q);
+  assign beats_zero      = busy_q || (cycles_q != '0);
+  assign take_max        = window_done && !window_start && !count_wraps
+                        && (read_max_cycles ? beats_zero : beats_held);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      max_cycles_q <= '0;
+    end else if (take_max) begin
+      max_cycles_q <= cycles_next;
+    end else if (read_max_cycles) begin
+      max_cycles_q <= '0;
     end
   end
 
