@@ -20,27 +20,13 @@ TOP_NETLIST   := $(BUILD)/osd_top/synth/osd_top.v
 SLICE_PLACED  := $(BUILD)/osd_slice/place/osd_slice.def
 TOP_PLACED    := $(BUILD)/osd_top/place/osd_top.def
 
-# ECO 1 builds in a folder of its own, from patched copies of the RTL and
-# bench, on a copy of the routed top of release 1.0.1
-ECO1         := $(BUILD)/osd_top_eco1
-ECO1_SRC     := $(ECO1)/src
-ECO1_PATCHES := $(PROJECT)/eco/rtl.patch $(PROJECT)/eco/tb.patch
-ECO1_SOURCES := $(patsubst $(PROJECT)/%,$(ECO1_SRC)/%,$(TOP_SOURCES))
-ECO1_NETLIST := $(ECO1)/synth/osd_top.v
-ECO1_PATCH   := $(ECO1)/patch/max_cycles_patch.v
-ECO1_START   := $(ECO1)/start/osd_top
-ECO1_LAYOUT  := $(ECO1)/layout
-ECO1_FINAL   := $(ECO1)/final/osd_top
-TOP_RELEASE_FINAL := $(BUILD)/osd_top/final/osd_top
-
 # Equivalence runs on the placed slice, or on the synthesized one with EQ_STAGE=synth
 EQ_STAGE ?= place
 
 .PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice views-top equiv-slice early-slice early-top \
-        window-depths lint test test-model bench bench-ci-slice bench-ci-top floorplan-check ci \
-        checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-clocks-slice \
-        check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing check-bump-sources \
-        bump-sources pictures scan-descriptions signoff clean top-checks
+        window-depths lint test test-model bench bench-ci-slice bench-ci-top design-ci-slice design-ci-top floorplan-check ci \
+        checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-bump-sources \
+        bump-sources pictures scan-descriptions signoff clean
 .DELETE_ON_ERROR:
 
 all: synth-slice synth-top
@@ -122,17 +108,14 @@ $(SLICE_VIEWS)/osd_slice.lef: $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),$(SLICE
 
 $(TOP_PLACED): $(SLICE_VIEWS)/osd_slice.lef
 
-# Hand-off views of the routed top for chip integration. The top's final
-# folder, views and layout work folder are variables: release 1.0.1 by
-# default, and the ECO top under ECO 1's targets.
-TOP_WORK  ?=
-TOP_FINAL ?= $(BUILD)/osd_top/final/osd_top
-TOP_VIEWS ?= $(BUILD)/osd_top/views
+# Hand-off views of the routed top for chip integration
+TOP_FINAL := $(BUILD)/osd_top/final/osd_top
+TOP_VIEWS := $(BUILD)/osd_top/views
 
 views-top: $(TOP_VIEWS)/osd_top.lef
 
 $(TOP_VIEWS)/osd_top.lef: $(TOP_FINAL).def
-	$(call write_views,osd_top,6_final,$(TOP_VIEWS),$(TOP_WORK))
+	$(call write_views,osd_top,6_final,$(TOP_VIEWS))
 $(BUILD)/osd_top/final/osd_top.def: $(BUILD)/osd_slice/final/osd_slice.def
 
 # ------------------------------------------------------------------------------
@@ -173,12 +156,13 @@ equiv-slice: $(BUILD)/osd_slice/$(EQ_STAGE)/osd_slice.v
 # Early sign-off of the constraints
 # ------------------------------------------------------------------------------
 
-# The slice is judged on its placed DEF, the top on its netlist
+# The slice is judged on its placed DEF, the top on its netlist, both at the
+# 1 GHz grade that the layout is built for
 early-slice: $(SLICE_PLACED)
-	signoff run signoff/osd_slice.toml --early $< --out $(BUILD)/signoff/osd_slice.early -j $(THREADS)
+	signoff run signoff/osd_slice_1ghz.toml --early $< --out $(BUILD)/signoff/osd_slice_1ghz.early -j $(THREADS)
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/osd_top.toml --early $< --out $(BUILD)/signoff/osd_top.early -j $(THREADS)
+	signoff run signoff/osd_top_1ghz.toml --early $< --out $(BUILD)/signoff/osd_top_1ghz.early -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -204,26 +188,21 @@ bench:
 
 # Scan, reset, memory test, clock tree, memory path and flat timing targets
 # that the sign-off command does not measure, on the final layouts. ASAP7 has
-# one set of extraction rules, so each level's SPEF serves both corners.
+# one set of extraction rules, so each level's SPEF serves both corners. The
+# timing checks run at both grades, the others once.
+GRADES := 850mhz 1ghz
+
 SLICE_FINAL := $(BUILD)/osd_slice/final/osd_slice
 SLICE_BLOCK := --block-lef $(SLICE_VIEWS)/osd_slice.lef \
                --block-lib slow=$(SLICE_VIEWS)/osd_slice_slow.lib --block-lib fast=$(SLICE_VIEWS)/osd_slice_fast.lib
 
+GRADE_CHECKS := check-clocks-slice check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing
 CHECKS := check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist \
-          check-clocks-slice check-clocks-top check-macro-paths-slice check-macro-paths-top check-flat-timing \
+          $(foreach check,$(GRADE_CHECKS),$(addprefix $(check)-,$(GRADES))) \
           check-bump-sources check-floorplan-slice
-TOP_CHECKS := check-scan-shift-top check-reset-x check-bist-netlist check-clocks-top check-macro-paths-top \
-              check-flat-timing check-bump-sources
-
-# The reset simulation runs on the RTL that the top was built from
-RESET_X_RTL ?=
-RESET_X_WORK ?= $(BUILD)/reset_x
 
 checks:
 	scripts/ci_steps.sh $(CHECKS)
-
-top-checks:
-	scripts/ci_steps.sh $(TOP_CHECKS)
 
 check-floorplan-slice:
 	python3 scripts/check_floorplan.py --stage final
@@ -236,27 +215,28 @@ check-scan-shift-top:
 	    --slice-netlist $(SLICE_FINAL).v --slice-scan $(SLICE_FINAL)_scan.json
 
 check-reset-x:
-	python3 scripts/sim_reset_x.py --work $(RESET_X_WORK) $(if $(RESET_X_RTL),--rtl $(RESET_X_RTL))
+	python3 scripts/sim_reset_x.py --work $(BUILD)/reset_x
 
 check-bist-netlist:
 	python3 scripts/sim_bist_netlist.py $(TOP_FINAL).v --slice-netlist $(SLICE_FINAL).v --threads $(THREADS)
 
-check-clocks-slice:
-	python3 scripts/check_clocks.py osd_slice --def $(SLICE_FINAL).def \
+check-clocks-slice-%:
+	python3 scripts/check_clocks.py osd_slice --grade $* --def $(SLICE_FINAL).def \
 	    --spef slow=$(SLICE_FINAL).spef --spef fast=$(SLICE_FINAL).spef --threads $(THREADS)
 
-check-clocks-top:
-	python3 scripts/check_clocks.py osd_top --def $(TOP_FINAL).def $(SLICE_BLOCK) \
+check-clocks-top-%:
+	python3 scripts/check_clocks.py osd_top --grade $* --def $(TOP_FINAL).def $(SLICE_BLOCK) \
 	    --spef slow=$(TOP_FINAL).spef --spef fast=$(TOP_FINAL).spef --threads $(THREADS)
 
-check-macro-paths-slice:
-	python3 scripts/check_macro_paths.py osd_slice --def $(SLICE_FINAL).def --spef $(SLICE_FINAL).spef
+check-macro-paths-slice-%:
+	python3 scripts/check_macro_paths.py osd_slice --grade $* --def $(SLICE_FINAL).def --spef $(SLICE_FINAL).spef
 
-check-macro-paths-top:
-	python3 scripts/check_macro_paths.py osd_top --def $(TOP_FINAL).def $(SLICE_BLOCK) --spef $(TOP_FINAL).spef
+check-macro-paths-top-%:
+	python3 scripts/check_macro_paths.py osd_top --grade $* --def $(TOP_FINAL).def $(SLICE_BLOCK) \
+	    --spef $(TOP_FINAL).spef
 
-check-flat-timing:
-	python3 scripts/check_flat_timing.py $(TOP_FINAL).v $(SLICE_FINAL).v \
+check-flat-timing-%:
+	python3 scripts/check_flat_timing.py $(TOP_FINAL).v $(SLICE_FINAL).v --grade $* \
 	    --top-spef slow=$(TOP_FINAL).spef --top-spef fast=$(TOP_FINAL).spef \
 	    --slice-spef slow=$(SLICE_FINAL).spef --slice-spef fast=$(SLICE_FINAL).spef --threads $(THREADS)
 
@@ -269,19 +249,16 @@ check-bump-sources:
 	python3 scripts/bump_sources.py $(TOP_FINAL).def signoff/osd_top.bumps.toml --check
 
 # Scan descriptions of both routed levels for runs/, as the stitching step
-# wrote them, and of the ECO top, as ECO 1 traced it
-scan-descriptions: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def $(ECO1_FINAL).def
+# wrote them
+scan-descriptions: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def
 	mkdir -p runs/scan
-	cp $(SLICE_FINAL)_scan.json $(TOP_RELEASE_FINAL)_scan.json runs/scan/
-	cp $(ECO1_FINAL)_scan.json runs/scan/osd_top_eco1_scan.json
+	cp $(SLICE_FINAL)_scan.json $(TOP_FINAL)_scan.json runs/scan/
 
 # Pictures drawn by KLayout: both routed levels from their GDS, both placed
-# levels from their DEF and the ECO 1 region of the routed ECO top for runs/,
-# and the top's floorplan for the README
+# levels from their DEF for runs/, and the top's floorplan for the README
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-pictures: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def $(SLICE_VIEWS)/osd_slice.lef \
-          $(ECO1_FINAL).def
+pictures: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.def $(SLICE_VIEWS)/osd_slice.lef
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py route $(SLICE_FINAL).gds runs/osd_slice-route.png
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py route $(TOP_FINAL).gds runs/osd_top-route.png
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py place $(SLICE_PLACED) runs/osd_slice-place.png
@@ -289,8 +266,6 @@ pictures: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.
 	    --lef $(SLICE_VIEWS)/osd_slice.lef --block-def osd_slice=$(SLICE_PLACED)
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py floorplan $(TOP_PLACED) doc/floorplan-top.png \
 	    --slice-def $(SLICE_PLACED) --lef $(SLICE_VIEWS)/osd_slice.lef
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py eco $(ECO1_FINAL).gds $(ECO1_START).def $(ECO1_FINAL).def \
-	    runs/osd_top_eco1-region.png
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -302,7 +277,7 @@ pictures: $(BUILD)/osd_slice/final/osd_slice.def $(BUILD)/osd_top/final/osd_top.
 # but every mode and corner must leave a complete report.
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF).work
-HANDOFF_RELEASE ?=
+RELEASE      ?=
 
 .PHONY: handoff
 
@@ -317,132 +292,70 @@ handoff: $(BUILD)/osd_slice/final/osd_slice.def $(TOP_FINAL).def \
 	cp $(SLICE_FINAL).v $(TOP_FINAL).v $(HANDOFF)/netlist/
 	cp $(SLICE_FINAL).spef $(TOP_FINAL).spef $(HANDOFF)/spef/
 	cp $(SLICE_FINAL)_scan.json $(TOP_FINAL)_scan.json $(HANDOFF)/scan/
-	python3 scripts/write_mode_sdc.py osd_slice --def $(SLICE_FINAL).def --spef $(SLICE_FINAL).spef --budget \
-	    --out $(HANDOFF)/sdc --work $(HANDOFF_WORK)/sdc --threads $(THREADS)
-	python3 scripts/write_mode_sdc.py osd_top --def $(TOP_FINAL).def --spef $(TOP_FINAL).spef $(SLICE_BLOCK) \
-	    --out $(HANDOFF)/sdc --work $(HANDOFF_WORK)/sdc --threads $(THREADS)
-	-python3 scripts/check_flat_timing.py $(TOP_FINAL).v $(SLICE_FINAL).v \
-	    --top-spef slow=$(TOP_FINAL).spef --top-spef fast=$(TOP_FINAL).spef \
-	    --slice-spef slow=$(SLICE_FINAL).spef --slice-spef fast=$(SLICE_FINAL).spef \
-	    --work $(HANDOFF_WORK)/flat_timing --threads $(THREADS) > $(HANDOFF)/timing/flat_timing.txt
-	tail -1 $(HANDOFF)/timing/flat_timing.txt
-	for log in $(HANDOFF_WORK)/flat_timing/*_*.log; do \
-	    if grep -q '^CHECK DONE' $$log; then cp $$log $(HANDOFF)/timing/flat_$$(basename $$log .log).rpt; fi; \
+	for grade in $(GRADES); do \
+	    python3 scripts/write_mode_sdc.py osd_slice --grade $$grade --def $(SLICE_FINAL).def --spef $(SLICE_FINAL).spef \
+	        --budget --out $(HANDOFF)/sdc --work $(HANDOFF_WORK)/sdc/$$grade --threads $(THREADS) || exit 1; \
+	    python3 scripts/write_mode_sdc.py osd_top --grade $$grade --def $(TOP_FINAL).def --spef $(TOP_FINAL).spef \
+	        $(SLICE_BLOCK) --out $(HANDOFF)/sdc --work $(HANDOFF_WORK)/sdc/$$grade --threads $(THREADS) || exit 1; \
 	done
-	python3 scripts/handoff_manifest.py $(HANDOFF) --top-gds $(TOP_FINAL).gds $(HANDOFF_RELEASE)
-
-# ------------------------------------------------------------------------------
-# ECO 1: MAX_CYCLES on the routed top of release 1.0.1
-# ------------------------------------------------------------------------------
-
-# The released RTL and bench stay as they are. The ECO's patches are applied
-# to copies in its own build folder, which its synthesis, sign-off
-# configuration and bench read.
-.PHONY: eco1-sources synth-eco1 eco1
-
-eco1-sources: $(ECO1_SRC)/applied
-synth-eco1: $(ECO1_NETLIST)
-
-$(ECO1_SRC)/applied: $(TOP_SOURCES) $(PROJECT)/tb/osd_tb.sv $(ECO1_PATCHES)
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r $(PROJECT)/rtl $(PROJECT)/tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO1_NETLIST): $(ECO1_SRC)/applied $(TOP_SDC) $(TOOLS)/synth.tcl
-	$(call synthesize,osd_top,$(ECO1_SOURCES),$(TOP_SDC),$(@D),osd_slice)
-
-# The patch is repaired for setup on placement parasitics before it is
-# routed, with this margin for its routed wires
-ECO1_SETUP_MARGIN ?= 50
-export ECO1_SETUP_MARGIN
-
-# The changed logic is synthesized on its own, and its cells are brought into
-# a copy of the routed top of release 1.0.1 with every start cell in place.
-$(ECO1_PATCH): $(PROJECT)/eco/max_cycles_patch.sv $(PROJECT)/flow/osd_top/max_cycles_patch.sdc $(TOOLS)/synth.tcl
-	$(call synthesize,max_cycles_patch,$<,$(PROJECT)/flow/osd_top/max_cycles_patch.sdc,$(@D))
-
-$(ECO1_START).odb: $(TOP_RELEASE_FINAL).def
-	mkdir -p $(@D)
-	cp $(call layout_results,osd_top)/6_final.odb $@
-	cp $(call layout_results,osd_top)/6_final.sdc $(ECO1_START).sdc
-	cp $(call layout_results,osd_top)/6_final.spef $(ECO1_START).spef
-	cp $(TOP_RELEASE_FINAL).def $(ECO1_START).def
-
-$(ECO1)/edit/eco1.rpt: $(ECO1_START).odb $(ECO1_PATCH) $(PROJECT)/flow/eco1.tcl
-	$(call functional_eco,$(ECO1_START),$(ECO1_PATCH),$(ECO1_LAYOUT),$(@D))
-
-$(ECO1)/eco/eco.rpt: $(ECO1)/edit/eco1.rpt $(PROJECT)/flow/eco.tcl
-	$(call eco,osd_top,$(@D),$(ECO1_LAYOUT))
-
-$(ECO1_FINAL).def: $(ECO1)/eco/eco.rpt
-	$(call finish_layout,osd_top,$(ECO1_LAYOUT))
-	$(call export_layout,$(call layout_results,osd_top,$(ECO1_LAYOUT))/6_final.odb,$(@D),osd_top)
-	cp $(call layout_results,osd_top,$(ECO1_LAYOUT))/6_final.gds $(ECO1_FINAL).gds
-	cp $(call layout_results,osd_top,$(ECO1_LAYOUT))/6_final.spef $(ECO1_FINAL).spef
-	cp $(call layout_results,osd_top,$(ECO1_LAYOUT))/6_final.sdc $(ECO1_FINAL).sdc
-	cp $(ECO1)/edit/osd_top_scan.json $(ECO1_FINAL)_scan.json
-
-eco1: $(ECO1_FINAL).def $(ECO1_NETLIST)
-
-# The top's views, checks and hand-off on the ECO top
-ECO1_VARS := TOP_WORK=$(ECO1_LAYOUT) TOP_FINAL=$(ECO1_FINAL) TOP_VIEWS=$(ECO1)/views \
-             RESET_X_RTL="$(ECO1_SOURCES)" RESET_X_WORK=$(ECO1)/reset_x \
-             HANDOFF_RELEASE="--release 1.1 --eco 'ECO 1, MAX_CYCLES' --patch $(ECO1_PATCHES) --top-target eco1"
-
-.PHONY: eco1-views eco1-checks eco1-handoff bench-ci-eco1 early-eco1
-
-eco1-views: eco1
-	$(MAKE) --no-print-directory views-top $(ECO1_VARS)
-
-eco1-checks: eco1-views
-	$(MAKE) --no-print-directory top-checks $(ECO1_VARS)
-
-eco1-handoff: eco1-views
-	$(MAKE) --no-print-directory handoff $(ECO1_VARS)
-
-early-eco1: $(ECO1_NETLIST)
-	signoff run signoff/osd_top_eco1.toml --early $< --out $(BUILD)/signoff/osd_top_eco1.early -j $(THREADS)
-
-bench-ci-eco1: $(ECO1_SRC)/applied
-	signoff run signoff/osd_top_eco1.toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/osd_top_eco1.ci -j $(THREADS)
+	for grade in $(GRADES); do \
+	    python3 scripts/check_flat_timing.py $(TOP_FINAL).v $(SLICE_FINAL).v --grade $$grade \
+	        --top-spef slow=$(TOP_FINAL).spef --top-spef fast=$(TOP_FINAL).spef \
+	        --slice-spef slow=$(SLICE_FINAL).spef --slice-spef fast=$(SLICE_FINAL).spef \
+	        --work $(HANDOFF_WORK)/flat_timing/$$grade --threads $(THREADS) > $(HANDOFF)/timing/flat_timing_$$grade.txt; \
+	    tail -1 $(HANDOFF)/timing/flat_timing_$$grade.txt; \
+	    for log in $(HANDOFF_WORK)/flat_timing/$$grade/*_*.log; do \
+	        if grep -q '^CHECK DONE' $$log; then \
+	            cp $$log $(HANDOFF)/timing/flat_$${grade}_$$(basename $$log .log).rpt; \
+	        fi; \
+	    done; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) --top-gds $(TOP_FINAL).gds $(if $(RELEASE),--release $(RELEASE))
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off groups lock, design and bench take the place of make bench here
+# The bench, coverage and mutants run under the 850 MHz configurations only,
+# because both grades share one RTL and a zero-delay simulation does not see
+# the period. The 1 GHz configurations take the lock and design groups here
+# and their early runs.
 bench-ci-slice:
 	signoff run signoff/osd_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
 
 bench-ci-top:
 	signoff run signoff/osd_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
 
+design-ci-slice:
+	signoff run signoff/osd_slice_1ghz.toml --only lock,design --out $(BUILD)/signoff/osd_slice_1ghz.ci -j $(THREADS)
+
+design-ci-top:
+	signoff run signoff/osd_top_1ghz.toml --only lock,design --out $(BUILD)/signoff/osd_top_1ghz.ci -j $(THREADS)
+
 floorplan-check: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py
 
-# Three lanes side by side on the 15 cores: the bench, coverage and mutants
-# of the released top in one, of the ECO top in another, everything else in
-# the third
+# Two lanes side by side on the 15 cores: the bench, coverage and mutants of
+# the top in one, everything else in the other
 ci:
-	scripts/ci_steps.sh --lane 5 bench-ci-top --lane 5 bench-ci-eco1 \
-	    --lane 5 test-model lint bench-ci-slice early-top early-eco1 early-slice equiv-slice floorplan-check
+	scripts/ci_steps.sh --lane 7 bench-ci-top \
+	    --lane 7 test-model lint bench-ci-slice design-ci-slice design-ci-top early-top early-slice \
+	    equiv-slice floorplan-check
 
-# Both levels of release 1.0.1 and the ECO top to GDS, the three sign-off
-# runs, the project checks on both tops and the hand-off of release 1.1.
-# Every level and every own check runs even after a failure, and the target
-# fails at the end if any of them did.
-signoff: final-slice views-slice final-top views-top eco1 eco1-views
+# Both levels to GDS, the four sign-off runs (two grades of each level on the
+# one layout), the project checks and the hand-off. Every level and every own
+# check runs even after a failure, and the target fails at the end if any of
+# them did.
+SIGNOFF_CONFIGS := osd_slice osd_top osd_slice_1ghz osd_top_1ghz
+
+signoff: final-slice views-slice final-top views-top
 	status=0; \
-	signoff run signoff/osd_slice.toml --out $(BUILD)/signoff/osd_slice -j $(THREADS) || status=1; \
-	signoff run signoff/osd_top.toml --out $(BUILD)/signoff/osd_top -j $(THREADS) || status=1; \
-	signoff run signoff/osd_top_eco1.toml --out $(BUILD)/signoff/osd_top_eco1 -j $(THREADS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(THREADS) || status=1; \
+	done; \
 	scripts/ci_steps.sh $(CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-handoff || status=1; \
+	$(MAKE) --no-print-directory handoff RELEASE=$(RELEASE) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/osd_slice $(BUILD)/osd_top $(BUILD)/osd_top_eco1 $(BUILD)/signoff
+	rm -rf $(BUILD)/osd_slice $(BUILD)/osd_top $(BUILD)/signoff

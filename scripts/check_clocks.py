@@ -7,7 +7,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from check_support import BLOCKS, BUILD, CORNERS, MACROS, MODES, CheckError, cell_libraries, existing, fields, \
+from check_support import BLOCKS, BUILD, CORNERS, GRADES, MACROS, MODES, CheckError, cell_libraries, existing, fields, \
     folder_spef, kit_lefs, layer_rc, level_sdc, parse_pairs, run_check, run_sessions, unannotated, verdict
 
 NAME = "check_clocks"
@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--block-lib", action="append", help="CORNER=PATH: slice timing view, for the top")
     parser.add_argument("--extra-sdc", action="append", default=[], help="constraints read after the level's")
     parser.add_argument("--no-tree", action="store_true", help="the database has no clock tree yet")
+    parser.add_argument("--grade", choices=GRADES, required=True, help="speed grade of the constraints")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--threads", type=int, default=4)
@@ -55,7 +56,8 @@ def main():
         sdc = [level_sdc(arguments.level)] + [existing(path) for path in arguments.extra_sdc]
         base = {"CHECK_SDC": sdc, "CHECK_BLOCKS": list(BLOCKS),
                 "CHECK_MACROS": list(MACROS),
-                "CHECK_LAYER_RC": layer_rc(), "CHECK_TREE": 0 if arguments.no_tree else 1}
+                "CHECK_LAYER_RC": layer_rc(), "CHECK_TREE": 0 if arguments.no_tree else 1,
+                "GRADE": arguments.grade}
         if arguments.odb:
             base.update(CHECK_SOURCE="odb", CHECK_ODB=existing(arguments.odb))
         else:
@@ -73,7 +75,7 @@ def main():
                 settings = dict(base, MODE=mode, CHECK_LIBS=libraries,
                                 CHECK_SPEFS=["-", spefs[corner]] if spefs else ["-"])
                 sessions.append((f"{mode}_{corner}", settings))
-        work = Path(arguments.work or BUILD / "clocks" / arguments.level)
+        work = Path(arguments.work or BUILD / "clocks" / arguments.grade / arguments.level)
         found = run_sessions("check_clocks.tcl", sessions, work, arguments.threads)
 
         # ----------------------------------------------------------------------
@@ -132,7 +134,7 @@ def main():
         for miss in misses:
             print(miss)
         note = " (parasitics estimated from placement)" if estimated else ""
-        text = (f"{arguments.level}: insertion {worst_insertion:.1f} ps, skew {worst_skew:.1f} ps, "
+        text = (f"{arguments.level} at {arguments.grade}: insertion {worst_insertion:.1f} ps, skew {worst_skew:.1f} ps, "
                 f"hold buffers {100 * hold_share:.1f}%, SLVT {100 * slvt_share:.1f}%, "
                 f"{len(found)} mode and corner sessions{note}")
         return verdict(NAME, not misses, text)

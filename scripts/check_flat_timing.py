@@ -7,7 +7,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from check_support import BUILD, CORNERS, MACROS, MODES, SLICES, CheckError, cell_libraries, existing, \
+from check_support import BUILD, CORNERS, GRADES, MACROS, MODES, SLICES, CheckError, cell_libraries, existing, \
     fields, folder_spef, kit_lefs, layer_rc, level_sdc, parse_pairs, run_check, run_sessions, unannotated, verdict
 
 NAME = "check_flat_timing"
@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--slice-spef", action="append", help="CORNER=PATH")
     parser.add_argument("--top-parasitics", help="folder with CORNER.spef of the top")
     parser.add_argument("--slice-parasitics", help="folder with CORNER.spef of the slice")
+    parser.add_argument("--grade", choices=GRADES, required=True, help="speed grade of the constraints")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--threads", type=int, default=4)
@@ -48,7 +49,7 @@ def main():
         base = {"CHECK_SOURCE": "netlist", "CHECK_TOP": "osd_top", "CHECK_LEFS": kit_lefs(),
                 "CHECK_NETLISTS": [existing(arguments.top_netlist), existing(arguments.slice_netlist)],
                 "CHECK_SDC": [level_sdc("osd_top")], "CHECK_MACROS": list(MACROS), "CHECK_BLOCKS": "none",
-                "CHECK_TYPICAL_ONLY": [f"*/{macro}" for macro in MACROS], "CHECK_LAYER_RC": layer_rc()}
+                "CHECK_TYPICAL_ONLY": [f"*/{macro}" for macro in MACROS], "CHECK_LAYER_RC": layer_rc(), "GRADE": arguments.grade}
         sessions = []
         for mode in modes:
             for corner in corners:
@@ -57,7 +58,7 @@ def main():
                     spefs += [instance, slice_spefs[corner]]
                 sessions.append((f"{mode}_{corner}", dict(base, MODE=mode, CHECK_LIBS=cell_libraries(corner),
                                                           CHECK_SPEFS=spefs)))
-        work = Path(arguments.work or BUILD / "flat_timing")
+        work = Path(arguments.work or BUILD / "flat_timing" / arguments.grade)
         found = run_sessions("check_flat_timing.tcl", sessions, work, arguments.threads)
 
         misses = []
@@ -102,7 +103,7 @@ def main():
         for miss in misses:
             print(miss)
         spefs = sorted({path.name for path in list(top_spefs.values()) + list(slice_spefs.values())})
-        text = (f"setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps, insertion {worst_insertion:.1f} ps, "
+        text = (f"at {arguments.grade}: setup {worst['setup']:.1f} ps, hold {worst['hold']:.1f} ps, insertion {worst_insertion:.1f} ps, "
                 f"skew {worst_skew:.1f} ps over {len(found)} mode and corner sessions "
                 f"(parasitics {', '.join(spefs)})")
         return verdict(NAME, not misses, text)

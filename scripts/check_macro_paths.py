@@ -7,7 +7,7 @@ import argparse
 import sys
 from pathlib import Path
 
-from check_support import BLOCKS, BUILD, MACROS, CheckError, cell_libraries, existing, fields, kit_lefs, \
+from check_support import BLOCKS, BUILD, GRADES, MACROS, CheckError, cell_libraries, existing, fields, kit_lefs, \
     layer_rc, level_sdc, parse_pairs, run_check, run_sessions, unannotated, verdict
 
 NAME = "check_macro_paths"
@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--no-tree", action="store_true", help="the database has no clock tree yet")
     parser.add_argument("--select", action="append", help="register name pattern of the test select")
     parser.add_argument("--extra-sdc", action="append", default=[], help="constraints read after the level's")
+    parser.add_argument("--grade", choices=GRADES, required=True, help="speed grade of the constraints")
     parser.add_argument("--work", default=None)
     arguments = parser.parse_args()
 
@@ -43,7 +44,7 @@ def main():
             if CORNER not in block_libs:
                 raise CheckError(f"the top needs --block-lib {CORNER}=PATH")
             libraries.append(block_libs[CORNER])
-        settings = {"MODE": MODE, "CHECK_LIBS": libraries, "CHECK_MACROS": list(MACROS),
+        settings = {"MODE": MODE, "GRADE": arguments.grade, "CHECK_LIBS": libraries, "CHECK_MACROS": list(MACROS),
                     "CHECK_BLOCKS": list(BLOCKS), "CHECK_LAYER_RC": layer_rc(),
                     "CHECK_SDC": [level_sdc(arguments.level)] + [existing(path) for path in arguments.extra_sdc],
                     "CHECK_SELECT": arguments.select or SELECT[arguments.level],
@@ -55,7 +56,7 @@ def main():
         else:
             lefs = kit_lefs() + ([existing(arguments.block_lef)] if arguments.block_lef else [])
             settings.update(CHECK_SOURCE="def", CHECK_DEF=existing(arguments.def_file), CHECK_LEFS=lefs)
-        work = Path(arguments.work or BUILD / "macro_paths" / arguments.level)
+        work = Path(arguments.work or BUILD / "macro_paths" / arguments.grade / arguments.level)
         found = run_sessions("check_macro_paths.tcl", [(f"{MODE}_{CORNER}", settings)], work, 1)
         lines = found[f"{MODE}_{CORNER}"]
 
@@ -108,7 +109,7 @@ def main():
             print(miss)
         worst = min((min(entry[0], entry[1]) for entry in slacks), default=float("nan"))
         note = "" if arguments.spef else " (parasitics estimated from placement)"
-        text = (f"{arguments.level}: {more} inputs behind extra multiplexers, {bad} logic loads on read data, "
+        text = (f"{arguments.level} at {arguments.grade}: {more} inputs behind extra multiplexers, {bad} logic loads on read data, "
                 f"worst slack {worst:.1f} ps over {len(slacks)} pins at SS in {MODE}{note}")
         return verdict(NAME, not misses, text)
 

@@ -14,6 +14,7 @@ BUILD = PROJECT / "build" / "checks"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
 MODES = ("func", "bist", "shift")
+GRADES = ("850mhz", "1ghz")
 CORNERS = {"slow": "SS", "fast": "FF"}
 MACROS = ("fakeregfile_64x64", "fakeram7_2048x39", "fakeram7_256x32", "fakeram7_64x21")
 BLOCKS = ("osd_slice",)

@@ -15,32 +15,40 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 NAME = "MANIFEST.txt"
 
+# The speed grades that the one layout is signed off at, with their periods
+GRADES = {"850mhz": "1.176 ns", "1ghz": "1.000 ns"}
+
 # Each file of the folder by pattern: view, level (None: from the file name)
-# and the make target that built it
+# and the make target that built it. Constraints and timing reports carry
+# their grade in the name, and every other view serves both grades.
 VIEWS = [
-    ("gds/osd_top.gds",          "gds",          "osd_top", "final-top"),
-    ("lef/*.lef",                "abstract",     None,      "views-{short}"),
-    ("lib/*_slow.lib",           "liberty-slow", None,      "views-{short}"),
-    ("lib/*_fast.lib",           "liberty-fast", None,      "views-{short}"),
-    ("lib/*_typical.lib",        "liberty-typ",  None,      "views-{short}"),
-    ("netlist/*.v",              "netlist",      None,      "final-{short}"),
-    ("spef/*.spef",              "spef",         None,      "final-{short}"),
-    ("sdc/*_budget.sdc",         "sdc-budget",   None,      "handoff"),
-    ("sdc/*_func.sdc",           "sdc-func",     None,      "handoff"),
-    ("sdc/*_bist.sdc",           "sdc-bist",     None,      "handoff"),
-    ("sdc/*_shift.sdc",          "sdc-shift",    None,      "handoff"),
-    ("scan/*_scan.json",         "scan",         None,      "final-{short}"),
-    ("timing/flat_timing.txt",   "flat-summary", "both",    "handoff"),
-    ("timing/flat_*.rpt",        "flat-timing",  "both",    "handoff"),
+    ("gds/osd_top.gds",             "gds",          "osd_top", "final-top"),
+    ("lef/*.lef",                   "abstract",     None,      "views-{short}"),
+    ("lib/*_slow.lib",              "liberty-slow", None,      "views-{short}"),
+    ("lib/*_fast.lib",              "liberty-fast", None,      "views-{short}"),
+    ("lib/*_typical.lib",           "liberty-typ",  None,      "views-{short}"),
+    ("netlist/*.v",                 "netlist",      None,      "final-{short}"),
+    ("spef/*.spef",                 "spef",         None,      "final-{short}"),
+    ("sdc/*_budget.sdc",            "sdc-budget",   None,      "handoff"),
+    ("sdc/*_func.sdc",              "sdc-func",     None,      "handoff"),
+    ("sdc/*_bist.sdc",              "sdc-bist",     None,      "handoff"),
+    ("sdc/*_shift.sdc",             "sdc-shift",    None,      "handoff"),
+    ("scan/*_scan.json",            "scan",         None,      "final-{short}"),
+    ("timing/flat_timing_*.txt",    "flat-summary", "both",    "handoff"),
+    ("timing/flat_*.rpt",           "flat-timing",  "both",    "handoff"),
 ]
 
 # Files that every hand-off must hold
 LEVEL_FILES = ["lef/{level}.lef", "lib/{level}_slow.lib", "lib/{level}_fast.lib", "lib/{level}_typical.lib",
-               "netlist/{level}.v", "spef/{level}.spef", "sdc/{level}_func.sdc", "sdc/{level}_bist.sdc",
-               "sdc/{level}_shift.sdc", "scan/{level}_scan.json"]
+               "netlist/{level}.v", "spef/{level}.spef", "scan/{level}_scan.json"]
+GRADE_FILES = ["sdc/{level}_{grade}_func.sdc", "sdc/{level}_{grade}_bist.sdc", "sdc/{level}_{grade}_shift.sdc"]
 REQUIRED = ([name.format(level=level) for level in ("osd_top", "osd_slice") for name in LEVEL_FILES]
-            + ["gds/osd_top.gds", "sdc/osd_slice_budget.sdc", "timing/flat_timing.txt"]
-            + [f"timing/flat_{mode}_{corner}.rpt" for mode in ("func", "bist", "shift")
+            + [name.format(level=level, grade=grade) for level in ("osd_top", "osd_slice") for grade in GRADES
+               for name in GRADE_FILES]
+            + ["gds/osd_top.gds"]
+            + [f"sdc/osd_slice_{grade}_budget.sdc" for grade in GRADES]
+            + [f"timing/flat_timing_{grade}.txt" for grade in GRADES]
+            + [f"timing/flat_{grade}_{mode}_{corner}.rpt" for grade in GRADES for mode in ("func", "bist", "shift")
                for corner in ("slow", "fast")])
 
 # The GDS is the top's own, unless the hand-off had to merge the slice into it
@@ -67,7 +75,9 @@ def classify(relative):
         if fnmatch.fnmatch(relative, pattern):
             if level is None:
                 level = "osd_slice" if Path(relative).name.startswith("osd_slice") else "osd_top"
-            return view, level, target.format(short=level.removeprefix("osd_"))
+            grades = [grade for grade in GRADES if f"_{grade}" in Path(relative).name]
+            grade = grades[0] if grades else "both"
+            return view, level, grade, target.format(short=level.removeprefix("osd_"))
     return None
 
 
@@ -85,9 +95,6 @@ def main():
     parser.add_argument("--slices", type=int, default=4, help="copies of osd_slice in the top")
     parser.add_argument("--top-gds", type=Path, required=True, help="final GDS of the top, to tell a merge")
     parser.add_argument("--release", default=None, help="release that the folder hands off")
-    parser.add_argument("--eco", default=None, help="ECO that the top carries")
-    parser.add_argument("--patch", type=Path, nargs="+", default=[], help="the ECO's patches")
-    parser.add_argument("--top-target", default=None, help="make target of the top's own files")
     args = parser.parse_args()
     folder = args.folder.resolve()
 
@@ -106,19 +113,17 @@ def main():
         if found is None:
             unknown.append(relative)
             continue
-        view, level, target = found
-        if args.top_target and level == "osd_top" and target.endswith("-top"):
-            target = args.top_target
+        view, level, grade, target = found
         sha = digest(path)
         if view == "gds" and sha != digest(args.top_gds):
             target = MERGED_TARGET
-        rows.append((relative, str(path.stat().st_size), sha, level, view, commit, target))
+        rows.append((relative, str(path.stat().st_size), sha, level, view, grade, commit, target))
     if unknown:
         sys.exit(f"handoff_manifest: no view for {', '.join(unknown)}")
 
     chains = scan_chains(folder)
     total = chains["osd_top"] + args.slices * chains["osd_slice"]
-    heading = ("file", "bytes", "sha256", "level", "view", "commit", "target")
+    heading = ("file", "bytes", "sha256", "level", "view", "grade", "commit", "target")
     widths = [max(len(row[column]) for row in rows + [heading]) for column in range(len(heading))]
 
     def line(row):
@@ -128,9 +133,8 @@ def main():
     text = [f"# Crescentmoon-OSD hand-off manifest, generated by make handoff at {stamp}. Do not edit.",
             f"# Built from commit {commit}. Paths are relative to this folder.",
             *([f"# Release {args.release}."] if args.release else []),
-            *([f"# The top carries {args.eco}, with these patches against the released RTL and bench:"]
-              if args.eco else []),
-            *[f"#   {patch.resolve().relative_to(PROJECT)}  sha256 {digest(patch)}" for patch in args.patch],
+            "# Grades: " + ", ".join(f"{grade} ({period})" for grade, period in GRADES.items())
+            + ", from one layout of each level. Files of grade 'both' serve every grade.",
             f"# Scan: {total} chains, {chains['osd_top']} in osd_top and {chains['osd_slice']} in each of "
             f"{args.slices} copies of osd_slice.",
             "#",

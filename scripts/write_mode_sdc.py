@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_support import BUILD, CORNERS, MODES, PROJECT, CheckError, cell_libraries, existing, kit_lefs, \
+from check_support import BUILD, CORNERS, GRADES, MODES, PROJECT, CheckError, cell_libraries, existing, kit_lefs, \
     level_sdc, parse_pairs, run_check, run_sessions, verdict
 
 NAME = "write_mode_sdc"
@@ -24,8 +24,8 @@ def plain(text):
     return re.sub(r"(set_driving_cell) -library \S+ ", r"\1 ", text)
 
 
-def header(level, mode, source):
-    return (f"# {level} constraints for mode {mode}, written by the timer from {source}\n"
+def header(level, grade, mode, source):
+    return (f"# {level} constraints for mode {mode} at the {grade} grade, written by the timer from {source}\n"
             f"# on the routed layout, with reference pins chosen over the slow and fast corners.\n")
 
 
@@ -36,9 +36,10 @@ def main():
     parser.add_argument("--spef", required=True, help="SPEF of the routed level")
     parser.add_argument("--block-lef", help="LEF of the slice, for the top")
     parser.add_argument("--block-lib", action="append", help="CORNER=PATH: slice timing view, for the top")
+    parser.add_argument("--grade", choices=GRADES, required=True, help="speed grade of the constraints")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--budget", action="store_true", help="also write the port budget from the func SDC")
-    parser.add_argument("--out", required=True, help="folder for LEVEL_MODE.sdc")
+    parser.add_argument("--out", required=True, help="folder for LEVEL_GRADE_MODE.sdc")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", default=None)
     arguments = parser.parse_args()
@@ -57,31 +58,32 @@ def main():
             lefs.append(existing(arguments.block_lef))
         source = level_sdc(arguments.level)
         base = {"SDC_LEFS": lefs, "SDC_DEF": existing(arguments.def_file), "SDC_SPEF": existing(arguments.spef),
-                "SDC_SLOW_LIBS": libraries["slow"], "SDC_FAST_LIBS": libraries["fast"], "SDC_SOURCE": source}
+                "SDC_SLOW_LIBS": libraries["slow"], "SDC_FAST_LIBS": libraries["fast"], "SDC_SOURCE": source, "GRADE": arguments.grade}
 
         modes = arguments.modes.split(",")
         if arguments.budget and "func" not in modes:
             raise CheckError("the budget is taken from the func SDC")
-        written = {mode: out / f"{arguments.level}_{mode}.sdc" for mode in modes}
-        sessions = [(f"{arguments.level}_{mode}", dict(base, MODE=mode, SDC_OUT=written[mode])) for mode in modes]
-        work = Path(arguments.work or BUILD / "mode_sdc")
+        stem = f"{arguments.level}_{arguments.grade}"
+        written = {mode: out / f"{stem}_{mode}.sdc" for mode in modes}
+        sessions = [(f"{stem}_{mode}", dict(base, MODE=mode, SDC_OUT=written[mode])) for mode in modes]
+        work = Path(arguments.work or BUILD / "mode_sdc" / arguments.grade)
         run_sessions("write_mode_sdc.tcl", sessions, work, arguments.threads)
 
         relative = source.relative_to(PROJECT)
         for mode, path in written.items():
             if not path.is_file():
                 raise CheckError(f"{path.name} was not written (log in {work})")
-            path.write_text(header(arguments.level, mode, relative) + plain(path.read_text()))
+            path.write_text(header(arguments.level, arguments.grade, mode, relative) + plain(path.read_text()))
             print(f"{NAME}: {path}")
 
         if arguments.budget:
             lines = [line for line in written["func"].read_text().splitlines()
                      if line.split(" ", 1)[0] in BUDGET]
-            budget = out / f"{arguments.level}_budget.sdc"
-            budget.write_text(f"# Port budgets of {arguments.level}: its clock and the delays and environment\n"
-                              f"# of its ports, taken from {written['func'].name}.\n" + "\n".join(lines) + "\n")
+            budget = out / f"{stem}_budget.sdc"
+            budget.write_text(f"# Port budgets of {arguments.level} at the {arguments.grade} grade: its clock, and the delays\n"
+                              f"# and environment of its ports, taken from {written['func'].name}.\n" + "\n".join(lines) + "\n")
             print(f"{NAME}: {budget} ({len(lines)} lines)")
-        return verdict(NAME, True, f"{len(written)} modes of {arguments.level}")
+        return verdict(NAME, True, f"{len(written)} modes of {arguments.level} at {arguments.grade}")
 
     return run_check(NAME, body)
 

@@ -17,17 +17,17 @@ gds   = "build/osd_slice/final/osd_slice.gds"
 [[mode]]
 name = "func"
 sdc  = ["flow/osd_slice/osd_slice.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", GRADE = "850mhz" }
 
 [[mode]]
 name = "bist"
 sdc  = ["flow/osd_slice/osd_slice.sdc"]
-vars = { MODE = "bist" }
+vars = { MODE = "bist", GRADE = "850mhz" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/osd_slice/osd_slice.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", GRADE = "850mhz" }
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -17,17 +17,17 @@ gds   = "build/osd_top/final/osd_top.gds"
 [[mode]]
 name = "func"
 sdc  = ["flow/osd_top/osd_top.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", GRADE = "850mhz" }
 
 [[mode]]
 name = "bist"
 sdc  = ["flow/osd_top/osd_top.sdc"]
-vars = { MODE = "bist" }
+vars = { MODE = "bist", GRADE = "850mhz" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/osd_top/osd_top.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", GRADE = "850mhz" }
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -2,11 +2,16 @@
 # osd_slice.sdc   Elimination slice constraints by mode
 # ==============================================================================
 
-# Times in ps, capacitances in fF
+# Times in ps, capacitances in fF. The layout is built at the 1 GHz grade,
+# and the same file times it at 850 MHz with GRADE set to 850mhz.
 if {![info exists MODE]} {
     set MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 }
-set period [dict get {func 1176 bist 1176 shift 10000} $MODE]
+if {![info exists GRADE]} {
+    set GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1ghz"}]
+}
+set cycle  [dict get {850mhz 1176 1ghz 1000} $GRADE]
+set period [expr {$MODE eq "shift" ? 10000 : $cycle}]
 
 # ------------------------------------------------------------------------------
 # Clock

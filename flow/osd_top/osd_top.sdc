@@ -2,11 +2,16 @@
 # osd_top.sdc   Top-level constraints by mode
 # ==============================================================================
 
-# Times in ps, capacitances in fF
+# Times in ps, capacitances in fF. The layout is built at the 1 GHz grade,
+# and the same file times it at 850 MHz with GRADE set to 850mhz.
 if {![info exists MODE]} {
     set MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 }
-set period [dict get {func 1176 bist 1176 shift 10000} $MODE]
+if {![info exists GRADE]} {
+    set GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "1ghz"}]
+}
+set cycle  [dict get {850mhz 1176 1ghz 1000} $GRADE]
+set period [expr {$MODE eq "shift" ? 10000 : $cycle}]
 
 # ------------------------------------------------------------------------------
 # Clock
@@ -53,32 +58,40 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
+# Each stream's budget is a share of the functional period, so that one file
+# serves both grades: 530.4, 470.4 and 590.4 ps at 1,176 ps, 451, 400 and
+# 502 ps at 1,000 ps. In shift the functional ports keep the 1,176 ps figures.
+set budget_cycle [expr {$MODE eq "shift" ? 1176 : $cycle}]
+set bp_budget    [expr {0.451 * $budget_cycle}]
+set corr_budget  [expr {0.400 * $budget_cycle}]
+set reg_budget   [expr {0.502 * $budget_cycle}]
+
 # ------------------------------------------------------------------------------
 # BP stream (west edge)
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$reference -max 530 [get_ports {bp_valid bp_data* bp_last}]
-set_input_delay  {*}$reference -min 0   [get_ports {bp_valid bp_data* bp_last}]
-set_output_delay {*}$reference -max 530 [get_ports bp_ready]
-set_output_delay {*}$reference -min 0   [get_ports bp_ready]
+set_input_delay  {*}$reference -max $bp_budget   [get_ports {bp_valid bp_data* bp_last}]
+set_input_delay  {*}$reference -min 0            [get_ports {bp_valid bp_data* bp_last}]
+set_output_delay {*}$reference -max $bp_budget   [get_ports bp_ready]
+set_output_delay {*}$reference -min 0            [get_ports bp_ready]
 
 # ------------------------------------------------------------------------------
 # Correction stream (south edge)
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$reference -max 470 [get_ports corr_ready]
-set_input_delay  {*}$reference -min 0   [get_ports corr_ready]
-set_output_delay {*}$reference -max 470 [get_ports {corr_valid corr_data*}]
-set_output_delay {*}$reference -min 0   [get_ports {corr_valid corr_data*}]
+set_input_delay  {*}$reference -max $corr_budget [get_ports corr_ready]
+set_input_delay  {*}$reference -min 0            [get_ports corr_ready]
+set_output_delay {*}$reference -max $corr_budget [get_ports {corr_valid corr_data*}]
+set_output_delay {*}$reference -min 0            [get_ports {corr_valid corr_data*}]
 
 # ------------------------------------------------------------------------------
 # Register port (south edge)
 # ------------------------------------------------------------------------------
 
-set_input_delay  {*}$reference -max 590 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay  {*}$reference -min 0   [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay {*}$reference -max 590 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$reference -min 0   [get_ports {reg_ack reg_rdata*}]
+set_input_delay  {*}$reference -max $reg_budget  [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay  {*}$reference -min 0            [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$reference -max $reg_budget  [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reference -min 0            [get_ports {reg_ack reg_rdata*}]
 
 # ------------------------------------------------------------------------------
 # Scan (south edge)
@@ -96,7 +109,7 @@ if {$MODE eq "shift"} {
 
     # The scan outputs carry the last flop of each chain but are not read at
     # speed. The bound keeps the flop-to-pin wire within one period.
-    set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $cycle -ignore_clock_latency -to [get_ports scan_out*]
     # Nothing samples the scan outputs at speed, so hold is not checked.
     set_false_path -hold -to [get_ports scan_out*]
 }
@@ -107,14 +120,14 @@ if {$MODE eq "shift"} {
 
 # bist_done and bist_fail are static levels that change once at the end of a
 # test. The bound keeps the flop-to-pin wire within one period.
-set_max_delay 1176 -ignore_clock_latency -to [get_ports {bist_done bist_fail}]
+set_max_delay $cycle -ignore_clock_latency -to [get_ports {bist_done bist_fail}]
 # The test results are read as levels, never on an edge, so hold is not checked.
 set_false_path -hold -to [get_ports {bist_done bist_fail}]
 
 # bist_en enters the two-flop synchronizer u_sync_bist. The bound of one
 # period keeps the pin-to-synchronizer wire inside the cycle in which a rise
 # is sampled.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports bist_en]
+set_max_delay $cycle -ignore_clock_latency -from [get_ports bist_en]
 # The test request is asynchronous, so hold is not checked.
 set_false_path -hold -from [get_ports bist_en]
 
@@ -125,6 +138,6 @@ set_false_path -hold -from [get_ports bist_en]
 # rst_n falls asynchronously and enters the two-flop synchronizer
 # u_sync_reset. Reset must be taken within three edges of the fall, so the
 # pin-to-synchronizer wire is bounded by one period in every mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $cycle -ignore_clock_latency -from [get_ports rst_n]
 # The reset pin is asynchronous, so hold is not checked.
 set_false_path -hold -from [get_ports rst_n]

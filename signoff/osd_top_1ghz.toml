@@ -1,49 +1,14 @@
 # ==============================================================================
-# osd_top_eco1.toml   Sign-off of ECO 1 on the routed top
+# osd_top_1ghz.toml   Top-level sign-off at the 1 GHz grade
 # ==============================================================================
 
-include = ["signoff/osd_top.limits.toml", "signoff/osd_top.bumps.toml"]
-design  = "designs/osd_top_eco1.json"
+include = ["signoff/osd_top_1ghz.limits.toml", "signoff/osd_top.bumps.toml"]
+design  = "designs/osd_top.json"
 
 [files]
-synth = "build/osd_top_eco1/synth/osd_top.v"
-def   = "build/osd_top_eco1/final/osd_top.def"
-gds   = "build/osd_top_eco1/final/osd_top.gds"
-
-# ------------------------------------------------------------------------------
-# Frozen start
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "build/osd_top_eco1/start/osd_top.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clkbuf_eco1_max_cycles", "u_regs.max_cycles_q*"]
-reason = "ECO 1 adds the 32 MAX_CYCLES flops and their own clock leaf buffer on the register group's branch; no other cell of the tree changes"
-
-# Bounds from the change's size (runs/eco1.rst): 32 flops, their leaf buffer
-# and the 173 cells of the synthesized patch, with room for 20 repair
-# buffers; no start cell removed or moved; the change's own 348 nets and as
-# many again of neighbours that the router moves.
-[[goal]]
-figure = "cells_added"
-min    = 206
-max    = 226
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 20
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 700
+synth = "build/osd_top/synth/osd_top.v"
+def   = "build/osd_top/final/osd_top.def"
+gds   = "build/osd_top/final/osd_top.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -52,17 +17,17 @@ max    = 700
 [[mode]]
 name = "func"
 sdc  = ["flow/osd_top/osd_top.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", GRADE = "1ghz" }
 
 [[mode]]
 name = "bist"
 sdc  = ["flow/osd_top/osd_top.sdc"]
-vars = { MODE = "bist" }
+vars = { MODE = "bist", GRADE = "1ghz" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/osd_top/osd_top.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", GRADE = "1ghz" }
 
 # ------------------------------------------------------------------------------
 # Macros
