@@ -159,25 +159,3 @@ define eco
 	touch $(call layout_results,$(1),$(3))/5_route.odb
 	cat $(2)/eco.rpt
 endef
-
-# $(call functional_eco,START,PATCH,WORK,OUT): ECO 1 on a copy of the routed
-# top. The start database, its SDC, SPEF and the synthesized patch are read,
-# and the edited, rerouted database is written as the router's database of
-# the work folder, where the repair stage and the finish steps take it.
-define functional_eco
-	rm -rf $(4) $(call layout_home,osd_top,$(3))
-	mkdir -p $(4) $(call layout_results,osd_top,$(3))
-	cp $(1).sdc $(call layout_results,osd_top,$(3))/5_route.sdc
-	ECO1_START=$(1).odb ECO1_SDC=$(1).sdc ECO1_SPEF=$(1).spef ECO1_PATCH=$(2) \
-	ECO1_OUTPUT=$(call layout_results,osd_top,$(3))/5_3_fillcell.odb \
-	ECO1_SCAN=$(4)/osd_top_scan.json ECO1_REPORTS=$(4) \
-	    $(call layout_flow,osd_top,$(3)) run RUN_SCRIPT=$(PROJECT)/flow/eco1.tcl LOG_DIR=$(4) RUN_LOG_NAME_STEM=eco1 \
-	    > /dev/null 2>&1 || { tail -20 $(4)/eco1.log; exit 1; }
-	cat $(4)/eco1.rpt
-endef
-
-# $(call finish_layout,LEVEL,WORK): fill, final report and GDS on the
-# repaired database of a work folder that holds no earlier stages
-define finish_layout
-	$(call layout_flow,$(1),$(2)) do-finish do-gds
-endef
