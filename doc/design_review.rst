@@ -12,7 +12,8 @@ the cases R-12 to R-16, and a probe of the memory-test exit found R-17.
 Each finding gives the failing case, its severity, the fix taken or the
 reason for none, and the bench run, assertion, check script or layout run
 that covers it. Bench runs are named by their ``+test`` plusarg, as listed
-in ``designs/osd_top.json``.
+in ``designs/osd_slice.json`` and ``designs/osd_top.json``. Later changes
+were reviewed in the same way (sections 2 to 4).
 
 1 Findings
 ==========
@@ -85,7 +86,7 @@ Complement passes, the histogram of two counts a word and the egress of one
 beat a cycle were added after the first full pass, because of R-12. A review
 of the change before it was built found A-1 to A-3. The built change was then
 read by a reviewer with no part in it, given the requirements, the
-specification and the RTL change, who found C-1 onwards. The findings are listed in the next table.
+specification and the RTL change, who found A-4 to A-7. The findings are listed in the next table.
 
 =====  ==========================================  ========  ==========================================  ==========================================
 Item   Failing case                                Severity  Fix                                         Covered by
@@ -109,24 +110,24 @@ A-3    Minor: the assertions on pass length and    minor     Assertions follow t
        written set, since a bank with t = 64                 for both choices of pivot bank, so the      run); bench pass monitor (32 rows a bank,
        writes nothing; the hub's cycle-1 path                hub only ORs them                           first write within 9 cycles)
        grows
-C-1    The table of measured windows in the        minor     Re-measured on the built change, with the   ``workload`` and ``heavy`` on the
+A-4    The table of measured windows in the        minor     Re-measured on the built change, with the   ``workload`` and ``heavy`` on the
        decode bound still held figures from                  worst window's row and the model's bound    committed RTL; the model's bound is above
        before the change (sum of L 6,048 for the             for each; the margins of the derived bound  every measured decode by 191 cycles or
        long-pass window, which L of at most 32               are stated                                  more
        rules out)
-C-2    The refill timing of the bound did not      minor     The as-built refill timing is stated        Model tests (24 worst placements with the
+A-5    The refill timing of the bound did not      minor     The as-built refill timing is stated        Model tests (24 worst placements with the
        match the RTL (a read is granted in cycle             (first read 2 cycles after the start,       pending-row wait counted step by step, at
        2, only cycle 3 is held in both banks, a              searchable at 70); the charged refill term  most 2,306 of the 2,328 charged)
        bank with nothing to write is free from               is shown to cover reads that wait on rows
        cycle 4), and reads that wait on pending              of a following pass, and the model counts
        rows at a refill's end were not counted               that wait
-C-3    The hub's 4-cycle wait after ctl_stop and   minor     The top's 8-cycle wait belongs to its       Specification, decode bound: start term
+A-6    The hub's 4-cycle wait after ctl_stop and   minor     The top's 8-cycle wait belongs to its       Specification, decode bound: start term
        the top's 8-cycle wait on ctl_idle were               phase sequencer and falls inside the        74, tail 9 (7 traced in the RTL)
        both unattached to the bound's start and              scatter; the hub uses its own 4 cycles.
        tail terms                                            The tail is corrected from at most 41 to 9
                                                              cycles, because the last pass's own step
                                                              cost was counted twice
-C-4    The bench still expected the 256-cycle      minor     The bench takes the interface figures       ``reset``, ``bist`` and every run's reset
+A-7    The bench still expected the 256-cycle      minor     The bench takes the interface figures       ``reset``, ``bist`` and every run's reset
        clear (bp_ready low until R261 and                    (R133, F + 133, a beat taken at F + 134)    check
        F + 261)
 =====  ==========================================  ========  ==========================================  ==========================================
@@ -134,13 +135,17 @@ C-4    The bench still expected the 256-cycle      minor     The bench takes the
 3 Review of ECO 1
 =================
 
-ECO 1 adds the register ``MAX_CYCLES`` to release 1.0.1 as a functional ECO
-on the routed top (specification, section 9). The review of the change as
-proposed, against the requirements and the released design, found B-1 to
-B-5. It found no failing case in the value and update edge against
-``CYCLES``, ``DECODES`` and the read rule, or in the compare and read path
-against the 1.176 ns period. Bench runs are those of
-``designs/osd_top_eco1.json``. The findings are listed in the next table.
+ECO 1 added the register ``MAX_CYCLES`` (specification, section 9) to
+release 1.0.1 as a functional ECO on the routed top, and gave release 1.1.
+The review of the change as proposed, against the requirements and the
+released design, found B-1 to B-5. It found no failing case in the value
+and update edge against ``CYCLES``, ``DECODES`` and the read rule, or in
+the compare and read path against the 1.176 ns period. The findings are
+listed in the next table. The runs that cover them were made on the ECO top
+of release 1.1, with its own configuration, patches and make target. In
+release 2.0 the register is ordinary RTL and those items are no longer in
+the project, so B-1, B-2, B-3 and B-5 stand as the record of release 1.1.
+B-4 is still covered by ``max_cycles``.
 
 =====  ==========================================  ========  ==========================================  ==========================================
 Item   Failing case                                Severity  Fix                                         Covered by
@@ -155,7 +160,7 @@ B-1    The released flow fills every free site     serious   The frozen table ke
 B-2    Top chain 0 grows from 1,124 to 1,156       serious   The scan description is written again from  Scan-shift simulation (``sim_scan_shift``)
        flops. The released make copies the scan              the ECO database, and the scan-shift        of the ECO netlist with the description
        description written at placement into the             simulation runs on the ECO netlist          written from the ECO database, top chain
-       final folder and the hand-off, so the                 (specification, section 9.2)                0 of 1,156 flops
+       final folder and the hand-off, so the                                                             0 of 1,156 flops
        scan-shift simulation expects 1,124 shifts
        and fails on the ECO netlist, and the
        hand-off states the wrong shift count
@@ -179,3 +184,70 @@ B-5    The views, hand-off and top check targets   minor     The ECO builds in i
                                                              ECO top under ``make eco1`` and in the
                                                              hand-off of release 1.1
 =====  ==========================================  ========  ==========================================  ==========================================
+
+4 Review of the 1 GHz grade
+===========================
+
+Release 2.0 adds a 1 GHz grade to the design of release 1.1, from one
+layout of each level (specification, section 8.1). One reviewer with no
+part in the change read the requirements, the proposed change, the released
+design and the sign-off command's help, and worked cases through it. The
+review found C-1 to C-9, and found no failing case in the growth of the
+slice within 190 um2 of cells, the hold-buffer share, the SLVT share or the
+skew at the port registers. The findings are listed in the next table.
+
+=====  ==========================================  ========  ==========================================  ==========================================
+Item   Failing case                                Severity  Fix                                         Covered by
+=====  ==========================================  ========  ==========================================  ==========================================
+C-1    Every configuration was to run the 11       serious   The slice's configurations run the 11       The bench lists in
+       common runs, ``heavy`` and ``max_cycles``.            common runs and ``heavy``, the top's the    ``designs/osd_slice.json`` and
+       The sign-off command takes at most twelve             11 common runs and ``max_cycles``. Both     ``designs/osd_top.json``, and the design
+       runs a bench, so the design check fails in            benches simulate the whole design           check of each configuration (project
+       all four configurations                                                                           checks, section 1.1)
+C-2    ``target_remaining`` and ``requested`` are  serious   Both loops and the popcount ``bank_count``  Equivalence proofs of each changed module
+       loops of one cycle. A register cut gives              are restructured within their cycle, with   against its form in release 1.1, and the
+       one row every two cycles, about 4,000 more            no register added and one result a cycle.   locked bench with every cycle count
+       cycles on the pivot steps and 2,000 on the            ``pending_now`` stays unregistered          unchanged
+       refills against 463 of margin. A cut at
+       ``pending_now`` lets a refill read a row
+       that a pass marks pending
+C-3    The first write comes 8 cycles after the    serious   No stage is added between the search and    The locked bench's regfile model: first
+       search, against the limit of 9. One stage             the first write. None is added to a         write at most 9 cycles after the search in
+       at the hub and one in the collar would put            dependent step or a refill, and a cycle     every run (8 measured)
+       it at 10                                              added elsewhere in a pivot step would cost
+                                                             up to 128 cycles of margin
+C-4    The locked regfile model requires every     serious   The pivot loop keeps the pipeline of the    The locked bench's regfile model checks:
+       pass write to follow the read of its row              specification's pass table exactly. Speed   read before write and first write (project
+       by three edges, and counts the first write            comes from restructuring within the cycle   checks, section 11.1)
+       from the pivot row read. A stage in the               and from physical closure (specification,
+       collar fails every run, and one before the            sections 5.3 and 8.1)
+       read would give a real first write at 10
+       cycles that the model counts as 9
+C-5    Four configurations would give CI four      serious   Bench, coverage and mutants run in CI       ``make ci``, in two lanes
+       bench, coverage and mutant lanes, about 48            under ``osd_slice`` and ``osd_top`` only.
+       minutes (estimated) against the aim of 20.            The 1 GHz configurations run the lock and
+       Release 1.1 took 36 minutes in three                  design checks and their early runs
+C-6    A pending row without a colon was taken     minor     Not taken. On a copy of the project with    The lock check of every configuration in
+       for a project row that the lock refuses,              the lock of this change, a project row      CI
+       so no open item could be listed                       ``osd_top:bench:*`` passes the lock check
+                                                             with the locked row ``*``, and fails it
+                                                             with a locked list that lacks that row.
+                                                             The row stays
+C-7    The top's ``set_max_delay`` bounds on       minor     The bounds follow the period                ``flow/osd_top/osd_top.sdc`` and the early
+       reset, test and scan pins were 1,176 ps,                                                          runs of both levels
+       more than one period at 1 GHz, against the
+       reasons written beside them
+C-8    The top's drop analysis loads each slice    minor     The 1 GHz top configuration takes the       ``signoff/osd_top_1ghz.toml``, whose slice
+       with 56.4 mW, its power at 850 MHz. At 1              slice's power from the slice's own 1 GHz    load comes from that run
+       GHz that reads about 1.58 % where about               sign-off run
+       1.81 % is expected (limit 2 %)
+C-9    The trial left out the ``MAX_CYCLES``       minor     The trial runs on the RTL in which the      The run record Trial of both levels at 1
+       logic. Its inputs keep 77.4 ps at 850 MHz,            compare is written from the counter's       GHz, and ``max_cycles`` (reads first
+       about -99 ps at 1 GHz flop to flop, and a             present value (specification, section 9.2)  sampled at a completion edge and one edge
+       compare behind the 32-bit incrementer                                                             before and after it)
+       missed by 583 ps at 850 MHz. The locked
+       ``max_cycles`` run fixes the edge at which
+       a read clears the register, so no stage
+       can be added there
+=====  ==========================================  ========  ==========================================  ==========================================
+

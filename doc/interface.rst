@@ -13,42 +13,41 @@ the memory test and reads status. Every port is synchronous to ``clk``. This
 document gives what is seen at the ports and registers, in enough detail to
 verify the block from it.
 
-The document describes release 1.1, which is release 1.0.1 with ECO 1. ECO 1
-adds one register, ``MAX_CYCLES`` at address 0x07 (section 4.3). Release
-1.0.1 does not have it, and in that release 0x07 is unmapped. Every other
-register is the same in both releases, and so are the ports, except that
-scan chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds 32 more flops in
-release 1.1 (Crescentmoon-OSD specification, section 9.2).
+The document describes release 2.0. The block is offered at two speed
+grades, 1 GHz and 850 MHz, which differ only in the clock period and in the
+port budgets that follow from it (section 1). Everything else given here,
+cycle counts included, is the same at both grades.
 
 1 Ports
 =======
 
 The ports of ``osd_top`` are listed in the next table. Directions are seen
-from the block. The budgets are the share of the 1,176 ps period taken
-outside the block, counted from the mean clock arrival at the block's port
-registers. The clock latency that this asks of neighbouring registers is
-given in the integration notes (Crescentmoon-OSD integration notes,
-section 4).
+from the block. The budget of a functional port is the share of the clock
+period taken outside the block, each way, counted from the mean clock
+arrival at the block's port registers. The clock latency that this asks of
+neighbouring registers is given in the integration notes (Crescentmoon-OSD
+integration notes, section 4).
 
 ======================  =====  =====  ===========================================  =========
 Port                    Dir    Width  Function                                     Budget
 ======================  =====  =====  ===========================================  =========
-``clk``                 in     1      Clock, 850 MHz in ``func`` and ``bist``,
-                                      100 MHz in ``shift``
+``clk``                 in     1      Clock, 1 GHz or 850 MHz by grade in
+                                      ``func`` and ``bist``, 100 MHz in
+                                      ``shift``
 ``rst_n``               in     1      Reset, active low, asynchronous assertion
-``bp_valid``            in     1      BP stream beat valid                         530 ps
-``bp_ready``            out    1      BP stream beat accepted                      530 ps
-``bp_data``             in     64     BP stream beat                               530 ps
-``bp_last``             in     1      Last beat of the window                      530 ps
-``corr_valid``          out    1      Correction beat valid                        470 ps
-``corr_ready``          in     1      Correction beat accepted                     470 ps
-``corr_data``           out    16     Correction beat                              470 ps
-``reg_req``             in     1      Register request                             590 ps
-``reg_ack``             out    1      Register acknowledge                         590 ps
-``reg_we``              in     1      Register write (1) or read (0)               590 ps
-``reg_addr``            in     8      Register index                               590 ps
-``reg_wdata``           in     32     Register write data                          590 ps
-``reg_rdata``           out    32     Register read data                           590 ps
+``bp_valid``            in     1      BP stream beat valid                         45.1 %
+``bp_ready``            out    1      BP stream beat accepted                      45.1 %
+``bp_data``             in     64     BP stream beat                               45.1 %
+``bp_last``             in     1      Last beat of the window                      45.1 %
+``corr_valid``          out    1      Correction beat valid                        40.0 %
+``corr_ready``          in     1      Correction beat accepted                     40.0 %
+``corr_data``           out    16     Correction beat                              40.0 %
+``reg_req``             in     1      Register request                             50.2 %
+``reg_ack``             out    1      Register acknowledge                         50.2 %
+``reg_we``              in     1      Register write (1) or read (0)               50.2 %
+``reg_addr``            in     8      Register index                               50.2 %
+``reg_wdata``           in     32     Register write data                          50.2 %
+``reg_rdata``           out    32     Register read data                           50.2 %
 ``bist_en``             in     1      Memory test request, static                  static
 ``bist_done``           out    1      Memory test finished, static                 static
 ``bist_fail``           out    1      Memory test found a fault, static            static
@@ -56,6 +55,18 @@ Port                    Dir    Width  Function                                  
 ``scan_in``             in     24     Scan chain inputs                            4 ns
 ``scan_out``            out    24     Scan chain outputs                           4 ns
 ======================  =====  =====  ===========================================  =========
+
+The budgets at each grade are given in the next table. In ``shift`` the
+functional ports keep the 850 MHz figures at both grades.
+
+=====================  ======  ==================  ==================
+Ports                  Share   1 GHz (1.000 ns)    850 MHz (1.176 ns)
+=====================  ======  ==================  ==================
+BP stream              45.1 %  451.0 ps            530.4 ps
+Correction stream      40.0 %  400.0 ps            470.4 ps
+Register port          50.2 %  502.0 ps            590.4 ps
+Scan, in ``shift``             4 ns                4 ns
+=====================  ======  ==================  ==================
 
 A transfer on a stream takes place at a rising edge of ``clk`` where valid and
 ready are both high. The register port transfers at an edge where ``reg_req``
@@ -215,7 +226,7 @@ Address  Name            Access  Function
 0x07     ``MAX_CYCLES``  RC      Largest ``CYCLES`` of the windows completed
                                  since the last read or reset. A window
                                  completed at the edge that clears it is
-                                 kept (release 1.1)
+                                 kept
 0x08     ``DECODES``     R       Windows completed since reset
 0x09     ``CYCLES``      R       Cycles of the current or last window
 0x0A     ``RESULT``      R       Outcome of the last window
@@ -327,7 +338,7 @@ the holding register, ``MAT_ADDR`` and the memory unchanged.
 4.3 Peak window cycles
 ----------------------
 
-``MAX_CYCLES`` (release 1.1) holds the largest number of cycles taken by a
+``MAX_CYCLES`` holds the largest number of cycles taken by a
 window completed since reset or since the last read of the register. It
 shows the longest window of a burst, which ``CYCLES`` cannot show once a
 later window has started. A window completes at edge *D*, the edge that
@@ -353,7 +364,7 @@ A write to 0x07 is acknowledged and has no effect. It does not clear the
 register, and a window that completes at the edge at which the write is
 first sampled, or at its acknowledge edge, is compared as usual. Reset
 clears the register to 0 (section 6), and a memory test leaves it
-unchanged. ``ID`` reads 0x4F534431 in both releases.
+unchanged.
 
 The outcome of each case in which a read, a write and a completion meet is
 given in the next table. A read at an edge is a read of ``MAX_CYCLES`` first
@@ -392,24 +403,21 @@ of the ``BIST_CTRL`` write. For ``bist_en``, *E* is the third edge at which
 it passes a two-stage synchronizer. *F* is the edge at which ``bist_done``
 rises.
 
-=================================================  ============================
-Event                                              Edge
-=================================================  ============================
-Request taken                                      *E*
-``bp_ready`` low (from the cycle after)            *E* + 1
-Test starts; ``bist_done`` and ``bist_fail``       *E* + 3
-fall; a ``STATUS`` read first sampled at
-*E* + 3 or later shows ``BIST_BUSY``
-``bist_done`` rises, ``bist_fail`` is set if       *F* = *E* + 20,487
-any macro failed
-``STATUS`` read first sampled at *F* + 1 or        ``BIST_BUSY`` 0,
-*F* + 2                                            ``BIST_DONE`` 1, ``INIT`` 0,
-                                                   ``PHASE`` 0
-``STATUS`` read first sampled at *F* + 3 to        ``BIST_BUSY`` 0,
-*F* + 132                                          ``BIST_DONE`` 1, ``INIT`` 1,
-                                                   ``PHASE`` 7
-``bp_ready`` rises                                 *F* + 133
-=================================================  ============================
+==========================================================================================================================  ============================
+Event                                                                                                                       Edge
+==========================================================================================================================  ============================
+Request taken                                                                                                               *E*
+``bp_ready`` low (from the cycle after)                                                                                     *E* + 1
+Test starts; ``bist_done`` and ``bist_fail`` fall; a ``STATUS`` read first sampled at *E* + 3 or later shows ``BIST_BUSY``  *E* + 3
+``bist_done`` rises, ``bist_fail`` is set if any macro failed                                                               *F* = *E* + 20,487
+``STATUS`` read first sampled at *F* + 1 or *F* + 2                                                                         ``BIST_BUSY`` 0,
+                                                                                                                            ``BIST_DONE`` 1, ``INIT`` 0,
+                                                                                                                            ``PHASE`` 0
+``STATUS`` read first sampled at *F* + 3 to *F* + 132                                                                       ``BIST_BUSY`` 0,
+                                                                                                                            ``BIST_DONE`` 1, ``INIT`` 1,
+                                                                                                                            ``PHASE`` 7
+``bp_ready`` rises                                                                                                          *F* + 133
+==========================================================================================================================  ============================
 
 A first beat taken at *E* or *E* + 1, while ``bp_ready`` is still high,
 starts a window, and the test then waits until that window has ended.
@@ -435,18 +443,16 @@ The edges of a reset are given in the next table. F1 is the first rising
 edge of ``clk`` at which ``rst_n`` is sampled low, and R1 the first at which
 it is sampled high again.
 
-=================================================  ============================
-Event                                              Edge
-=================================================  ============================
-Last edge at which a transfer can complete         F2
-``bp_ready``, ``corr_valid`` and ``reg_ack`` low   F2 to R2
-(in the cycles after these edges)
-Block in reset                                     F3 to R2 (slices F4 to R3)
-First edge that can sample a register request      R3
-(acknowledged in the cycle after it)
-``STATUS`` reads ``INIT`` 1 and ``PHASE`` 7        R3 to R132
-``bp_ready`` rises                                 R133
-=================================================  ============================
+==================================================================================  ============================
+Event                                                                               Edge
+==================================================================================  ============================
+Last edge at which a transfer can complete                                          F2
+``bp_ready``, ``corr_valid`` and ``reg_ack`` low (in the cycles after these edges)  F2 to R2
+Block in reset                                                                      F3 to R2 (slices F4 to R3)
+First edge that can sample a register request (acknowledged in the cycle after it)  R3
+``STATUS`` reads ``INIT`` 1 and ``PHASE`` 7                                         R3 to R132
+``bp_ready`` rises                                                                  R133
+==================================================================================  ============================
 
 No port completes a transfer from F3 until reset has ended. A transfer that
 completed at F2 or earlier has taken effect, and is then undone as far as
@@ -460,57 +466,56 @@ taken at R134.
 The next table gives the outcome wherever two requests meet on one address
 or resource.
 
-=============================================  ==============================
-Case                                           Outcome
-=============================================  ==============================
-``MAT_LOW`` or ``MAT_HIGH`` written during a   Refused: no memory write,
-window, the histogram clear or a memory test   holding register and
-                                               ``MAT_ADDR`` unchanged,
-                                               ``ERROR.MAT_BUSY`` alone
-``MAT_ADDR`` written during a window, the      Accepted; the holding
-histogram clear or a memory test               register is emptied
-``MAT_HIGH`` with no low half held             Ignored, ``ERROR.MAT_UNPAIRED``
-``MAT_LOW`` twice                              The second replaces the first,
-                                               ``ERROR.MAT_UNPAIRED``
-``MAT_HIGH`` then ``MAT_LOW`` (reordered)      ``MAT_HIGH`` ignored and
-                                               flagged; ``MAT_LOW`` is then
-                                               held as a new low half
-``CONFIG`` written during a window, the        Ignored, ``ERROR.BUSY_WRITE``
-histogram clear or a memory test, in range     alone
-or not
-``BIST_CTRL.START`` during a window, the       Ignored, ``ERROR.BUSY_WRITE``
-histogram clear or a memory test
-``BIST_CTRL.START`` while idle, and a first    The window runs first; the test
-beat taken at the acknowledge edge or the      starts after the window has
-edge after it                                  ended
-``bist_en`` rises during a window              The test starts when the window
-                                               has ended
-``bist_en`` rises during a test                No effect
-``bist_en`` held high through reset            No test is started
-``ERROR`` written at the edge of an event      The event's flag is set
-A read of ``CYCLES`` or ``DECODES`` while it   Value in the cycle before the
-counts                                         edge at which the request was
-                                               first sampled
-A read of ``MAX_CYCLES`` first sampled at the  Value in the cycle before that
-edge that takes a window's last correction     edge, without the window. The
-beat                                           register is cleared and then
-                                               takes the window's *D* - *S*,
-                                               which the next read returns
-A write to ``MAX_CYCLES`` at any edge, the     Acknowledged, no effect. The
-edge of a completion included                  register is not cleared, and
-                                               the window is compared as
-                                               usual
-``bp_last`` before beat *B* - 1                The window fails: one failure
-                                               beat, ``ERROR.STREAM_SHORT``
-No ``bp_last`` on beat *B* - 1                 Later beats up to and including
-                                               the next one with ``bp_last``
-                                               are taken and dropped, then the
-                                               window is decoded,
-                                               ``ERROR.STREAM_LONG``
-Sorted position at or above ``COLUMNS``        The window fails,
-                                               ``ERROR.POSITION``
-``corr_ready`` low                             The beat holds; the next window
-                                               waits
-Any request while in reset                     Not acknowledged
-A request in the first cycle after reset       Sampled at R3, served as usual
-=============================================  ==============================
+===================================================================================================  ==============================
+Case                                                                                                 Outcome
+===================================================================================================  ==============================
+``MAT_LOW`` or ``MAT_HIGH`` written during a window, the histogram clear or a memory test            Refused: no memory write,
+                                                                                                     holding register and
+                                                                                                     ``MAT_ADDR`` unchanged,
+                                                                                                     ``ERROR.MAT_BUSY`` alone
+``MAT_ADDR`` written during a window, the histogram clear or a memory test                           Accepted; the holding register
+                                                                                                     is emptied
+``MAT_HIGH`` with no low half held                                                                   Ignored,
+                                                                                                     ``ERROR.MAT_UNPAIRED``
+``MAT_LOW`` twice                                                                                    The second replaces the first,
+                                                                                                     ``ERROR.MAT_UNPAIRED``
+``MAT_HIGH`` then ``MAT_LOW`` (reordered)                                                            ``MAT_HIGH`` ignored and
+                                                                                                     flagged; ``MAT_LOW`` is then
+                                                                                                     held as a new low half
+``CONFIG`` written during a window, the histogram clear or a memory test, in range or not            Ignored, ``ERROR.BUSY_WRITE``
+                                                                                                     alone
+``BIST_CTRL.START`` during a window, the histogram clear or a memory test                            Ignored, ``ERROR.BUSY_WRITE``
+``BIST_CTRL.START`` while idle, and a first beat taken at the acknowledge edge or the edge after it  The window runs first; the
+                                                                                                     test starts after the window
+                                                                                                     has ended
+``bist_en`` rises during a window                                                                    The test starts when the
+                                                                                                     window has ended
+``bist_en`` rises during a test                                                                      No effect
+``bist_en`` held high through reset                                                                  No test is started
+``ERROR`` written at the edge of an event                                                            The event's flag is set
+A read of ``CYCLES`` or ``DECODES`` while it counts                                                  Value in the cycle before the
+                                                                                                     edge at which the request was
+                                                                                                     first sampled
+A read of ``MAX_CYCLES`` first sampled at the edge that takes a window's last correction beat        Value in the cycle before that
+                                                                                                     edge, without the window. The
+                                                                                                     register is cleared and then
+                                                                                                     takes the window's *D* - *S*,
+                                                                                                     which the next read returns
+A write to ``MAX_CYCLES`` at any edge, the edge of a completion included                             Acknowledged, no effect. The
+                                                                                                     register is not cleared, and
+                                                                                                     the window is compared as
+                                                                                                     usual
+``bp_last`` before beat *B* - 1                                                                      The window fails: one failure
+                                                                                                     beat, ``ERROR.STREAM_SHORT``
+No ``bp_last`` on beat *B* - 1                                                                       Later beats up to and
+                                                                                                     including the next one with
+                                                                                                     ``bp_last`` are taken and
+                                                                                                     dropped, then the window is
+                                                                                                     decoded, ``ERROR.STREAM_LONG``
+Sorted position at or above ``COLUMNS``                                                              The window fails,
+                                                                                                     ``ERROR.POSITION``
+``corr_ready`` low                                                                                   The beat holds; the next
+                                                                                                     window waits
+Any request while in reset                                                                           Not acknowledged
+A request in the first cycle after reset                                                             Sampled at R3, served as usual
+===================================================================================================  ==============================

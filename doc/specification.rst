@@ -12,15 +12,21 @@ to 128 detectors and 1,024 fault columns, it sends the syndrome and the
 posterior LLRs to this block. The block sorts the columns by reliability,
 reduces the check matrix by Gauss-Jordan elimination in that order, scores
 37 candidate corrections and streams the winner's column indices. It is
-built in ASAP7 at 850 MHz (1.176 ns) as a top level, ``osd_top``, that holds
-four copies of one hardened partition, ``osd_slice``. A window is processed
-alone, from its first input beat to its last output beat.
+built in ASAP7 as a top level, ``osd_top``, that holds four copies of one
+hardened partition, ``osd_slice``. A window is processed alone, from its
+first input beat to its last output beat.
+
+The block is offered at two speed grades, 1 GHz (1.000 ns) and 850 MHz
+(1.176 ns). One layout of each level serves both. It is built with the
+constraints of the 1 GHz grade and signed off at both (section 8.1). The
+function, ports, registers, memories, outlines and cycle counts are the
+same at both grades.
 
 The ports, beat formats, register map and the result of a decode are given
 in the interface document (Crescentmoon-OSD interface). This document gives
 the structure, the timing of each phase as built and the reasons for the
-main sizes. It describes release 1.1, which is release 1.0.1 with ECO 1, the
-register ``MAX_CYCLES`` (section 9).
+main sizes. It describes release 2.0, which adds the 1 GHz grade to the
+design of release 1.1.
 
 1 Structure
 ===========
@@ -407,12 +413,20 @@ cycle 6 on apply the new *O*. The pass write is always the stored word
 read in the pass XOR *P*, whatever *O* holds.
 
 The first write in every slice, the farthest included, is presented in
-cycle 7 in each bank that writes, and taken at the edge that ends it, within
-the nine cycles allowed from the start of the search. A bank with nothing to
-write (*t*\ :sub:`b` of 0 or 64) makes no write. The last write of the
+cycle 7 in each bank that writes and taken at the edge that ends it, 8
+cycles after the search starts, against the limit of 9. A bank with nothing
+to write (*t*\ :sub:`b` of 0 or 64) makes no write. The last write of the
 pass is in cycle *L* + 6. Assertions check that no bank writes more than 32
 rows in a pass and that the first write of a bank that writes comes in
 cycle 7.
+
+The table holds at both speed grades. Logic that is long at 1 GHz is
+restructured within its cycle, and no register stage is added to the loop,
+so each step of the table does the same work in the same cycle at both
+grades. Between the search and the first write there is one cycle of slack
+against the limit, and the collar's read-to-write distance of three edges
+(read in cycle 4 + *i*, write taken at the edge that ends cycle 7 + *i*) is
+also checked by the testbench's macro models, so neither may change.
 
 5.4 Next search
 ---------------
@@ -606,7 +620,10 @@ Total                                               14,537
 ==================================================  ==========
 
 The worst window decodes in at most 14,537 cycles, 463 cycles (3.1 %) under
-the limit of 15,000. The longest decode measured, 14,263 cycles for the
+the limit of 15,000. The bound is derived for the built RTL, whose step
+costs and phase lengths are those of release 1.1 at both grades, because
+release 2.0 adds no cycle to any phase. It comes to 14.54 us at 1 GHz and
+17.10 us at 850 MHz. The longest decode measured, 14,263 cycles for the
 generated worst window, is 274 cycles under the bound and 737 cycles (4.9 %)
 under the limit. The held scatter (2,872 cycles over the unheld 2,067) and
 the refill waits are the largest terms that depend on the window.
@@ -639,18 +656,15 @@ The edges at which reset takes effect are given in the next table. F1 is the
 first rising edge of ``clk`` at which ``rst_n`` is sampled low, and R1 the
 first at which it is sampled high again.
 
-==============================================  ==============  ==============
-Event                                           Fall            Rise
-==============================================  ==============  ==============
-Synchronizer first stage                        F1              R1
-Synchronized reset changes; port gating         F2              R2
-(``bp_ready``, ``corr_valid``, ``reg_ack``)
-changes after this edge
-Top control flops reset (first and last edge)   F3              R2
-Slice input reset register changes              F3              R3
-Slice control flops reset (first and last       F4              R3
-edge)
-==============================================  ==============  ==============
+===========================================================================================================  ==============  ==============
+Event                                                                                                        Fall            Rise
+===========================================================================================================  ==============  ==============
+Synchronizer first stage                                                                                     F1              R1
+Synchronized reset changes; port gating (``bp_ready``, ``corr_valid``, ``reg_ack``) changes after this edge  F2              R2
+Top control flops reset (first and last edge)                                                                F3              R2
+Slice input reset register changes                                                                           F3              R3
+Slice control flops reset (first and last edge)                                                              F4              R3
+===========================================================================================================  ==============  ==============
 
 A transfer can complete at F2 or earlier, and none completes from F3 until
 reset ends. The top runs from R3, where it can sample a register request,
@@ -702,11 +716,58 @@ power grids of both levels are derived in the floorplan document
 no channel is wider than 12.0 um, and the die is 338.580 by 212.220 um
 (1.60:1).
 
-One clock domain serves both levels. The tree runs from the pin at the
-southwest corner along the south channel to the spine and up to the centre,
-and then as a matched H-tree to the four slice clock pins (same document,
-section 3). Macro clock pins are balanced with their collar flops. The
-budget is derived in the next table.
+8.1 Speed grades
+----------------
+
+One clock domain, ``clk``, serves both levels. Its period is that of the
+grade in the modes ``func`` and ``bist``, and 10 ns in ``shift``. The layout
+of each level is built once, with the constraints of the 1 GHz grade, and
+the same layout is signed off against the limits of each grade. One SDC a
+level serves both grades. A variable names the grade, and the period, the
+port budgets and the bounds on the static and asynchronous pins follow from
+it. The two grades are compared in the next table.
+
+======================================  ====================  ====================
+Item                                    1 GHz                 850 MHz
+======================================  ====================  ====================
+Sign-off configurations                 ``osd_slice_1ghz``,   ``osd_slice``,
+                                        ``osd_top_1ghz``      ``osd_top``
+Period in ``func`` and ``bist``         1.000 ns              1.176 ns
+Period in ``shift``                     10 ns                 10 ns
+BP stream, each way (45.1 %)            451.0 ps              530.4 ps
+Correction stream, each way (40.0 %)    400.0 ps              470.4 ps
+Register port, each way (50.2 %)        502.0 ps              590.4 ps
+Bound on static and reset pins          1,000 ps              1,176 ps
+Macro power for the drop analysis       1.77, 4.71, 1.18 and  1.5, 4, 1 and 0.4 mW
+                                        0.48 mW
+Worst decode (14,537 cycles)            14.54 us              17.10 us
+======================================  ====================  ====================
+
+The bound on static and reset pins is one period from ``rst_n`` and
+``bist_en`` and to ``bist_done``, ``bist_fail`` and ``scan_out``, in the
+modes where each is timed. The macro power is given for the 64x64,
+2048x39, 256x32 and 64x21 macros in that order.
+
+The port budgets keep the shares of the period that the requirements give
+at 850 MHz (530, 470 and 590 ps of 1,176 ps), because the neighbouring
+blocks on the die run on the same clock and close at the same grade. The
+shares are rounded up to a tenth of a percent, so the 850 MHz figures are
+slightly above the required ones. The budgets count from the mean clock
+arrival at the block's port registers. In ``shift`` the functional ports
+keep 530.4, 470.4 and 590.4 ps and the scan pins 4 ns at both grades. The
+macro power of the 1 GHz grade is that of 850 MHz scaled by 1,000 / 850.
+Setup and hold uncertainty (35 and 8 ps), the 5 % OCV derate, the
+clock-tree targets of section 8.2 and every other target are the same at
+both grades.
+
+8.2 Clock tree
+--------------
+
+The tree runs from the pin at the southwest corner along the south channel
+to the spine and up to the centre, and then as a matched H-tree to the four
+slice clock pins (same document, section 3). Macro clock pins are balanced
+with their collar flops. The budget, which holds at both grades, is derived
+in the next table.
 
 =======================================  =========  ===========================
 Segment                                  Budget     Reason
@@ -726,31 +787,28 @@ Skew, both levels                        75 ps      Slice sinks within 10 + 40,
 The skew across both levels is the widest span of all sinks. The slice sinks
 lie within 50 ps of each other and contain their mean, and the top sinks lie
 within 25 ps of that mean, so the span is at most 50 + 25 ps. The routed
-slice figures are from the clock check of the routed slice (Crescentmoon-OSD
-project checks, section 9). The flat timing check of both routed levels
-(top run 15) measures 383.9 ps of insertion and 45.9 ps of skew at the slow
-corner, with the slice clock pins reached at 212.5 to 214.7 ps.
+slice figures are from the clock check of slice run 11 at 850 MHz
+(Crescentmoon-OSD project checks, section 9). The flat timing check of
+slice run 11 and top run 15 measures 383.9 ps of insertion and 45.9 ps of
+skew at the slow corner, with the slice clock pins reached at 212.5 to
+214.7 ps. The layout built at 1 GHz is measured by the same checks at both
+grades (same document, section 1.1).
 
-9 ECO 1: peak window cycles
-===========================
+9 Peak window cycles
+====================
 
-Release 1.1 adds the read-only register ``MAX_CYCLES`` at 0x07 to release
-1.0.1 (Crescentmoon-OSD interface, section 4.3). It is made as a functional
-ECO on the routed top of release 1.0.1. The other change seen at the ports
-is in scan shift, because top scan chain 0 grows by the 32 flops of the
-register (section 9.2). The released RTL, testbench, constraints and
-scripts are kept as they are, so ``make`` still builds release 1.0.1 into
-its own folders. The RTL and
-testbench changes are patches (``eco/rtl.patch`` and ``eco/tb.patch``) that
-``make eco1`` applies to a copy in the ECO's own build folder
-(``build/osd_top_eco1``).
+The read-only register ``MAX_CYCLES`` at 0x07 holds the largest cycle count
+of the windows completed since reset or since its last read, which clears
+it (Crescentmoon-OSD interface, section 4.3). It lies in ``osd_regs``
+beside the counter behind ``CYCLES``. Its 32 flops are reset with the
+register file, and are ordinary scan flops in the top's chains.
 
-9.1 Logic
----------
+9.1 Update and clear
+--------------------
 
-The change lies in ``osd_regs``. The cycle counter behind ``CYCLES`` gets
-one next-value expression, given in the next table. It loads ``CYCLES`` and
-is also the value that a completing window offers to ``MAX_CYCLES``.
+The cycle counter behind ``CYCLES`` has one next-value expression, given in
+the next table. It loads ``CYCLES`` and is also the value that a completing
+window offers to ``MAX_CYCLES``.
 
 ===============================  ==========================
 Condition at the edge            Next value of the counter
@@ -761,12 +819,8 @@ Otherwise                        ``CYCLES``
 ===============================  ==========================
 
 At the edge *D* that takes a window's last correction beat
-(``window_done``), ``BUSY`` is still set and the next value is *D* - *S*.
-Offering the counter's next value, rather than a second ``CYCLES`` + 1,
-builds no second incrementer. The two expressions also differ in a state
-with ``BUSY`` clear and ``window_done`` high. Reset never leads there, but a
-register-by-register equivalence check takes every state, so only the
-single expression lets it match the RTL to the netlist.
+(``window_done``), ``BUSY`` is still set and the next value is *D* - *S*,
+where *S* is the edge that took the window's first beat.
 
 The next value of ``MAX_CYCLES`` is formed in two steps, given in the next
 table. A read of ``MAX_CYCLES`` is first sampled at an edge where
@@ -784,46 +838,36 @@ Next   The counter's next value if ``window_done`` is high and that value is
 
 Because the clear comes before the compare, a window that completes at the
 read's edge is kept for the next read. A write to 0x07 reaches neither step.
-The clear is decoded from ``reg_req``, ``reg_we`` and ``reg_addr`` in the
-cycle in which they are first sampled, as the read multiplexer is, so the
-register port's input budget of 590 ps applies to these paths into the 32
-flops of ``MAX_CYCLES``.
+Reset clears the register, and a memory test leaves it unchanged.
 
-9.2 Layout
-----------
+9.2 Compare
+-----------
 
-The top netlist is synthesized again from the patched RTL, and only the
-changed logic enters the routed top database of release 1.0.1: the 32 flops
-of ``MAX_CYCLES``, the 32-bit compare, the clear and the new input of the
-read multiplexer. These cells are placed in the rows beside the register
-logic near the south pins. Those rows hold fill cells after routing, so the
-fill of the ECO region is removed, and every other cell keeps its place. The
-new flops get a clock leaf buffer of their own on the register group's
-branch, so no existing leaf takes more load. They are scan flops stitched
-into top chain 0, and the scan description of the ECO top is written again
-from its own database. Routing is incremental. The slices are untouched,
-with the same abstract, views and GDS.
+The compare is written from the counter's present value (``CYCLES``), not
+from its next value, so that it does not wait for the 32-bit incrementer.
+A compare behind the incrementer missed setup by 583 ps at 850 MHz in an
+earlier form of this logic. While ``BUSY`` is set the next value is one
+more than the present one, unless the count wraps to 0, and at an edge that
+takes a first beat it is 0, which is never above the base. At an edge with
+``window_done`` high the register therefore takes the counter's next value
+under the conditions given in the next table, and otherwise it follows the
+base.
 
-The two releases differ at the top as given in the next table.
+==================================  ==============================  ====================
+State at the edge                   No read first sampled           Read first sampled
+==================================  ==============================  ====================
+The edge takes a first beat         Never                           Never
+``BUSY`` set, ``CYCLES`` all ones   Never, the count wraps to 0     Never
+``BUSY`` set, ``CYCLES`` otherwise  ``CYCLES`` >= ``MAX_CYCLES``    Always
+``BUSY`` clear                      ``CYCLES`` > ``MAX_CYCLES``     ``CYCLES`` not 0
+==================================  ==============================  ====================
 
-=============================  ====================  ====================
-Item                           Release 1.0.1         Release 1.1
-=============================  ====================  ====================
-Address 0x07                   Unmapped, reads 0     ``MAX_CYCLES``
-``ID``                         0x4F534431            0x4F534431
-Flops in top scan chain 0      1,124                 1,156
-Top layout                     Top run 16            Top run 16 with
-                                                     ECO 1
-Slice layout                   Slice run 12          Slice run 12
-=============================  ====================  ====================
-
-The ECO has its own sign-off configuration (``signoff/osd_top_eco1.toml``)
-with the top's limits and a frozen table. Its start is the routed top of
-release 1.0.1, whose ports, pins, pin order, outline, placement and clock
-tree must stay unchanged, except for the new flops with their leaf buffer.
-The removed fill of the ECO region and cells that timing repair resizes
-would be listed too, but the frozen check counts no fill cell, and the
-repair of the ECO top resized no start cell (ECO 1 run record). The
-top's views, checks and hand-off targets take the top's final folder as a
-make variable. It names release 1.0.1 by default and the ECO top under
-``make eco1``, and the hand-off of release 1.1 carries the ECO top.
+These conditions give the result of section 9.1 in every state of the two
+registers, including states that reset never leads to, such as ``BUSY``
+clear at an edge with ``window_done`` high. The 32-bit compare starts at the
+flops of ``CYCLES`` and ``MAX_CYCLES`` alone. The ports reach only the final
+selection: ``corr_ready`` through ``window_done``, ``bp_valid`` through the
+first beat, and ``reg_req``, ``reg_we`` and ``reg_addr`` through the clear,
+which is decoded in the cycle in which they are first sampled, as the read
+multiplexer is. The port budgets of section 8.1 therefore apply to these
+paths into the 32 flops of ``MAX_CYCLES``.

@@ -16,7 +16,7 @@ analysis. Each prints one verdict line, ``NAME: PASS`` or
 cannot be read, a session that ends early or a report line that is missing
 is a failure. Scratch files go to ``build/checks/``. ``make checks`` runs
 every check on the final layouts of both levels, and each also has a target
-of its own (``make check-clocks-slice`` and so on).
+of its own (``make check-clocks-slice-1ghz`` and so on).
 
 The simulation scripts take the simulator command from ``SIMULATE`` and the
 timing scripts take the layout shell from ``LAYOUT_SHELL``. Both are set by
@@ -49,9 +49,56 @@ Script                 Measures                                     Limit
                        copy with its own parasitics                 600 ps and skew 100 ps over both
                                                                     levels
 ``bump_sources``       Bump feed points of the top's drop           The committed points equal those
-                       analysis against the routed M9 straps        derived from the plan and the
-                                                                    routed top
+                       analysis against the routed M9 straps        derived from the bump sites and
+                                                                    the routed top
 =====================  ===========================================  ==================================
+
+1.1 Configurations and grades
+-----------------------------
+
+The design is signed off at two speed grades from one layout of each level
+(Crescentmoon-OSD specification, section 8.1). Each level has one sign-off
+configuration a grade. The two configurations of a level read the same
+design file, RTL and testbench (``tb/osd_tb.sv``), and differ in the grade
+that each mode sets, in their limits and in their power settings. The
+bench runs of each configuration are given in the next table.
+
+==================  ========  =======  ===========================================
+Configuration       Level     Grade    Bench runs
+==================  ========  =======  ===========================================
+``osd_slice``       slice     850 MHz  The 11 common runs and ``+test=heavy``
+``osd_slice_1ghz``  slice     1 GHz    The same
+``osd_top``         top       850 MHz  The 11 common runs and ``+test=max_cycles
+                                       +seed=7``
+``osd_top_1ghz``    top       1 GHz    The same
+==================  ========  =======  ===========================================
+
+The common runs are ``+test=complement``, ``+test=workload +seed=1``,
+``+test=review +seed=2``, ``+test=stream +seed=3``, ``+test=regs +seed=4``,
+``+test=reset +seed=5``, ``+test=bist +seed=6`` and four runs of
+``+test=bist_fault``. The sign-off command takes at most twelve runs a
+bench, so the twelfth run differs by level. The slice's configurations take
+``heavy``, whose long passes and one-slice scatter load the slice, and the
+top's take ``max_cycles``, which tests the register ``MAX_CYCLES`` of the
+top (section 12). Both benches simulate the whole design. The slice's
+bench names ``dut.u_slice0`` as the slice under test, and the top's bench
+still decodes the two windows of ``heavy.hex`` at the start of
+``max_cycles``.
+
+In CI the bench, coverage and mutants run under ``osd_slice`` and
+``osd_top`` only, because both grades share one RTL and a zero-delay
+simulation does not see the period. The 1 GHz configurations run the lock
+and design checks and their early runs. ``make ci`` runs all of this in two
+lanes, and ``make signoff`` runs every check of all four configurations.
+
+The three timing checks of this document take the grade (``--grade 850mhz``
+or ``--grade 1ghz``), which sets the period and the port budgets of the SDC
+that they read, and run at both grades. Their make targets carry the grade
+as a suffix: ``check-clocks-slice-*``, ``check-clocks-top-*``,
+``check-macro-paths-slice-*``, ``check-macro-paths-top-*`` and
+``check-flat-timing-*``, each with ``-850mhz`` and ``-1ghz``. The scan
+shift, reset, memory test and bump checks do not depend on the period and
+run once.
 
 2 Scan shift
 ============
@@ -92,16 +139,16 @@ the handshake inputs low. The data inputs (``bp_data``, ``bp_last``,
 an output which depends on them shows it. The outputs are judged in the
 middle of each cycle, as given in the next table.
 
-===========================================  ======================================
-Window                                       Rule
-===========================================  ======================================
-From the third edge until reset ends         ``bp_ready``, ``corr_valid`` and
-                                             ``reg_ack`` are 0
-From the third edge after ``rst_n`` rises,   ``bp_ready``, ``corr_valid``,
-for 432 cycles                               ``corr_data``, ``reg_ack``,
-                                             ``reg_rdata``, ``bist_done`` and
-                                             ``bist_fail`` are known
-===========================================  ======================================
+=========================================================  ======================================
+Window                                                     Rule
+=========================================================  ======================================
+From the third edge until reset ends                       ``bp_ready``, ``corr_valid`` and
+                                                           ``reg_ack`` are 0
+From the third edge after ``rst_n`` rises, for 432 cycles  ``bp_ready``, ``corr_valid``,
+                                                           ``corr_data``, ``reg_ack``,
+                                                           ``reg_rdata``, ``bist_done`` and
+                                                           ``bist_fail`` are known
+=========================================================  ======================================
 
 In that window each of the 16 register addresses is read once, starting in
 the first cycle after reset ends, so that ``reg_rdata`` is judged with
@@ -313,8 +360,9 @@ passes ``+test=complement`` with no mutant on.
 ===========================
 
 The checks were run by ``make checks`` on slice run 11 and top run 15, with
-the final netlists, DEF and SPEF of both levels. The results are listed in
-the next table.
+the final netlists, DEF and SPEF of both levels, at 850 MHz and before the
+checks took a grade. The results are listed in the next table. The table
+has not been repeated on the layout built at 1 GHz.
 
 =====================  ==========================================  ==========================================
 Script                 Data                                        Result
@@ -637,21 +685,21 @@ heavy     1 One-slice scatter    128     2,075       2             8,622     8,1
 ========  =====================  ======  ==========  ============  ========  ========
 
 The workload run prints ``FIGURE decode_cycles 14263``, from the
-worst-case window, which is 306 cycles under the bound of specification 5.6
+worst-case window, which is 274 cycles under the bound of specification 5.6
 and 737 under the limit of 15,000. The worst-case window was not run on
 the RTL before the change. On that RTL every run with a pass of more than
 32 rows in a bank stops at the first such pass. Across both runs the first
 write of every slice came 8 cycles after its search and no pass wrote more
 than 32 rows in a bank.
 
-12 Testbench of ECO 1
-=====================
+12 Testbench of MAX_CYCLES
+==========================
 
-ECO 1 adds the read-only, clear-on-read register ``MAX_CYCLES`` at 0x07
-(Crescentmoon-OSD interface, section 4.3). The bench of release 1.0.1 stays
-in ``tb/``. Its changes for the ECO are a patch in ``eco/``, which make
-applies with the RTL patch to a copy before the bench is built, and the
-sign-off configuration of the ECO top runs that copy on the patched RTL.
+The read-only, clear-on-read register ``MAX_CYCLES`` at 0x07
+(Crescentmoon-OSD interface, section 4.3, and specification, section 9) is
+checked in ``tb/osd_tb.sv`` by a reference in the port monitor, which
+judges every read of 0x07 in every run of both levels, and by the run
+``+test=max_cycles +seed=7`` of the top's configurations.
 
 12.1 Reference at the ports
 ---------------------------
@@ -679,13 +727,12 @@ also compares with a read of ``CYCLES``.
 12.2 Runs
 ---------
 
-The bench holds at most twelve runs, so ``+test=max_cycles +seed=7`` takes
-the place of ``+test=heavy`` in the plusargs list of the ECO top. It begins
-with the two windows of ``heavy.hex`` under the settings of
+``+test=max_cycles +seed=7`` is the twelfth run of the top's
+configurations, where the slice's take ``+test=heavy`` (section 1.1). It
+begins with the two windows of ``heavy.hex`` under the settings of
 ``+test=heavy``, and they decode in 8,560 and 8,176 cycles, as in the
 specification's measured table (Crescentmoon-OSD specification, section
-5.6). ``+test=heavy`` still runs by hand, and passes on the patched RTL
-with the same edges.
+5.6).
 
 The aimed reads of ``+test=max_cycles`` use a window with a single
 correction beat, a failure beat after a short stream or an empty
@@ -697,7 +744,8 @@ its beat is held. Writes of 0 to 0x07 are aimed in the same way, first
 sampled at *D*, or at *D* - 1 so that they are acknowledged at *D*.
 
 The steps of ``+test=max_cycles`` are given in the next table. The figures
-are those of the run of record.
+are those of the run on the RTL of release 2.0, which checks 25 reads of
+0x07 against the reference and 27 windows.
 
 ==============  ==========================================  ==============================
 Step            Windows and requests                        Reads of ``MAX_CYCLES``
@@ -731,25 +779,24 @@ Acked at *D*    The same with the write acknowledged at     438, then 1,037
                 *D* (first sampled at *D* - 1), with
                 windows of 137, 438, 1,037 and 338 cycles
 Reset in use    Window 0 of ``smoke.hex``, then the same    0 in the first cycle after
-                window cut by reset 100 to 499 cycles       reset, then 902 after the
+                window cut by reset 100 to 499 cycles       reset, then 903 after the
                 after its last beat was taken               next window
 Held read       A short stream of 137 cycles, then a read   0 sampled at R3, then 0,
                 of 0x07 presented in cycle F1 and held      both times
                 through reset. The same again with the
                 read presented in cycle F2 or F3 (F2 in
-                the run of record).
+                this run).
 ==============  ==========================================  ==============================
 
-The runs of release 1.0.1 that change are listed in the next table. The
-other runs are as released, and all of them pass on the patched RTL.
+Three of the common runs also read 0x07, as given in the next table.
 
 ================  ===========================================================
 Run               Change
 ================  ===========================================================
-``regs``          0x07 reads 0 among the reset values, and 0x47 takes its
-                  place among the unmapped addresses. 0x07 joins the
+``regs``          0x07 reads 0 among the reset values, and is among the
                   read-only registers that are written with 0xFFFFFFFF and
-                  read back as 0. A read during a window returns the
+                  read back as 0. The unmapped addresses written and read
+                  are 0x47, 0x0D, 0x10, 0x3C, 0x80 and 0xFF. A read during a window returns the
                   longest of the two windows before it, and a read at the
                   end the longest of the three after it.
 ``reset``         A read of 0x07 in the first cycle after the reset during
@@ -764,12 +811,17 @@ Run               Change
 12.3 Seen to fail
 -----------------
 
-Each new check was run once on a bad input. The bad inputs are the RTL of
-release 1.0.1, and scratch copies of the patched ``osd_regs.sv`` and of the
-bench. In the RTL copy a plusarg ``+rtl_fault=N`` selects one fault of the
-register, and in the bench copy ``+bad=N`` one wrong step of the test. The
-runs are listed in the next table, each with the first line that the check
-printed. The scratch copies are not kept.
+Each check of the register was run once on a bad input when the register
+was built as ECO 1 of release 1.1. The bad inputs were the RTL of release
+1.0.1, which has no register at 0x07, and scratch copies of the ECO's
+``osd_regs.sv`` and of the bench. In the RTL copy a plusarg
+``+rtl_fault=N`` selected one fault of the register, and in the bench copy
+``+bad=N`` one wrong step of the test. The runs are listed in the next
+table, each with the first line that the check printed. These faults were
+planted in the ECO's form of the register, whose compare took the
+counter's next value, and the table as a whole was not run again on the
+RTL form of release 2.0 (Crescentmoon-OSD specification, section 9.2). The
+scratch copies are not kept.
 
 ==================  ==================================  ===========================================
 Check               Bad input                           Printed
@@ -845,19 +897,57 @@ Held read edge      Fault 21: ``reg_ack`` held low in   ``read held through rese
                     cycle R3                            cycle 54020, expected cycle 54018 (R3)``
 ==================  ==================================  ===========================================
 
-The patched RTL passes the scratch bench with no ``+bad`` and no fault, and
-``+test=max_cycles`` also passes from random register values. A read of
-0x07 in the first cycle after reset returns 0 on the release RTL as well,
-so the reset checks were seen to fail only with fault 2. Faults 14 to 21
-were run with the final bench, which passes on that RTL copy with no fault
-selected, and from random register values.
+The ECO's RTL passed the scratch bench with no ``+bad`` and no fault, and
+``+test=max_cycles`` also passed from random register values. A read of
+0x07 in the first cycle after reset returns 0 on the RTL of release 1.0.1
+as well, so the reset checks were seen to fail only with fault 2. Faults 14
+to 21 were run with the final bench, which passed on that RTL copy with no
+fault selected, and from random register values.
+
+Seven faults were then planted in a scratch copy of the RTL form of
+release 2.0, one at a time, and run with the bench in ``tb/osd_tb.sv``.
+Six of them repeat faults of the table above in the new form, and one
+moves the boundary of the compare on the present value. The copy passes
+``+test=max_cycles +seed=7`` and ``+test=regs +seed=4`` with no fault
+selected. The runs are given in the next table, each with the first error
+line, and the copy is not kept.
+
+=====  ============================  ================  ==================================================
+Fault  Change                        Runs              Printed
+=====  ============================  ================  ==================================================
+1      No clear on read              ``max_cycles``    ``MAX_CYCLES read 0x00002170, first sampled at
+                                                       edge 25114, expected 0x00000000``
+2      A read at *D* compares with   ``max_cycles``    ``MAX_CYCLES read 0x00000000, first sampled at
+       the value before the clear                      edge 44151, expected 0x00000430``
+3      ``CYCLES`` offered in place   ``max_cycles``    ``MAX_CYCLES read 0x0000216f, first sampled at
+       of the counter's next value,                    edge 25112, expected 0x00002170``
+       one less
+4      Every window replaces the     ``max_cycles``    ``MAX_CYCLES read 0x00001ff0, first sampled at
+       value                                           edge 25112, expected 0x00002170``
+5      A write to 0x07 clears as a   ``max_cycles``,   ``MAX_CYCLES read 0x00000000, first sampled at
+       read does                     ``regs`` passes   edge 47298, expected 0x00000345``
+6      No reset of the register      ``reset``,        ``MAX_CYCLES read 0x00000386, first sampled at
+                                     ``max_cycles``    edge 5875, expected 0x00000000`` (``reset``)
+7      With ``BUSY`` set, the        ``max_cycles``,   Nothing: every run passes
+       compare is ``CYCLES`` >       ``regs``,
+       ``MAX_CYCLES``, so a window   ``reset``,
+       exactly one cycle longer      ``bist``
+       than the value held is
+       dropped
+=====  ============================  ================  ==================================================
+
+Fault 7 survives because no run completes a window exactly one
+cycle longer than the largest value held since the last read of 0x07. The
+boundary of the compare is therefore not covered by the bench, and a test
+for it needs a bench file of its own beside the locked bench.
 
 12.4 Results
 ------------
 
-The sign-off configuration of the ECO top was run on the patched RTL with
-the checks of the bench, coverage and mutants, with the final patch. The
-results are given in the next table.
+The figures in the next table come from the sign-off configuration of the
+ECO top of release 1.1, with the checks of the bench, coverage and mutants
+on the RTL with the ECO's form of the register and the final patch. They
+were not measured under ``osd_top`` on the RTL of release 2.0.
 
 =====================  ==================================================
 Check                  Result
@@ -883,3 +973,10 @@ A write to 0x07 at the edge that takes a last correction beat, a memory
 test between a window and the next read of 0x07, and a read of 0x07 held
 through reset are made by the steps "Write at *D*", "Acked at *D*" and
 "Held read" of ``+test=max_cycles`` and by the ``bist`` run (section 12.2).
+
+On the RTL of release 2.0, the design and bench checks of ``osd_top``
+passed (14 of 14 and 15 of 15 items), with all 12 runs passing and
+``FIGURE decode_cycles`` at 14,263, in 592 s at two threads with the build.
+``+test=heavy`` passed on the same build. The bench of ``osd_slice``
+through the sign-off command, and coverage and mutants under either
+configuration, were not run on this RTL for this document.
