@@ -51,6 +51,15 @@ name  = "fakeram7_64x21"
 model = ["tb/macros/fakeram7_64x21.sv"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The bench clocks at 1.176 ns unless told otherwise, so the workload that
+# gives the activity runs at this grade's period
+[power]
+workload = "test=workload,seed=1 +period_ns=1.0"
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 

@@ -60,9 +60,10 @@ lib   = { slow = "build/osd_slice/views/osd_slice_slow.lib", fast = "build/osd_s
 # ------------------------------------------------------------------------------
 
 # Each slice is a load on the top's grid: its eight macros and its cells, as
-# its own sign-off run measured them (runs/signoff.csv, power_mw)
+# its own 1 GHz sign-off run measured them (runs/signoff.csv, power_mw)
 [power]
-macro_mw.osd_slice = 56.4
+macro_mw.osd_slice = 66.2
+workload           = "test=workload,seed=1 +period_ns=1.0"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -93,6 +93,10 @@ export LEVEL_SDC_FILE         = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Timing repair keeps every buffer. At 1 GHz it removed the buffer behind
+# bp_valid, and sign-off asks for a buffer at every port.
+export SKIP_BUFFER_REMOVAL = 1
+
 # ------------------------------------------------------------------------------
 # Routing and reports
 # ------------------------------------------------------------------------------
