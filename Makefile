@@ -24,7 +24,7 @@ TOP_PLACED    := $(BUILD)/osd_top/place/osd_top.def
 EQ_STAGE ?= place
 
 .PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice views-top equiv-slice early-slice early-top \
-        window-depths lint test test-model bench bench-ci-slice bench-ci-top design-ci-slice design-ci-top floorplan-check ci \
+        window-depths lint test test-model check-regs bench bench-ci-slice bench-ci-top design-ci-slice design-ci-top floorplan-check ci \
         checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-bump-sources \
         bump-sources pictures scan-descriptions signoff clean
 .DELETE_ON_ERROR:
@@ -168,10 +168,15 @@ early-top: $(TOP_NETLIST)
 # Tests
 # ------------------------------------------------------------------------------
 
-test: test-model lint bench
+test: test-model lint check-regs bench
 
 test-model:
 	python3 -m unittest discover -s tests -p "test_*.py"
+
+# MAX_CYCLES on the register file alone, in cases that the bench of
+# release 1.1 does not reach
+check-regs:
+	python3 scripts/sim_regs.py --work $(BUILD)/regs
 
 lint:
 	$(call lint,osd_slice,$(SLICE_SOURCES))
@@ -339,7 +344,7 @@ floorplan-check: $(SLICE_PLACED)
 # the top in one, everything else in the other
 ci:
 	scripts/ci_steps.sh --lane 7 bench-ci-top \
-	    --lane 7 test-model lint bench-ci-slice design-ci-slice design-ci-top early-top early-slice \
+	    --lane 7 test-model lint check-regs bench-ci-slice design-ci-slice design-ci-top early-top early-slice \
 	    equiv-slice floorplan-check
 
 # Both levels to GDS, the four sign-off runs (two grades of each level on the

@@ -936,10 +936,25 @@ Fault  Change                        Runs              Printed
        dropped
 =====  ============================  ================  ==================================================
 
-Fault 7 survives because no run completes a window exactly one
-cycle longer than the largest value held since the last read of 0x07. The
-boundary of the compare is therefore not covered by the bench, and a test
-for it needs a bench file of its own beside the locked bench.
+Fault 7 survives the bench because no run completes a window exactly one
+cycle longer than the largest value held since the last read of 0x07. A
+unit testbench of the register file, ``tb/osd_regs_tb.sv``, is therefore
+kept beside the locked bench and run by ``make check-regs`` (in ``make
+test`` and CI). It drives ``osd_regs`` alone against a reference model of
+specification section 9 and checks 21 cases: windows one cycle shorter
+than, equal to and one cycle longer than a held value, reads first sampled
+one edge before, at and after the completion edge, writes to 0x07, reset in
+a window and at the completion edge, a count of all ones and a count that
+wraps (the counter is forced near its end for one edge, so the case needs
+no 2^32 cycles), and 400 random windows. It passes on ``rtl/osd_regs.sv``
+with seeds 1 to 5. Planted one at a time in scratch copies, each of these
+faults makes it fail: fault 7, the clear applied after the compare, a
+compare that ignores the clear, the window-start term dropped from the
+update, the wrap term dropped, ``BUSY`` dropped from the compare after a
+clear, a write to 0x07 that clears, and a completion while idle that is
+never taken. The window-start and idle cases cannot arise in ``osd_top``,
+because ``bp_ready`` stays low until the last correction beat is taken, so
+those faults are seen only by this testbench.
 
 12.4 Results
 ------------
