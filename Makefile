@@ -348,15 +348,26 @@ ci:
 	    equiv-slice floorplan-check
 
 # Both levels to GDS, the four sign-off runs (two grades of each level on the
-# one layout), the project checks and the hand-off. Every level and every own
-# check runs even after a failure, and the target fails at the end if any of
-# them did.
-SIGNOFF_CONFIGS := osd_slice osd_top osd_slice_1ghz osd_top_1ghz
+# one layout), the project checks and the hand-off. The slice's two runs go
+# side by side, then the top's two, because the top's levels check needs a
+# passing run of the slice on the same GDS. Each run's output is printed
+# when its pair has ended. Every level and every own check runs even after a
+# failure, and the target fails at the end if any of them did.
+SIGNOFF_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 signoff: final-slice views-slice final-top views-top
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(THREADS) || status=1; \
+	for level in osd_slice osd_top; do \
+	    signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_THREADS) \
+	        > $(BUILD)/signoff/$$level.log 2>&1 & \
+	    first=$$!; \
+	    signoff run signoff/$${level}_1ghz.toml --out $(BUILD)/signoff/$${level}_1ghz -j $(SIGNOFF_THREADS) \
+	        > $(BUILD)/signoff/$${level}_1ghz.log 2>&1 & \
+	    second=$$!; \
+	    wait $$first || status=1; \
+	    wait $$second || status=1; \
+	    cat $(BUILD)/signoff/$$level.log $(BUILD)/signoff/$${level}_1ghz.log; \
 	done; \
 	scripts/ci_steps.sh $(CHECKS) || status=1; \
 	$(MAKE) --no-print-directory handoff RELEASE=$(RELEASE) || status=1; \
