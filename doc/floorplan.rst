@@ -42,8 +42,8 @@ The core must hold (4,993 x 1.053 + 1,873) / 0.54 = 13,205 um2. The core is
 sites) and 0.270 (one row) inside a die of 134.730 x 99.360 (13,387 um2,
 within the die-area goal of 13,500). The inset keeps the rail ends off the
 die edge, because rails that touch it become supply pins on M1 and M2. The
-routed slice of run 12 holds 5,239 um2 of cells and 1,873 um2 of macros,
-53.6 % of the core, and the project's floorplan check holds the routed slice
+routed slice of run 13 holds 5,234 um2 of cells and 1,873 um2 of macros,
+53.5 % of the core, and the project's floorplan check holds the routed slice
 to 53 to 55 %. The width keeps each slice centre line 4 from a bump column
 once the spine is set (section 2.1), and the height gives the channel between
 the macro rows 2.7 more than before.
@@ -89,7 +89,7 @@ segment is left without a tap.
 1.3 Pins
 --------
 
-All 393 signal pins are on M6 on the east edge, which faces the spine in the
+All 382 signal pins of slice run 13 are on M6 on the east edge, which faces the spine in the
 R0 orientation. M6 is used because the matrix RAM's M1 to M4 blockage lines
 the spine edge of the two east slices. Pins sit on the free M6 tracks
 (pitch 0.064), where a free track is one at least 0.10 from an M6 strap
@@ -98,10 +98,10 @@ pair. The groups are given in the next table, from south to north.
 ===================================================  =====  ==================
 Group                                                Pins   Place
 ===================================================  =====  ==================
-``scan_*``, ``bist_*``, ``ctl_*``, ``rst_n``,        238    1.7 to 47.8,
+``scan_*``, ``bist_*``, ``ctl_*``, ``rst_n``,        232    1.7 to 49.1,
 ``slice_id``, ``sc_*``, ``own_*``                           in this order
-``clk``                                              1      48.336
-``bc_*``                                             154    48.9 to 95.6
+``clk``                                              1      49.232
+``bc_*``                                             149    50.3 to 97.7
 ===================================================  =====  ==================
 
 The clock pin has the width of the other pins (0.032), since a double-width

@@ -107,12 +107,43 @@ Grade     Setup ps    Hold ps   Insertion ps  Skew ps
 850 MHz   +145.6      +10.1     392.9         33.9
 ========  ==========  ========  ============  ========
 
-3 Conclusion
+3 Sign-off of the trial layouts
+===============================
+
+The first sign-off runs of slice run 13 and top run 17 under the four
+configurations failed on three causes, none of them timing.
+
+* ``power`` and ``ir`` of the 1 GHz configurations: the power workload ran
+  the bench at its default 1.176 ns, and the check asks for the period of
+  the mode signed off. The 1 GHz configurations now pass
+  ``+period_ns=1.0`` to the workload run, and the top's 1 GHz configuration
+  loads each slice with the slice's own power at 1 GHz (66.2 mW, from the
+  slice's power run at that period) in place of 56.4 mW.
+* ``electrical`` of both top configurations: ``bp_valid`` met logic with no
+  buffer. Placement had buffered it (``rebuffer258``), and the timing repair
+  after the clock tree removed 216 buffers, that one among them, while it
+  closed the BP stream's 451 ps budget. The top's repair now keeps every
+  buffer (``SKIP_BUFFER_REMOVAL``), and top run 18 is top run 17 built again
+  with that setting. Its routed setup slack at the flow's figures is
+  +62.7 ps in place of +71.1 ps, and ``bp_valid`` drives
+  ``input_bp_valid2471``.
+* ``record``: the 1 GHz configurations had no rows in runs/signoff.csv, and
+  the slice's setup slack at 850 MHz moved from +45.7 ps to +186.5 ps.
+
+On slice run 13 the slice's runs then gave SIGNOFF PASS at both grades,
+with 28 checks each, recorded with ``--record``:
+
+.. code-block:: text
+
+   osd_slice       setup/func/SS 0.18652 ns, in_row[5] to scan_out[4]
+                   hold 0.010381 ns, ir drop/VDD 0.67 %, VSS 0.69857 %, power 56.4 mW
+   osd_slice_1ghz  setup/func/SS 0.044798 ns, in_row[2] to u_collar2.u_bank0.target_remaining[35]
+                   hold 0.010381 ns, ir drop/VDD 0.78786 %, VSS 0.82129 %, power 66.187 mW
+
+4 Conclusion
 ============
 
 Built for 1 GHz, the layouts with the unchanged pivot loop meet 1.000 ns
 after routing, but only by sizing and Vt choice on the three one-cycle
-classes of section 1, which keep 32 to 39 ps. These classes are
-restructured within their cycle next, to give the slice margin rather than
-to reach the period. The sign-off runs of these layouts at both grades are
-given in the record of release 2.0's runs.
+classes of section 1, which keep 32 to 45 ps. Their restructuring within
+the cycle was tried next (Restructuring trials of the slice at 1 GHz).
