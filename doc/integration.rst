@@ -8,37 +8,76 @@ Crescentmoon-OSD integration notes
 
 Crescentmoon-OSD is delivered as one hard block, ``osd_top``, in ASAP7. It
 holds four placed copies of the hardened slice ``osd_slice`` and 36 SRAM
-macros, and runs on one clock, ``clk``, at 850 MHz. The die carries two of
-these blocks, one for each code block, each with the BP array to its west
-and the clock generator at its southwest corner. The ports and registers are
-specified in the interface document (Crescentmoon-OSD interface), and the
-layout in the floorplan document (Crescentmoon-OSD floorplan and clocks).
+macros, and runs on one clock, ``clk``, at 1 GHz or 850 MHz by speed grade.
+The die carries two of these blocks, one for each code block, each with the
+BP array to its west and the clock generator at its southwest corner. The
+ports and registers are specified in the interface document
+(Crescentmoon-OSD interface), and the layout in the floorplan document
+(Crescentmoon-OSD floorplan and clocks).
 
-These notes are for release 1.1, which is release 1.0.1 with ECO 1: the
-register ``MAX_CYCLES`` at 0x07 (section 9), made as a functional ECO on the
-routed top (Crescentmoon-OSD specification, section 9). Every figure below
-names the run that gave it. Slice run 12 and top run 16 are the layouts of
-release 1.0.1, built from the RTL with the complement passes of the
-specification (section 5.1), and the ECO top is top run 16 with ECO run 1.
-The slice is unchanged, so its abstract, views, netlist, SPEF and GDS are
-those of release 1.0.1. The top's views, netlist, SPEF, scan description and
-GDS are the ECO top's. Figures that rest on the typical-only SRAM views are
-estimates.
+These notes are for release 2.0. One layout of each level is built with the
+constraints of the 1 GHz grade and signed off against the limits of both
+grades (Crescentmoon-OSD specification, section 8.1). The constraints and
+the flat timing reports of the hand-off come once for each grade, and every
+other view is one file that serves both. The layouts are slice run 13 and
+top run 18, and every figure below names the run that gave it. Figures that
+rest on the typical-only SRAM views are estimates.
+
+``MAX_CYCLES`` (0x07) is part of the RTL and of the top netlist, so release
+2.0 has no ECO top, and the register behaves as in release 1.1 (section 9).
+The hand-off of release 1.1, at 850 MHz with its ECO top, is rebuilt by
+``make signoff`` in a clean clone of its release commit, 8952edf.
+
+Speed grades
+============
+
+The two grades differ only in the clock period of ``func`` and ``bist`` and
+in the figures that follow from it. Function, ports, registers, cycle
+counts, outlines and pins are the same. The grades are compared in the next
+table, where ``<level>`` is ``osd_top`` or ``osd_slice`` and ``<mode>`` is
+``func``, ``bist`` or ``shift``.
+
+======================================  ======================================  ======================================
+Item                                    1 GHz                                   850 MHz
+======================================  ======================================  ======================================
+Sign-off configurations                 ``osd_slice_1ghz``, ``osd_top_1ghz``    ``osd_slice``, ``osd_top``
+``GRADE`` of the source constraints     ``1ghz`` (the default)                  ``850mhz``
+Period in ``func`` and ``bist``         1.000 ns                                1.176 ns
+Period in ``shift``                     10 ns                                   10 ns
+BP stream, each way (45.1 %)            451.0 ps                                530.4 ps
+Correction stream, each way (40.0 %)    400.0 ps                                470.4 ps
+Register port, each way (50.2 %)        502.0 ps                                590.4 ps
+Bound on static and reset pins          1,000 ps                                1,176 ps
+Constraints in the hand-off             ``sdc/<level>_1ghz_<mode>.sdc``         ``sdc/<level>_850mhz_<mode>.sdc``
+Slice budget in the hand-off            ``sdc/osd_slice_1ghz_budget.sdc``       ``sdc/osd_slice_850mhz_budget.sdc``
+Flat timing in the hand-off             ``timing/flat_1ghz_*.rpt`` and          ``timing/flat_850mhz_*.rpt`` and
+                                        ``timing/flat_timing_1ghz.txt``         ``timing/flat_timing_850mhz.txt``
+======================================  ======================================  ======================================
+
+The port budgets are shares of the period, counted from the mean clock
+arrival at the block's port registers (section 4.1). In ``shift`` the
+functional ports keep the 850 MHz figures at both grades, and the scan pins
+have 4 ns. The bound on static and reset pins is one period from ``rst_n``
+and ``bist_en`` and to ``bist_done``, ``bist_fail`` and ``scan_out``, in the
+modes where each is timed. Setup and hold uncertainty (35 and 8 ps), the
+5 % derates and the clock-tree limits of section 4 are the same at both
+grades. The slice's own budgets are given in section 2.
 
 1 Hand-off folder
 =================
 
 ``make handoff`` collects the views of both routed levels into one folder,
-``build/handoff``, which the ``HANDOFF`` variable moves. The top's final
-folder and views are make variables, release 1.0.1 by default, and ``make
-eco1-handoff`` builds the folder of release 1.1 from the ECO top. ``make
-signoff`` ends with it. The manifest of release 1.1 names the release, the
-ECO and the SHA-256 of its two patches, and gives ``eco1`` as the make
-target of the top's own files. The folder holds a generated ``MANIFEST.txt`` that gives the
-size, SHA-256, level, view, commit and make target of every file, and the
-target fails if a required file is missing or a file has no known view. The
-commit is taken from ``git describe --dirty``, so a folder built from a tree
-with uncommitted changes says so in every row.
+``build/handoff``, which the ``HANDOFF`` variable moves, and ``make
+signoff`` ends with it. The ``RELEASE`` variable names the release in the
+manifest (``make handoff RELEASE=2.0``). The folder holds a generated
+``MANIFEST.txt`` that gives the size, SHA-256, level, view, grade, commit
+and make target of every file. Its header names the release, the two grades
+with their periods and the scan chains. A file of one grade carries the
+grade in its name and in the grade column, and a file that serves both
+grades is marked ``both``. The target fails if a required file of either
+grade is missing or a file has no known view. The commit is taken from
+``git describe --dirty``, so a folder built from a tree with uncommitted
+changes says so in every row.
 
 The folders and their use in chip integration are given in the next table.
 
@@ -57,53 +96,76 @@ netlist   ``osd_top.v`` and ``osd_slice.v``, the final    Chip netlist, gate sim
                                                           ``osd_slice`` four times.
 spef      ``osd_top.spef`` and ``osd_slice.spef``         Flat timing, the slice file read once a
                                                           copy with its instance path
-sdc       ``<level>_func.sdc``, ``_bist.sdc`` and         Block constraints of each mode, for flat
-          ``_shift.sdc`` of both levels, and              runs and for the chip's budgets
-          ``osd_slice_budget.sdc``
+sdc       ``<level>_<grade>_<mode>.sdc`` for both         Block constraints of each grade and mode,
+          levels, both grades and the three modes,        for flat runs and for the chip's budgets
+          and ``osd_slice_<grade>_budget.sdc``
 scan      ``osd_top_scan.json`` and                       Pattern generation and the chip's scan
           ``osd_slice_scan.json``                         connection (section 7)
-timing    ``flat_<mode>_<corner>.rpt`` for three modes    Reference for the chip's own flat runs
-          at the slow and fast corners, and the
-          summary ``flat_timing.txt``
+timing    ``flat_<grade>_<mode>_<corner>.rpt`` for both   Reference for the chip's own flat runs
+          grades and three modes at the slow and fast
+          corners, and the summary
+          ``flat_timing_<grade>.txt`` of each grade
 ========  ==============================================  ==========================================
 
 ASAP7 has one set of extraction rules, so each SPEF serves both corners. The
 abstract and timing views of each level are written from its final database
 on its extracted parasitics, one corner a session, from the layout's SDC
-without its ``set_driving_cell`` lines. With several corners in one session
-the fast view took the slow clock-to-output, and the driving cell would be
-counted into every arc. The top's timing views leave out the path exceptions
-that name ``-through`` or ``-to`` pins, so they can be tighter than the top's
-own constraints.
+(the 1 GHz grade in ``func``) without its ``set_driving_cell`` lines. With
+several corners in one session the fast view took the slow clock-to-output,
+and the driving cell would be counted into every arc. The top's timing views
+leave out the path exceptions that name ``-through`` or ``-to`` pins, so
+they can be tighter than the top's own constraints.
+
+A timing view holds the arcs of its level, which do not depend on the
+period, and the minimum period of ``clk``. The minimum periods of slice run
+13 and top run 18 are given in the next table. They lie below 1,000 ps at
+every corner, so one view serves both grades.
+
+==========  ==========  ==========  ==========
+Level       Slow        Fast        Typical
+==========  ==========  ==========  ==========
+osd_slice   968.2 ps    545.1 ps    683.5 ps
+osd_top     937.3 ps    519.1 ps    659.4 ps
+==========  ==========  ==========  ==========
 
 The SDC files of the folder are written by the timer on the routed layout
-from the source constraints (``flow/<level>/<level>.sdc`` with ``MODE`` set to
-``func``, ``bist`` or ``shift``). They hold one reference pin for the port
-budgets, the port register nearest the mean clock arrival at both corners,
-in place of the procedure that finds it in the source. In the trial
-hand-off of slice run 11 and top run 15 they gave the slack of the source
-constraints within 2 ps at either corner. ``osd_slice_budget.sdc`` holds
-only the slice's clock, port delays and port environment from the
-functional file.
+from the source constraints (``flow/<level>/<level>.sdc`` with ``MODE`` set
+to ``func``, ``bist`` or ``shift`` and ``GRADE`` to ``850mhz`` or
+``1ghz``), one file for each level, grade and mode. They hold one reference
+pin for the port budgets, the port register nearest the mean clock arrival
+at both corners, in place of the procedure that finds it in the source. In
+the trial hand-off of slice run 11 and top run 15, at 850 MHz, they gave the
+slack of the source constraints within 2 ps at either corner. That
+comparison has not been repeated on slice run 13 and top run 18.
+``osd_slice_<grade>_budget.sdc`` holds only the slice's clock, port delays
+and port environment from the functional file of its grade.
 
 The flat timing reports time both levels as one netlist, each slice copy
-with its own parasitics, in each mode at both corners. A miss there fails
-the project check of its own in ``make signoff``, so ``make handoff`` only
-reports it, but it fails if any mode and corner leaves no complete report.
-The flat timing check of slice run 12 and the ECO top gave the summary in
-the next table.
+with its own parasitics, in each mode at both corners and at both grades. A
+miss there fails the project check of its own in ``make signoff``, so
+``make handoff`` only reports it, but it fails if any grade, mode and corner
+leaves no complete report. The flat timing check of slice run 13 and top
+run 18 gave the summary in the next table. Hold, insertion and skew do not
+depend on the period, and were the same at both grades.
 
-=====  ======  ==========  =========  =========  =========
-Mode   Corner  Setup ps    Hold ps    Insertion  Skew ps
-                                      ps
-=====  ======  ==========  =========  =========  =========
-func   slow    +30.0       +30.2      394.1      39.3
-func   fast    +268.8      +7.6       255.4      34.4
-bist   slow    +30.0       +30.2      394.1      39.3
-bist   fast    +268.8      +7.6       255.4      34.4
-shift  slow    +953.3      +30.2      394.1      39.3
-shift  fast    +1,070.8    +7.6       255.4      34.4
-=====  ======  ==========  =========  =========  =========
+=====  ======  =========  ==========  =======  =========  =======
+Mode   Corner  Setup ps   Setup ps    Hold ps  Insertion  Skew ps
+               (1 GHz)    (850 MHz)            ps
+=====  ======  =========  ==========  =======  =========  =======
+func   slow    +31.8      +152.5      +27.4    396.2      45.2
+func   fast    +241.5     +329.1      +9.7     259.2      38.7
+bist   slow    +31.8      +152.5      +27.4    396.2      45.2
+bist   fast    +241.5     +329.1      +9.7     259.2      38.7
+shift  slow    +726.3     +902.3      +27.4    396.2      45.2
+shift  fast    +874.5     +1,050.5    +9.7     259.2      38.7
+=====  ======  =========  ==========  =======  =========  =======
+
+At the slow corner in ``func`` and ``bist``, the worst setup path ends
+inside ``u_slice3`` at 1 GHz, at the window's popcount of a row bank
+(``u_window.bank_count``), and runs from ``reg_req`` into
+``u_regs.write_data`` at 850 MHz. In ``shift`` it runs at both grades from
+the memory test's done flop to ``bist_done``, under the bound of one
+period.
 
 2 Slice abstract and budgets
 ============================
@@ -114,12 +176,12 @@ figures are given in the next table.
 =================================  ===============================================
 Item                               Value
 =================================  ===============================================
-Outline                            134.730 by 99.360 um, slice run 12
+Outline                            134.730 by 99.360 um, slice run 13
 Routing layers                     M1 to M6
 Supply pins                        ``VDD`` and ``VSS`` on the M6 straps
 Signal pins                        382 on M6, on the east (spine) edge in R0,
-                                   slice run 12
-Clock pin                          ``clk`` at y = 48.336 um on the spine edge
+                                   slice run 13
+Clock pin                          ``clk`` at y = 49.232 um on the spine edge
 Placement                          R0, MY, MX and R180 on the M6 track grid
 Views                              Routed slice, one Liberty view a corner
 =================================  ===============================================
@@ -127,26 +189,37 @@ Views                              Routed slice, one Liberty view a corner
 The slice ports follow the specification (Crescentmoon-OSD specification,
 section 4), with ``bc_comp``, ``own_len`` and ``own_comp`` for the
 complement passes. The outline of 13,387 um2 lies within the slice's
-die-area goal of 13,500 um2.
+die-area goal of 13,500 um2, at both grades.
 
 Every slice port is registered on both sides, so the top and the slice each
 see a single wire and its repeaters across the boundary. The budgets are
-shared as in the next table, counted from the slice's own mean clock arrival
-at its port registers.
+shares of the period, counted from the slice's own mean clock arrival at its
+port registers. They are given in the next table for ``func`` and ``bist``.
 
-================================  ==============  ============  ==========
-Ports                             Outside         Inside        Minimum
-================================  ==============  ============  ==========
-All but ``slice_id``, each way    706 ps (60 %)   470 ps        0
-``slice_id`` (tied at the top)    118 ps (10 %)   1,058 ps      0
-================================  ==============  ============  ==========
+================================  ======  =============  =============  =========
+Ports                             Share   Outside,       Outside,       Minimum
+                                          1 GHz          850 MHz
+================================  ======  =============  =============  =========
+All but ``slice_id``, each way    60 %    600 ps         706 ps         0
+``slice_id`` (tied at the top)    10 %    100 ps         118 ps         0
+================================  ======  =============  =============  =========
 
-The top's share is its clock-to-output and the repeated wire from the
-spine centre to the slice pin, about 300 ps at SS with the four-slice fanout
-of ``bc_col``. The slice keeps a buffer and the wire to its port flops, about
-150 ps. In the sign-off of slice run 12 the mean arrival at the 1,734
-slice port registers was 170.8 ps at SS and 105.1 ps at FF from the slice
-clock pin, and no port register lay more than 8.2 ps from it.
+The slice keeps the rest of the period, 400 ps at 1 GHz and 470 ps at 850
+MHz for the ports, and 900 and 1,058 ps for ``slice_id``. In ``shift`` the
+same shares apply to the 10 ns period. The top's share is its
+clock-to-output and the repeated wire from the spine centre to the slice
+pin, about 300 ps at SS with the four-slice fanout of ``bc_col``. The slice
+keeps a buffer and the wire to its port flops, about 150 ps. The mean
+arrival at the slice's port registers, from the slice clock pin in the
+sign-off of slice run 13, is given in the next table.
+
+======  ===============  ==============  ===========================
+Corner  Mean arrival     Port registers  Farthest from the mean
+======  ===============  ==============  ===========================
+SS      168.5 ps         1,735           11.0 ps
+TT      125.9 ps         1,735           8.3 ps
+FF      103.2 ps         1,735           7.0 ps
+======  ===============  ==============  ===========================
 
 The slice views were timed one corner a session, on the slice's extracted
 parasitics, from the slice SDC without its driving cells. The regfile
@@ -176,18 +249,19 @@ Group                                       Edge    Layer  Pins   Place
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry power only.
 Chip-level signal wires must be kept off M8 and M9 over the block. The die
-of top run 16 is 343.278 by 217.620 um (74,704 um2), within the die-area
-goal of 76,000 um2.
+of top run 18 is 343.278 by 217.620 um (74,704 um2), within the die-area
+goal of 76,000 um2 at both grades.
 
 4 Clock
 =======
 
-``clk`` runs at 850 MHz (1.176 ns) in the ``func`` and ``bist`` modes and at
-100 MHz in ``shift``. The block was closed with 35 ps of setup and 8 ps of
-hold uncertainty and 5 % derates, at SS (0.63 V, 100 C) for setup and at SS
-and FF for hold. Its own tree starts at the pin and reaches every flop and
-macro clock pin within 600 ps, with at most 100 ps of skew across both
-levels.
+``clk`` runs at 1 GHz (1.000 ns) or 850 MHz (1.176 ns) by grade in the
+``func`` and ``bist`` modes, and at 100 MHz in ``shift``. The layout was
+built at 1 GHz with 35 ps of setup and 8 ps of hold uncertainty and 5 %
+derates, at SS (0.63 V, 100 C) for setup and at SS and FF for hold. Its own
+tree starts at the pin and reaches every flop and macro clock pin within
+600 ps, with at most 100 ps of skew across both levels. The tree is the
+same at both grades, and so are the clock figures below.
 
 4.1 Clock reference of the port budgets
 ---------------------------------------
@@ -200,9 +274,10 @@ capture ``bp_ready``, ``reg_ack``, ``reg_rdata``, ``corr_valid`` and
 ``corr_data``, must be clocked within the window that the budgets assume.
 The relations are given in the next table, where *C* is the neighbour
 register's clock arrival, measured from the same point of the chip's tree as
-``clk``, *B* the port's budget, *D* the neighbour's delay from its clock pin
-to the port (for a launch) or from the port to its register (for a capture),
-and *s* and *h* its setup and hold times.
+``clk``, *B* the port's budget at the grade in use (Speed grades), *D* the
+neighbour's delay from its clock pin to the port (for a launch) or from the
+port to its register (for a capture), and *s* and *h* its setup and hold
+times.
 
 =================  =============================  ===============================
 Direction          Setup                          Hold (minimum delay 0)
@@ -212,63 +287,54 @@ Out of the block   *C* >= *A* - *B* +             *C* <= *A* + *D*\ min - *h*
                    *D*\ max + *s*
 =================  =============================  ===============================
 
-The budgets are given in the next table. The neighbour's own uncertainty
-comes on top of these relations.
-
-==================  =========  ======================================================
-Ports               *B*        Launch window for a neighbour (into the block)
-==================  =========  ======================================================
-``bp_*``            530 ps     *A* - *D*\ min <= *C* <= *A* + 530 ps - *D*\ max
-``corr_*``          470 ps     *A* - *D*\ min <= *C* <= *A* + 470 ps - *D*\ max
-``reg_*``           590 ps     *A* - *D*\ min <= *C* <= *A* + 590 ps - *D*\ max
-``scan_*``          4 ns       In ``shift`` only
-==================  =========  ======================================================
+A neighbour that launches into the block must therefore be clocked within
+*A* - *D*\ min <= *C* <= *A* + *B* - *D*\ max. Each budget is 70 to 88 ps
+shorter at 1 GHz than at 850 MHz, and the launch window of a neighbour
+shrinks by as much. The scan pins have 4 ns, in ``shift`` only. The
+neighbour's own uncertainty comes on top of these relations.
 
 4.2 Latency to build
 --------------------
 
 The chip's tree must therefore bring the neighbours' port registers to about
-*A*, as measured on the routed top. The sign-off of the ECO top (ECO run 1)
-measured *A* as given in the next table. The 32 flops of ``MAX_CYCLES`` are
-port registers too, because the register port's read select reaches them,
-so the ECO top has 457 port registers in ``func`` and ``bist`` and 464 in
-``shift``, which add the scan paths. All lie within 9.5 ps of *A* at every
-corner. Top run 16 of release 1.0.1 read 345.6, 263.1 and 219.3 ps, with
-425 port registers within 7.9 ps.
+*A*, as measured on the routed top. *A* does not depend on the grade,
+because both grades time the one tree. The port registers include the 32
+flops of ``MAX_CYCLES``, because the ports reach their next value
+(Crescentmoon-OSD specification, section 9.2). The sign-off of top run 18
+measured *A* as given in the next table.
 
 =======  ===========  ===========================  =============================
 Corner   *A*          Farthest port register       Run
 =======  ===========  ===========================  =============================
-SS       346.0 ps     +9.5 ps (``max_cycles_q``)   ECO run 1
-TT       263.4 ps     +8.2 ps (``max_cycles_q``)   ECO run 1
-FF       219.5 ps     +8.1 ps                      ECO run 1
+SS       349.2 ps     4.4 ps from the mean         Top run 18
+TT       266.7 ps     4.2 ps from the mean         Top run 18
+FF       222.9 ps     4.5 ps from the mean         Top run 18
 =======  ===========  ===========================  =============================
 
-*A* falls by 126 ps from SS to FF. A neighbour whose tree scales otherwise
+*A* is smaller at FF than at SS. A neighbour whose tree scales otherwise
 must meet the windows of section 4.1 at each corner on its own.
 
 4.3 Insertion and skew
 ----------------------
 
 The top drives the four slice clock pins from a trunk and H-tree of its own,
-and the slices' own trees sit behind their pins. The figures of the ECO top
-and slice run 12 are given in the next table, the first two from the flat
+and the slices' own trees sit behind their pins. The figures of slice run 13
+and top run 18 are given in the next table, the first two from the flat
 timing check of both levels and the third from the top's clock check.
 
 ======================================  ==========  ==========
 Figure                                  SS          FF
 ======================================  ==========  ==========
-Insertion, every flop and macro pin     394.1 ps    255.4 ps
-Skew across both levels                 39.3 ps     34.4 ps
-Slice clock pins reached                216.0 to    142.3 to
-                                        216.4 ps    142.5 ps
+Insertion, every flop and macro pin     396.2 ps    259.2 ps
+Skew across both levels                 45.2 ps     38.7 ps
+Slice clock pins reached                214.2 to    141.3 to
+                                        219.7 ps    144.6 ps
 ======================================  ==========  ==========
 
-The top's own tree reads 381.9 ps of insertion and 27.0 ps of skew at SS in
-the clock check of the ECO top, against 379.4 ps and 24.6 ps in top run 16.
-Behind their own leaf buffer, the flops of ``MAX_CYCLES`` are the latest
-port registers, 9.5 ps after *A* at SS. The limits are 600 ps of insertion and
-100 ps of skew.
+The top's own tree reads 387.2 ps of insertion and 36.2 ps of skew at SS in
+the clock check of top run 18, and the slice's own tree 194.3 ps and
+24.7 ps in the clock check of slice run 13. The limits are 600 ps of
+insertion and 100 ps of skew.
 
 5 Reset and static pins
 =======================
@@ -291,18 +357,17 @@ Pin            Dir   Use
 
 Reset returns every control register to its reset value, ends any window in
 progress without further output, stops a memory test, and clears ``ERROR``,
-the counters, the results and the memory test results, with ``bist_done``
-and ``bist_fail``. Memory contents are kept, except the histogram, which is
-cleared after reset. Detector lists loaded before the reset stay valid unless
-a memory test has run since, so the matrix need not be loaded again.
+the counters, ``MAX_CYCLES``, the results and the memory test results, with
+``bist_done`` and ``bist_fail``. Memory contents are kept, except the
+histogram, which is cleared after reset. Detector lists loaded before the
+reset stay valid unless a memory test has run since, so the matrix need not
+be loaded again.
 
 The RTL carries concurrent assertions for simulation, which synthesis
 drops. They are armed by two clock edges in reset and held off while the
 block is in reset. The bench's reset run resets the block while idle, on
 each stream, in mid-decode, in a pass and on the start edge of a pass, with
-all of them on (Crescentmoon-OSD verification, section 11.2); release 1.0
-could stop on the last of these (Crescentmoon-OSD release 1.0.1, section
-1.1).
+all of them on (Crescentmoon-OSD project checks, section 11.2).
 
 The block takes reset at the third edge that samples ``rst_n`` low, and no
 port completes a transfer from then until reset has ended. The first
@@ -320,10 +385,9 @@ First beat of a window taken                       R134
 =================================================  ============================
 
 The histogram clear after reset, and after a memory test, writes words 0 to
-127 in 128 cycles. The frozen RTL of slice run 11 and top run 15 cleared
-256 words, and ``bp_ready`` then rose at R261. The edges of a reset are
-listed in the interface document (Crescentmoon-OSD interface, section 6), and
-the minimum length is derived in the specification (section 6).
+127 in 128 cycles. The edges of a reset are listed in the interface
+document (Crescentmoon-OSD interface, section 6), and the minimum length is
+derived in the specification (section 6).
 
 6 Power
 =======
@@ -335,32 +399,38 @@ columns at x = 19.3 + 50\ *k* um from the block's lower left corner, with
 28 of each. Each bump is a 16 um pad that lands on the M9 straps of its own
 rail. The static IR drop is at most 3 % of the supply on each rail, shared
 as 1 % inside the slice and 2 % in the top, because the drops of the two
-levels add. The drop analysis takes the macro powers in the next table.
+levels add. The drop analysis takes the macro powers in the next table. The
+1 GHz figures are those of 850 MHz scaled by 1,000 / 850.
 
-=====================  =====  ==========  =========
-Macro                  Count  Each        Total
-=====================  =====  ==========  =========
-fakeregfile_64x64      32     1.5 mW      48.0 mW
-fakeram7_2048x39       1      4.0 mW      4.0 mW
-fakeram7_256x32        2      1.0 mW      2.0 mW
-fakeram7_64x21         1      0.4 mW      0.4 mW
-=====================  =====  ==========  =========
+=====================  =====  =========  =========  ==========  ==========
+Macro                  Count  Each,      Each,      Total,      Total,
+                              1 GHz      850 MHz    1 GHz       850 MHz
+=====================  =====  =========  =========  ==========  ==========
+fakeregfile_64x64      32     1.77 mW    1.5 mW     56.64 mW    48.0 mW
+fakeram7_2048x39       1      4.71 mW    4.0 mW     4.71 mW     4.0 mW
+fakeram7_256x32        2      1.18 mW    1.0 mW     2.36 mW     2.0 mW
+fakeram7_64x21         1      0.48 mW    0.4 mW     0.48 mW     0.4 mW
+=====================  =====  =========  =========  ==========  ==========
 
 The sign-off runs measure power on the bench run ``+test=workload`` at the
-typical corner, and the drop at that power. The slice is fed over its M6
-supply pins. The top is fed at its bumps, and the sign-off drop analysis
-loads each slice abstract as one load at the slice's centre, drawing the
-slice's own measured power. The top's figure therefore rests on that model,
-and the current paths inside a slice are covered only by the slice's own
+typical corner, clocked at the period of their grade, and the drop at that
+power. The slice is fed over its M6 supply pins. The top is fed at its
+bumps, and the sign-off drop analysis loads each slice abstract as one load
+at the slice's centre, drawing the power that the slice's own run of the
+same grade measured. The top's figure therefore rests on that model, and
+the current paths inside a slice are covered only by the slice's own
 analysis. The results are given in the next table.
 
-==========  ==========  ===========  ===========  =======================================
-Level       Power       Drop VDD     Drop VSS     Run
-==========  ==========  ===========  ===========  =======================================
-osd_slice   56.4 mW     0.55 %       0.64 %       Slice run 12
-osd_top     247.6 mW    1.54 %       1.23 %       Top run 16, slices included
-Sum         --          2.09 %       1.87 %       Limit 3 %
-==========  ==========  ===========  ===========  =======================================
+=======  ==========  ==========  ===========  ===========  =======================================
+Grade    Level       Power       Drop VDD     Drop VSS     Run
+=======  ==========  ==========  ===========  ===========  =======================================
+1 GHz    osd_slice   66.2 mW     0.79 %       0.82 %       Slice run 13
+1 GHz    osd_top     290.8 mW    1.80 %       1.44 %       Top run 18, slices included
+1 GHz    Sum         --          2.59 %       2.26 %       Limit 3 %
+850 MHz  osd_slice   56.4 mW     0.67 %       0.70 %       Slice run 13
+850 MHz  osd_top     247.8 mW    1.54 %       1.23 %       Top run 18, slices included
+850 MHz  Sum         --          2.21 %       1.92 %       Limit 3 %
+=======  ==========  ==========  ===========  ===========  =======================================
 
 Power and drop are estimates, because the macros' power is only what the
 drop analysis is given, and the activity comes from a simulation without
@@ -370,21 +440,20 @@ cell delays.
 ======
 
 Scan is full scan with clock gating, in 24 chains of at most 1,500 flops,
-each inside one slice or the top. The chains of the ECO top and slice run 12
-are given in the next table, from the scan descriptions of the hand-off of
-release 1.1. Chain 0 holds the 32 flops of ``MAX_CYCLES`` after
-``u_regs.decodes_q[13]``, so it is 32 flops longer than in release 1.0.1,
-and a tester program for 1.0.1 must shift it 32 more cycles.
-Slice chain *k* of ``u_slice``\ *s* is chain
-4 + 5\ *s* + *k* of the block.
+each inside one slice or the top. The chains of slice run 13 and top run 18
+are given in the next table, from their scan descriptions. Slice chain *k*
+of ``u_slice``\ *s* is chain 4 + 5\ *s* + *k* of the block. The chains are
+stitched by placement in every layout, so their order and lengths differ
+from those of release 1.1, and test patterns must be generated from these
+descriptions.
 
 =====  ===============  ======  ===============================
 Chain  Level            Flops   Ports
 =====  ===============  ======  ===============================
-0      top              1,156   ``scan_in[0]``, ``scan_out[0]``
-1      top              1,124   ``scan_in[1]``, ``scan_out[1]``
-2      top              1,124   ``scan_in[2]``, ``scan_out[2]``
-3      top              1,122   ``scan_in[3]``, ``scan_out[3]``
+0      top              1,132   ``scan_in[0]``, ``scan_out[0]``
+1      top              1,132   ``scan_in[1]``, ``scan_out[1]``
+2      top              1,132   ``scan_in[2]``, ``scan_out[2]``
+3      top              1,130   ``scan_in[3]``, ``scan_out[3]``
 4      ``u_slice0``     1,318   ``scan_in[4]``, ``scan_out[4]``
 5      ``u_slice0``     1,318   ``scan_in[5]``, ``scan_out[5]``
 6      ``u_slice0``     1,318   ``scan_in[6]``, ``scan_out[6]``
@@ -407,15 +476,16 @@ Chain  Level            Flops   Ports
 23     ``u_slice3``     1,317   ``scan_in[23]``, ``scan_out[23]``
 =====  ===============  ======  ===============================
 
-The 30,850 flops of those runs are shifted at 100 MHz
-with ``scan_en`` high, with 4 ns of each period outside the block on every
-scan pin. Every clock gate takes ``scan_en`` as its
-test enable, so every flop is clocked while shifting. Each stage inverts the
-shifted bit, because the scan flops have only an inverted output. A bit
-taken by the first stage at edge *c* leaves the chain after edge
-*c* + *L* - 1 for a chain of *L* flops, inverted when *L* is odd. The capture
-cycles, with ``scan_en`` low, use the functional paths, which are timed at
-850 MHz in ``func``.
+The 30,882 flops of those runs are shifted at 100 MHz with ``scan_en`` high,
+with 4 ns of each period outside the block on every scan pin, at both
+grades. The 32 flops of ``MAX_CYCLES`` are ordinary scan flops in top chains
+0 and 1. Every clock gate takes ``scan_en`` as its test enable, so every
+flop is clocked while shifting. Each stage inverts the shifted bit, because
+the scan flops have only an inverted output. A bit taken by the first stage
+at edge *c* leaves the chain after edge *c* + *L* - 1 for a chain of *L*
+flops, inverted when *L* is odd. The capture cycles, with ``scan_en`` low,
+use the functional paths, which are timed at the period of the grade in
+``func``.
 
 The order of each chain, its ports, its length and its number of inversions
 are in the scan descriptions of the hand-off folder. The slice description
@@ -439,9 +509,9 @@ Step  Action
 2     From *E* + 1, ``bp_ready`` is low and matrix writes are refused. At
       *E* + 3 the test starts, ``bist_done`` and ``bist_fail`` fall, and
       ``STATUS.BIST_BUSY`` is set.
-3     At *F* = *E* + 20,487 (24.1 us at 850 MHz), ``bist_done`` rises and
-      ``bist_fail`` is set if any macro failed. Both hold until the next test
-      or reset.
+3     At *F* = *E* + 20,487 (20.5 us at 1 GHz, 24.1 us at 850 MHz),
+      ``bist_done`` rises and ``bist_fail`` is set if any macro failed. Both
+      hold until the next test or reset.
 4     Read ``BIST_SLICE`` and ``BIST_TOP`` for the failing macros.
 5     Wait for ``bp_ready``, which rises at *F* + 133 after the histogram
       clear, and load the matrix again before the next window.
@@ -480,5 +550,6 @@ learn whether any window of the burst came near the 15,000-cycle limit. A
 read returns the value before the edge at which it was first sampled and
 clears the register at that edge, and a window that completes at that edge
 is kept for the next read, so successive reads together see every window.
-A write to 0x07 is acknowledged and has no effect. In release 1.0.1 the
-address is unmapped and reads 0.
+A write to 0x07 is acknowledged and has no effect. The register, its
+address and its edges are those of release 1.1, and the cycle counts do not
+depend on the grade.

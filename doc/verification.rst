@@ -959,18 +959,18 @@ those faults are seen only by this testbench.
 12.4 Results
 ------------
 
-The figures in the next table come from the sign-off configuration of the
-ECO top of release 1.1, with the checks of the bench, coverage and mutants
-on the RTL with the ECO's form of the register and the final patch. They
-were not measured under ``osd_top`` on the RTL of release 2.0.
+The figures in the next table come from ``osd_top`` on the RTL of release
+2.0, in the CI run of commit 940feb0 (``signoff run --only
+lock,design,bench,coverage,mutants``). The ECO configuration of release 1.1
+gave the same coverage and mutant figures on the ECO's form of the
+register, with one branch fewer (648 of 652).
 
 =====================  ==================================================
 Check                  Result
 =====================  ==================================================
-Bench                  12 of 12 runs pass, 27.4 s together
-                       (``+test=max_cycles`` 2.5 s for 64 us)
+Bench                  12 of 12 runs pass
 Lines                  99.413 % (1,524 of 1,533)
-Branches               99.387 % (648 of 652)
+Branches               99.387 % (649 of 653)
 Mutants, all           26 of 30 caught
 Mutants, control       16 of 20 caught
 =====================  ==================================================

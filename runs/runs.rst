@@ -46,6 +46,9 @@ Top       14   Sign-off            +106.4   0        +10.0    0         0     57
 Top       15   Sign-off            +113.5   0        +11.3    0         0     58,025
 Top       16   Sign-off            +115.8   0        +11.5    0         0     61,425
 ECO 1     1    Sign-off            +62.7    0        +11.4    --        0     61,454
+Slice     13   Sign-off, 1 GHz     +44.8    0        +10.4    0         0     7,106
+Top       17   Detailed route      +71.1    0        +10.1    0         0     61,562
+Top       18   Sign-off, 1 GHz     +71.4    0        +9.5     0         0     61,486
 ========  ===  ==================  =======  =======  =======  ========  ====  =========
 
 Area is that of the placed cells and macros, fill and taps left out, the
@@ -60,35 +63,43 @@ the limit, as the route record states. ECO run 1 is top run 16 with ECO 1,
 routed incrementally, so it has no overflow figure of its own (the ECO
 record, ``eco1.rst``).
 
+Slice run 13 and top runs 17 and 18 are built at 1.000 ns from the RTL with
+``MAX_CYCLES`` (Trial of both levels at 1 GHz). Their slack is that of the
+1 GHz grade; at 850 MHz the sign-off of slice run 13 gives +186.5 ps and
+that of top run 18 +161.6 ps, with the same hold. Top run 17 failed the
+port-buffer check and was built again as top run 18 with timing repair that
+keeps every buffer; its figures are the flow's. Slice run 13 and top run 18
+are the layouts of record of release 2.0.
+
 Pictures
 ========
 
-The pictures of the routed levels, ``osd_slice-route.png`` (slice run 12)
-and ``osd_top-route.png`` (top run 16), are drawn from each level's GDS by
+The pictures of the routed levels, ``osd_slice-route.png`` (slice run 13)
+and ``osd_top-route.png`` (top run 18), are drawn from each level's GDS by
 ``make pictures``, with M1 to M7 shown. The pictures of the placed levels,
 ``osd_slice-place.png`` and ``osd_top-place.png`` (the same runs), are drawn
 by the same target from the placed DEF, with the registers coloured by module,
 and so is the floorplan picture of the README (``doc/floorplan-top.png``).
-``osd_top_eco1-region.png`` (ECO run 1) shows the routed ECO region of the
-ECO top from its GDS, with the new cells framed.
+``osd_top_eco1-region.png`` (ECO run 1 of release 1.1) shows the routed ECO
+region of the ECO top from its GDS, with the new cells framed. It is kept
+as drawn at that release.
 
 Scan descriptions
 =================
 
 The stitching step of placement writes each level's scan description: for
 every chain its scan input and output, length, number of inverting stages
-and the ordered cells. Those of slice run 12 and top run 16 are kept in
-``runs/scan/`` (``make scan-descriptions`` copies them from the build), and
-so is that of the ECO top (``osd_top_eco1_scan.json``), which ECO 1 traces
-from its own database. The chains are given in the next table. Every stage of a chain inverts, because
-the scan flops have only an inverted output.
+and the ordered cells. Those of slice run 13 and top run 18 are kept in
+``runs/scan/`` (``make scan-descriptions`` copies them from the build). The
+ECO top's of release 1.1 is kept at that release's commit. The chains are
+given in the next table. Every stage of a chain inverts, because the scan
+flops have only an inverted output.
 
 =========  ======  ================  ==========================  =====
 Level      Chains  Scan inputs       Lengths                     Flops
 =========  ======  ================  ==========================  =====
 osd_slice  5       ``scan_in[0:4]``  1,318 four times, 1,317     6,589
-osd_top    4       ``scan_in[0:3]``  1,124, 1,124, 1,124, 1,122  4,494
-ECO top    4       ``scan_in[0:3]``  1,156, 1,124, 1,124, 1,122  4,526
+osd_top    4       ``scan_in[0:3]``  1,132, 1,132, 1,132, 1,130  4,526
 =========  ======  ================  ==========================  =====
 
 The top's other 20 scan inputs feed the chains of its four slices.
