@@ -20,8 +20,10 @@ constraints of the 1 GHz grade and signed off against the limits of both
 grades (Crescentmoon-OSD specification, section 8.1). The constraints and
 the flat timing reports of the hand-off come once for each grade, and every
 other view is one file that serves both. The layouts are slice run 13 and
-top run 18, and every figure below names the run that gave it. Figures that
-rest on the typical-only SRAM views are estimates.
+top run 18, and every figure below names the run that gave it. Release 2.0
+is commit 59acaaf, whose clean build rebuilt both layouts byte for byte and
+passed sign-off at both grades (Release record, Crescentmoon-OSD). Figures
+that rest on the typical-only SRAM views are estimates.
 
 ``MAX_CYCLES`` (0x07) is part of the RTL and of the top netlist, so release
 2.0 has no ECO top, and the register behaves as in release 1.1 (section 9).

@@ -14,9 +14,11 @@ full scan. Release 2.0 is the design of release 1.1 at two speed grades,
 a chip is given in the integration notes (Crescentmoon-OSD integration
 notes).
 
-Release 2.0 is not made yet. The layouts of record (slice run 13 and top
-run 18) are built and judged, but the clean ``make signoff`` of a release
-commit and the runs under the release bars have not been run (section 4).
+Release 2.0 is commit 59acaaf. A clean ``make signoff`` of that commit
+rebuilt the layouts of record (slice run 13 and top run 18), gave SIGNOFF
+PASS under the four sign-off configurations and passed every project
+check, and ``signoff run --release`` passed on its build under all four
+(Release record, Crescentmoon-OSD).
 
 1 Identity
 ==========
@@ -26,7 +28,7 @@ The state of the release is given in the next table.
 ===================  ==========================================================
 Item                 Value
 ===================  ==========================================================
-Version              2.0, not made
+Version              2.0, commit 59acaaf
 Grades               850 MHz (1.176 ns) and 1 GHz (1.000 ns)
 Earlier releases     1.1, commit 8952edf; 1.0.1, commit 28506b5; 1.0, commit
                      b00bcde
@@ -34,9 +36,9 @@ Slice layout         slice run 13, built at 1.000 ns (Trial of both levels
                      at 1 GHz)
 Top layout           top run 18, built at 1.000 ns (top run 17 with timing
                      repair that keeps every buffer)
-Sign-off             Runs of ``osd_slice``, ``osd_top``, ``osd_slice_1ghz``
-configurations       and ``osd_top_1ghz`` on those layouts, recorded in
-                     runs/signoff.csv (section 3)
+Sign-off             ``osd_slice``, ``osd_top``, ``osd_slice_1ghz`` and
+configurations       ``osd_top_1ghz``: SIGNOFF PASS in the clean run of the
+                     release commit and under the release bars
 ===================  ==========================================================
 
 1.1 Changes from release 1.1
@@ -84,6 +86,8 @@ with the grade of each.
 ===================
 
 The figures are given in the next table, each with the run that gave it.
+The clean run of release commit 59acaaf gave the sign-off and check figures
+again, each equal to the one in the table (Release record, Crescentmoon-OSD).
 Figures that touch a macro pin, and the power and drop, rest on the
 typical-only SRAM views and are estimates.
 
@@ -109,8 +113,8 @@ Slice utilization, routed           54 % within one point               53.5 %  
 Scan chains                         24 of at most 1,500                 24, longest 1,318 flops                                                               Scan shift check
 Memory test on the netlist          failing macro named                 36 of 36                                                                              Memory test check
 Decode cycles, longest window       at most 15,000                      14,263 (generated worst window of workload)                                           Bench
-Mutants caught, all and control     26 of 30, 14 of 20                  slice 30 and 16, top 26 and 16                                                        CI on 940feb0
-Coverage, lines and branches        90 %                                slice 100 % and 100 %, top 99.4 % and 99.4 %                                          CI on 940feb0
+Mutants caught, all and control     26 of 30, 14 of 20                  slice 30 and 16, top 26 and 16                                                        Release run of 59acaaf
+Coverage, lines and branches        90 %                                slice 100 % and 100 %, top 99.4 % and 99.4 %                                          Release run of 59acaaf
 ==================================  ==================================  ====================================================================================  ====================================================
 
 The worst-case decode bound is derived in the specification (section 5.6):
@@ -123,14 +127,12 @@ above stay under it.
 
 The pending list of sign-off is empty. The items below are open outside it.
 
-* The clean ``make signoff`` of a release commit, from a fresh clone with an
-  empty build folder, and ``signoff run --release`` on all four
-  configurations have not been run for this layout.
 * The three one-cycle classes of the slice (the popcount ``bank_count``,
   ``target_remaining`` and ``requested``) were rewritten within their cycle
   in trials, with every register kept (Restructuring trials of the slice at
-  1 GHz). Only the rewrite of ``requested`` gained, by about 20 ps, and it is
-  not in the RTL of record. The popcount remains the slice's worst path at
+  1 GHz). Only the rewrite of ``requested`` gained, by about 20 ps, on a
+  class that is not the worst path of either level, and it is not in the
+  RTL of this release. The popcount remains the slice's worst path at
   1 GHz, with 31.8 ps in the flat run.
 * The placed cells exceed the planning estimate of about 98,000, because a
   slice holds 6,589 registers where about 4,000 were planned and because

@@ -11,33 +11,34 @@ BIST and full scan.
 
 ![Floorplan of the top: four slices with their eight regfile macros, the spine memories and the pin edges](doc/floorplan-top.png)
 
-**Status.** Release 1.1 (commit 8952edf, 850 MHz) is the last release made.
-Release 2.0, the same block at a 1 GHz speed grade besides the 850 MHz one,
-is in progress and not made: its layouts are built once at 1.000 ns (slice
-run 13, top run 18) and judged against the limits of both grades by the four
-sign-off configurations `osd_slice`, `osd_top` (850 MHz) and
-`osd_slice_1ghz`, `osd_top_1ghz` (1 GHz). On them, `signoff run --record`
-gave `osd_slice` PASS (28 checks), `osd_slice_1ghz` PASS (28 checks),
-`osd_top` PASS (29 checks), `osd_top_1ghz` PASS (29 checks), and `make
-checks` passed all 16 project checks, the timing ones at both grades. The 1
-GHz grade is not signed off until a clean `make signoff` of a release commit
-and the runs under the release bars pass (doc/release.rst, section 4).
-`MAX_CYCLES` (0x07), added to release 1.1 as an ECO, is ordinary RTL now.
-`signoff/pending` and `tb/pending` are empty.
+**Status.** Release 2.0 is commit 59acaaf: the block of release 1.1 at two
+speed grades, 850 MHz and 1 GHz, from one layout of each level built at
+1.000 ns (slice run 13, top run 18). Both grades are signed off. A clean
+`make signoff THREADS=12 RELEASE=2.0` in a fresh clone of that commit, with
+an empty `build/` and `HOME`, rebuilt both layouts byte for byte (the GDS
+files but for their time stamps), gave SIGNOFF PASS under `osd_slice` (29
+checks), `osd_slice_1ghz` (29), `osd_top` (30) and `osd_top_1ghz` (30),
+passed all 16 project checks, the timing ones at both grades, and built the
+hand-off folder of 43 files (exit status 0 after 6,111 s). `signoff run
+--release` on that build then gave SIGNOFF PASS under all four
+configurations (runs/release.rst). `signoff/pending` and `tb/pending` are
+empty. `MAX_CYCLES` (0x07), added to release 1.1 as an ECO, is ordinary RTL
+now. Release 1.1 (commit 8952edf, 850 MHz) was the release before.
 
 ## Targets and measured results
 
 Every figure names the run that gave it. Slice run 13 and top run 18 are
 the layouts of record, built at 1.000 ns from commit 77754e3's RTL and
-constraints (runs/trial-1ghz.rst). Sign-off figures are from
-`signoff run --record` of each configuration on them, and the project
-checks from `make checks` on the same build. Bench, coverage and mutant
-figures are from CI on commit 940feb0. Macro views are typical only, so
-figures that touch a macro pin are estimates.
+constraints (runs/trial-1ghz.rst). Sign-off, bench, coverage and mutant
+figures are from the four sign-off runs of the clean `make signoff` of
+release commit 59acaaf, and the project checks from the same target; they
+equal those of `signoff run --record` and `make checks` on the development
+build of the same layouts. Macro views are typical only, so figures that
+touch a macro pin are estimates.
 
 | Target | Limit | 850 MHz (1.176 ns) | 1 GHz (1.000 ns) | Run |
 |---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV) | slack >= 0 | slice +186.5 ps, top +161.5 ps, flat +152.5 ps | slice +44.8 ps, top +71.4 ps, flat +31.8 ps | sign-off of slice run 13 and top run 18; check_flat_timing |
+| Setup at SS (0.63 V, 100 C, 5% OCV) | slack >= 0 | slice +186.5 ps, top +161.5 ps, flat +152.5 ps | slice +44.8 ps, top +71.4 ps, flat +31.8 ps | sign-off of slice run 13 and top run 18 (release run of 59acaaf); check_flat_timing |
 | Hold at FF | slack >= 0 | slice +10.4 ps, top +9.5 ps, flat +9.7 ps | slice +10.4 ps, top +9.5 ps, flat +9.7 ps | as above |
 | Decode cycles, first beat in to last index out | at most 15,000 | 14,263; bound 14,537 | the same cycles, 14.3 us | bench `+test=workload`; specification, decode bound |
 | Die area | slice at most 13,500 um2, top at most 76,000 um2 | slice 13,387 um2, top 74,704 um2 | the same layout | sign-off |
@@ -52,8 +53,8 @@ figures that touch a macro pin are estimates.
 | Memory test | March-class on all 36 macros, failing one named | 36 of 36 named alone in netlist simulation | the same netlist | sim_bist_netlist |
 | Macro paths | one test mux in, none out, 60 ps slack at SS | pass; worst 85.0 ps (slice), 94.1 ps (top) | pass; worst 85.0 ps (slice), 94.1 ps (top) | check_macro_paths |
 | Cells | about 98,000 placed (four slices and the top) | 166,529 placed: 4 x 34,801 slice cells and 27,325 at the top | the same | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 16, top 26 and 16 | one RTL, run at 850 MHz only | CI on 940feb0 |
-| Coverage | 90% lines and branches | slice 100% and 100%, top 99.4% and 99.4% | as at 850 MHz | CI on 940feb0 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30 and 16, top 26 and 16 | slice 30 and 16, top 26 and 16 | release run of 59acaaf |
+| Coverage | 90% lines and branches | slice 100% and 100%, top 99.4% and 99.4% | the same | release run of 59acaaf |
 
 The placed cells exceed the estimate of about 98,000, because a slice holds
 6,589 registers where about 4,000 were planned: the window of eight cached
@@ -79,8 +80,7 @@ testbench with coverage and mutants under both 850 MHz configurations, the
 lock and design checks and the early sign-off of the constraints under both
 1 GHz configurations, the slice through placement with its gate, the
 equivalence check of the placed slice and the floorplan check, in two lanes
-side by side (24 minutes on the 15 cores, on commit 940feb0, with other runs
-sharing the machine).
+side by side (1,454 s, 24.2 minutes, on the 15 cores for commit 59acaaf).
 
 Other targets: `make synth-slice synth-top`, `make place-slice place-top`,
 `make views-slice views-top` (abstract LEF and Liberty of each routed level),
@@ -108,6 +108,6 @@ commit 8952edf.
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `runs/trial-1ghz.rst`: both levels built and timed at 1 GHz
 - `runs/restructure-1ghz.rst`: trials of the slice's one-cycle classes
-- `runs/release.rst`: the release record of 1.1
+- `runs/release.rst`: the release record of 2.0
 - `runs/eco1.rst`: the ECO 1 run of release 1.1
 - `runs/`: synthesis and layout runs
