@@ -44,7 +44,9 @@ and ``osd_slice_1ghz``, and the top with 30 under both ``osd_top`` and
 figure within its tolerance of runs/signoff.csv. Each has one more check
 than the runs with ``--record`` that wrote that file, namely the record
 check itself. The top's levels check passed on the slice's run of the same
-build. The figures and verdict lines follow, in the order of the run.
+build. The figures and verdict lines follow, in the order of the run. The
+whole reports, notes and mutant survivors included, are in runs/signoff/,
+one file for each configuration.
 
 .. code-block:: text
 
