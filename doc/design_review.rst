@@ -204,13 +204,14 @@ C-1    Every configuration was to run the 11       serious   The slice's configu
        The sign-off command takes at most twelve             11 common runs and ``max_cycles``. Both     ``designs/osd_top.json``, and the design
        runs a bench, so the design check fails in            benches simulate the whole design           check of each configuration (project
        all four configurations                                                                           checks, section 1.1)
-C-2    ``target_remaining`` and ``requested`` are  serious   Both loops and the popcount ``bank_count``  Equivalence proofs of each changed module
-       loops of one cycle. A register cut gives              are restructured within their cycle, with   against its form in release 1.1, and the
-       one row every two cycles, about 4,000 more            no register added and one result a cycle.   locked bench with every cycle count
-       cycles on the pivot steps and 2,000 on the            ``pending_now`` stays unregistered          unchanged
-       refills against 463 of margin. A cut at
-       ``pending_now`` lets a refill read a row
-       that a pass marks pending
+C-2    ``target_remaining`` and ``requested`` are  serious   No register is added: both loops keep one   The locked bench with every cycle count
+       loops of one cycle. A register cut gives              result a cycle, and ``pending_now`` stays   unchanged (14,263 decode cycles), the
+       one row every two cycles, about 4,000 more            unregistered. They meet 1 GHz as written    sign-off of slice run 13 at 1 GHz (+44.8
+       cycles on the pivot steps and 2,000 on the            in release 1.1, by synthesis and closure.   ps), and the run record Restructuring
+       refills against 463 of margin. A cut at               Rewrites within the cycle were tried; only  trials of the slice at 1 GHz
+       ``pending_now`` lets a refill read a row              that of ``requested`` gained, about 20 ps
+       that a pass marks pending                             on a class that is not the worst path, and
+                                                             it was not taken
 C-3    The first write comes 8 cycles after the    serious   No stage is added between the search and    The locked bench's regfile model: first
        search, against the limit of 9. One stage             the first write. None is added to a         write at most 9 cycles after the search in
        at the hub and one in the collar would put            dependent step or a refill, and a cycle     every run (8 measured)
@@ -218,9 +219,9 @@ C-3    The first write comes 8 cycles after the    serious   No stage is added b
                                                              up to 128 cycles of margin
 C-4    The locked regfile model requires every     serious   The pivot loop keeps the pipeline of the    The locked bench's regfile model checks:
        pass write to follow the read of its row              specification's pass table exactly. Speed   read before write and first write (project
-       by three edges, and counts the first write            comes from restructuring within the cycle   checks, section 11.1)
-       from the pivot row read. A stage in the               and from physical closure (specification,
-       collar fails every run, and one before the            sections 5.3 and 8.1)
+       by three edges, and counts the first write            comes from closure within the cycle, with   checks, section 11.1)
+       from the pivot row read. A stage in the               no register added (specification, sections
+       collar fails every run, and one before the            5.3 and 8.1)
        read would give a real first write at 10
        cycles that the model counts as 9
 C-5    Four configurations would give CI four      serious   Bench, coverage and mutants run in CI       ``make ci``, in two lanes

@@ -420,8 +420,9 @@ pass is in cycle *L* + 6. Assertions check that no bank writes more than 32
 rows in a pass and that the first write of a bank that writes comes in
 cycle 7.
 
-The table holds at both speed grades. Logic that is long at 1 GHz is
-restructured within its cycle, and no register stage is added to the loop,
+The table holds at both speed grades. Logic that is long at 1 GHz is met
+within its cycle by synthesis and closure, and no register stage is added
+to the loop,
 so each step of the table does the same work in the same cycle at both
 grades. Between the search and the first write there is one cycle of slack
 against the limit, and the collar's read-to-write distance of three edges
