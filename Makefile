@@ -24,7 +24,7 @@ TOP_PLACED    := $(BUILD)/osd_top/place/osd_top.def
 EQ_STAGE ?= place
 
 .PHONY: all synth-slice synth-top place-slice place-top final-slice final-top views-slice views-top equiv-slice early-slice early-top \
-        window-depths lint test test-model check-regs bench bench-ci-slice bench-ci-top design-ci-slice design-ci-top floorplan-check ci \
+        window-depths lint test test-model check-regs bench bench-ci-slice bench-ci-top mutants-ci-slice mutants-ci-top design-ci-slice design-ci-top floorplan-check ci \
         checks check-scan-shift-slice check-scan-shift-top check-reset-x check-bist-netlist check-bump-sources \
         bump-sources pictures scan-descriptions signoff clean
 .DELETE_ON_ERROR:
@@ -326,10 +326,17 @@ handoff: $(BUILD)/osd_slice/final/osd_slice.def $(TOP_FINAL).def \
 # the period. The 1 GHz configurations take the lock and design groups here
 # and their early runs.
 bench-ci-slice:
-	signoff run signoff/osd_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
+	signoff run signoff/osd_slice.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/osd_slice.ci -j $(THREADS)
 
 bench-ci-top:
-	signoff run signoff/osd_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
+	signoff run signoff/osd_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/osd_top.ci -j $(THREADS)
+
+# The mutants need only the sources, so they run beside the bench
+mutants-ci-slice:
+	signoff run signoff/osd_slice.toml --only mutants --out $(BUILD)/signoff/osd_slice.mutants -j $(THREADS)
+
+mutants-ci-top:
+	signoff run signoff/osd_top.toml --only mutants --out $(BUILD)/signoff/osd_top.mutants -j $(THREADS)
 
 design-ci-slice:
 	signoff run signoff/osd_slice_1ghz.toml --only lock,design --out $(BUILD)/signoff/osd_slice_1ghz.ci -j $(THREADS)
@@ -340,12 +347,16 @@ design-ci-top:
 floorplan-check: $(SLICE_PLACED)
 	python3 scripts/check_floorplan.py
 
-# Two lanes side by side on the 15 cores: the bench, coverage and mutants of
-# the top in one, everything else in the other
+# Four lanes side by side on the 15 cores. Each bench and each mutant draw
+# first builds its simulator, in a compile whose largest file takes about
+# eight minutes on one core, so the four builds go side by side. The top's
+# mutants, which take longest, get seven threads, and the other lanes three
+# each; the early runs and the placed slice's checks follow the slice's
+# mutants, which end first.
 ci:
-	scripts/ci_steps.sh --lane 7 bench-ci-top \
-	    --lane 7 test-model lint check-regs bench-ci-slice design-ci-slice design-ci-top early-top early-slice \
-	    equiv-slice floorplan-check
+	scripts/ci_steps.sh --lane 7 mutants-ci-top --lane 3 bench-ci-top \
+	    --lane 3 mutants-ci-slice early-top early-slice equiv-slice floorplan-check \
+	    --lane 3 test-model lint check-regs bench-ci-slice design-ci-slice design-ci-top
 
 # Both levels to GDS, the four sign-off runs (two grades of each level on the
 # one layout), the project checks and the hand-off. The slice's two runs go

@@ -224,10 +224,10 @@ C-4    The locked regfile model requires every     serious   The pivot loop keep
        collar fails every run, and one before the            5.3 and 8.1)
        read would give a real first write at 10
        cycles that the model counts as 9
-C-5    Four configurations would give CI four      serious   Bench, coverage and mutants run in CI       ``make ci``, in two lanes
-       bench, coverage and mutant lanes, about 48            under ``osd_slice`` and ``osd_top`` only.
-       minutes (estimated) against the aim of 20.            The 1 GHz configurations run the lock and
-       Release 1.1 took 36 minutes in three                  design checks and their early runs
+C-5    Four configurations would give CI four      serious   Bench, coverage and mutants run in CI       ``make ci``, in four lanes: the bench and
+       bench, coverage and mutant lanes, about 48            under ``osd_slice`` and ``osd_top`` only.   the mutant draw of each level run side by
+       minutes (estimated) against the aim of 20.            The 1 GHz configurations run the lock and   side, 1,039 s in a trial run on a clean
+       Release 1.1 took 36 minutes in three                  design checks and their early runs          clone of 68c9246 with that lane plan
 C-6    A pending row without a colon was taken     minor     Not taken. On a copy of the project with    The lock check of every configuration in
        for a project row that the lock refuses,              the lock of this change, a project row      CI
        so no open item could be listed                       ``osd_top:bench:*`` passes the lock check

@@ -88,8 +88,10 @@ still decodes the two windows of ``heavy.hex`` at the start of
 In CI the bench, coverage and mutants run under ``osd_slice`` and
 ``osd_top`` only, because both grades share one RTL and a zero-delay
 simulation does not see the period. The 1 GHz configurations run the lock
-and design checks and their early runs. ``make ci`` runs all of this in two
-lanes, and ``make signoff`` runs every check of all four configurations.
+and design checks and their early runs. ``make ci`` runs all of this in four
+lanes, with the bench and the mutant draw of each level as separate runs
+side by side, and ``make signoff`` runs every check of all four
+configurations.
 
 The three timing checks of this document take the grade (``--grade 850mhz``
 or ``--grade 1ghz``), which sets the period and the port budgets of the SDC

@@ -31,19 +31,21 @@ run_lane() {
     local threads=$1
     shift
     local passed=0 failed=0 target
+    local start=$SECONDS began
     for target in "$@"; do
         echo "=== $target"
+        began=$SECONDS
         if make --no-print-directory "$target" ${threads:+THREADS=$threads}; then
-            echo "=== $target: PASS"
+            echo "=== $target: PASS ($((SECONDS - began)) s)"
             echo "$target" >> "$passed_file"
             passed=$((passed + 1))
         else
-            echo "=== $target: FAIL"
+            echo "=== $target: FAIL ($((SECONDS - began)) s)"
             failed=$((failed + 1))
             echo "$target" >> "$missed_file"
         fi
     done
-    echo "lane: $passed passed, $failed failed"
+    echo "lane: $passed passed, $failed failed ($((SECONDS - start)) s)"
 }
 
 logs=$(mktemp -d)
