@@ -1683,6 +1683,9 @@ module osd_tb;
     wait_idle();
     reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "end of the register test");
     expect_max_cycles("end of the register test");
+
+    // CONFIG acknowledged at the edge that takes a first beat
+    test_config_race();
   endtask
 
   // Applies reset while a long pass of the running window writes its second
@@ -2452,6 +2455,65 @@ module osd_tb;
     reg_expect(ADDR_BIST_TOP, 32'h0, 32'hFFFF_FFFF, "after reset");
     reg_expect(ADDR_STATUS, STATUS_INIT, 32'hFF & ~STATUS_PHASE, "after reset");
     wait_ready("after reset");
+  endtask
+
+  // CONFIG written so that its acknowledge edge takes the first beat of the
+  // smoke case's full-size window, raising ROWS from the 16 of the windows
+  // before it to 128. The first syndrome beat has detectors at rows 16 and
+  // above, and the window must decode with every one of them.
+  task automatic test_config_race();
+    int          group;
+    int          job;
+    int          sample_edge;
+    int          start_edge;
+    logic [31:0] setting;
+    logic [31:0] earlier_setting;
+    logic [31:0] ignored;
+
+    bp_gap_mode = 0;
+    corr_mode = 0;
+    load_case("smoke.hex");
+    group = group_count - 1;
+    run_groups(0, group - 1);
+    apply_setup(group);
+    setting = current_config;
+    earlier_setting = group_setting(group - 1);
+    write_config({8'd0, earlier_setting[23:16], setting[15:0]});
+    if ((case_words[group_window[group] + 1] >> earlier_setting[23:16]) == 64'h0)
+      give_up("the full-size window has no detector above the rows of the window before it");
+
+    // The request is first sampled at the next edge and acknowledged at the
+    // one after, where the first beat is taken.
+    job = new_job(group, $sformatf("%s window %0d, CONFIG at its first beat", case_name, group));
+    jobs_issued++;
+    check_jobs.push_back(job);
+    start_edge = -1;
+    fork
+      reg_access(1'b1, ADDR_CONFIG, setting, ignored, sample_edge);
+      begin
+        next_cycle();
+        for (int beat = 0; beat < job_count[job]; beat++) begin
+          bp_valid <= 1'b1;
+          bp_data  <= case_words[job_offset[job] + beat];
+          bp_last  <= beat == job_last[job];
+          do
+            @(negedge clk);
+          while (bp_ready !== 1'b1);
+          if (beat == 0)
+            start_edge = edge_count + 1;
+          next_cycle();
+          bp_valid <= 1'b0;
+          bp_data  <= random_word(STREAM_BP);
+          bp_last  <= random_next(STREAM_BP) % 2 == 0;
+        end
+      end
+    join
+    current_config = setting;
+    if (start_edge != sample_edge + 1)
+      fail($sformatf("CONFIG acknowledged at edge %0d, first beat taken at edge %0d", sample_edge + 1, start_edge));
+    wait_idle();
+    reg_expect(ADDR_CONFIG, setting, 32'hFFFF_FFFF, "CONFIG written at the first beat");
+    reg_expect(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "CONFIG written at the first beat");
   endtask
 
   // ----------------------------------------------------------------------------
