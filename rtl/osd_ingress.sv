@@ -6,7 +6,6 @@ module osd_ingress (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [7:0]  cfg_rows,
   input  logic [10:0] cfg_columns,
   input  logic        start_allowed,
 
@@ -255,18 +254,13 @@ module osd_ingress (
   // Syndrome beats
   // --------------------------------------------------------------------------
 
-  logic [63:0] row_mask;
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      row_mask[bit_index] = 8'({beat_index[0], 6'(bit_index)}) < cfg_rows;
-    end
-  end
-
+  // The beats pass unmasked. The hub applies ROWS as it takes them, one edge
+  // later, so a CONFIG write accepted at the edge that takes the first beat
+  // holds for the whole window.
   always_ff @(posedge clk) begin
     if (take && is_syndrome) begin
       synd_half <= beat_index[0];
-      synd_data <= bp_data & row_mask;
+      synd_data <= bp_data;
     end
   end
 

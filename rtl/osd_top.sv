@@ -319,7 +319,6 @@ module osd_top (
   osd_ingress u_ingress (
     .clk           (clk),
     .rst_n         (reset_n),
-    .cfg_rows      (cfg_rows),
     .cfg_columns   (cfg_columns),
     .start_allowed (start_allowed),
     .bp_valid      (bp_valid),
