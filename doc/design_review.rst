@@ -60,7 +60,7 @@ DR-11  Skew across both levels not bounded         minor     10 ps between slice
                                                              slice sink
 R-12   Long passes (64 targets in one bank from    serious   The owner continues through the dependents  ``heavy``: 8,560 cycles (13,974 before
        pivot 22 on) and 896 early dependents take            of its block at one a cycle. Complement     complement passes); the bound of the
-       about 15,200 cycles; 128 passes of nearly             passes bound every pass at 32 rows a bank   worst full-rank window is 14,537 cycles
+       about 15,200 cycles; 128 passes of nearly             passes bound every pass at 32 rows a bank   worst full-rank window is 14,584 cycles
        64 rows are bounded at about 16,250                   (section 2)                                 (specification, decode bound)
 R-13   Scatter sends 256 consecutive columns to    serious   Per-row-bank queues and a registered        ``heavy`` (one-slice scatter window, 8,622
        one slice; a queue overflows silently                 sc_ready; the scatter waits, so no write    cycles, results checked); assertion
@@ -102,8 +102,8 @@ A-1    Pivot on row 5 with 20 targets in bank 0    serious   O changes at the ed
 A-2    Full rank, weight five, key (j mod 256) /   serious   The bound counts the held scatter and the   ``workload`` window 5, the generated
        8: each slice takes 256 columns in one run            refill waits; the histogram holds two       worst window (held runs in every slice,
        through one row bank, and the in-order top            counts a word (prefix 260) and the egress   passes ramping to 32 rows): 14,263
-       queue holds the rest, four runs of about              sends one beat a cycle. Bound 14,537        cycles measured, FIGURE decode_cycles
-       718 cycles. With 128 passes of 32 rows the            (specification, decode bound)
+       queue holds the rest, four runs of 718 to             sends one beat a cycle. Bound 14,584        cycles measured, FIGURE decode_cycles
+       765 cycles. With 128 passes of 32 rows the            (specification, decode bound)
        total was about 14,990, no margin
 A-3    Minor: the assertions on pass length and    minor     Assertions follow the written set and the   RTL assertions in ``osd_bank`` and
        first write must follow the new L and the             new L; the owner registers L and the flags  ``osd_hub`` (assertion build of every
@@ -208,7 +208,7 @@ C-2    ``target_remaining`` and ``requested`` are  serious   No register is adde
        loops of one cycle. A register cut gives              result a cycle, and ``pending_now`` stays   unchanged (14,263 decode cycles), the
        one row every two cycles, about 4,000 more            unregistered. They meet 1 GHz as written    sign-off of slice run 13 at 1 GHz (+44.8
        cycles on the pivot steps and 2,000 on the            in release 1.1, by synthesis and closure.   ps), and the run record Restructuring
-       refills against 463 of margin. A cut at               Rewrites within the cycle were tried; only  trials of the slice at 1 GHz
+       refills against 416 of margin. A cut at               Rewrites within the cycle were tried; only  trials of the slice at 1 GHz
        ``pending_now`` lets a refill read a row              that of ``requested`` gained, about 20 ps
        that a pass marks pending                             on a class that is not the worst path, and
                                                              it was not taken

@@ -508,9 +508,9 @@ Step  Action
 1     Request the test by a write of 1 to ``BIST_CTRL.START`` while ``BUSY``,
       ``INIT`` and ``BIST_BUSY`` are clear, or by a rising edge of ``bist_en``.
       A request during a window waits until the window has ended.
-2     From *E* + 1, ``bp_ready`` is low and matrix writes are refused. At
-      *E* + 3 the test starts, ``bist_done`` and ``bist_fail`` fall, and
-      ``STATUS.BIST_BUSY`` is set.
+2     From *E* + 1 ``bp_ready`` is low, and matrix writes acknowledged from
+      *E* + 3 are refused. At *E* + 3 the test starts, ``bist_done`` and
+      ``bist_fail`` fall, and ``STATUS.BIST_BUSY`` is set.
 3     At *F* = *E* + 20,487 (20.5 us at 1 GHz, 24.1 us at 850 MHz),
       ``bist_done`` rises and ``bist_fail`` is set if any macro failed. Both
       hold until the next test or reset.

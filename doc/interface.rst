@@ -170,9 +170,9 @@ eight least reliable dependent columns. The result is defined as follows.
 2. The matrix H (``ROWS`` by ``COLUMNS``) and the syndrome s are reduced by
    Gauss-Jordan elimination over GF(2) in sorted order. A column whose
    reduced vector has a set bit at a row without a pivot becomes a pivot on
-   the lowest such row. Every other row with that bit set is added to
-   the pivot row, the syndrome included (s is updated if s has the
-   pivot row's bit set). A column with no such row is dependent.
+   the lowest such row. The pivot row is added to every other row with
+   that bit set, and the pivot row's syndrome bit to theirs. A column with
+   no such row is dependent.
 3. Elimination stops when the rank equals ``ROWS`` and eight dependents have
    been found, or when every column has been processed. The first eight
    dependents d0 to d7, in sorted order, are kept as reduced vectors.
@@ -210,8 +210,9 @@ sampled (section 4.3).
 The registers are listed in the next table. ``reg_addr`` selects a 32-bit
 register. Fields not named read as 0. Addresses 0x0D and 0x10 to 0xFF are
 unmapped. A read of an unmapped address returns 0, and a write to it, or to
-a read-only register, is acknowledged and has no effect. Access RC marks a
-read-only register that a read clears.
+a read-only register, is acknowledged and has no effect. A read of a
+write-only register returns 0. Access RC marks a read-only register that a
+read clears.
 
 =======  ==============  ======  ============================================
 Address  Name            Access  Function
@@ -236,10 +237,15 @@ Address  Name            Access  Function
 0x0F     ``BIST_TOP``    R       Test results of the four top macros
 =======  ==============  ======  ============================================
 
-``CONFIG`` resets to ``COLUMNS`` = 1,024 and ``ROWS`` = 128. A write with
-``COLUMNS`` (bits 11:0) outside 1 to 1,024 or ``ROWS`` outside 1 to 128
-leaves the register unchanged and sets ``ERROR.CONFIG``. A write while
-``BUSY``, ``INIT`` or ``BIST_BUSY`` is set is refused whatever its value, and
+``CONFIG`` resets to ``COLUMNS`` = 1,024 and ``ROWS`` = 128, and ``MAT_ADDR``
+to 0. A write with ``COLUMNS`` (bits 11:0) outside 1 to 1,024 or ``ROWS``
+outside 1 to 128 leaves the register unchanged and sets ``ERROR.CONFIG``.
+
+A write of ``CONFIG``, ``MAT_LOW``, ``MAT_HIGH``, or ``BIST_CTRL`` with
+``START`` set, is refused when ``BUSY``, ``INIT`` or ``BIST_BUSY`` is set in
+its acknowledge cycle, as a ``STATUS`` read first sampled at its acknowledge
+edge shows them, and also when it is acknowledged at *F* + 1 of a memory
+test (section 5). A ``CONFIG`` write is then refused whatever its value, and
 sets ``ERROR.BUSY_WRITE`` alone.
 
 The fields of ``STATUS`` are given in the next table.
@@ -283,13 +289,18 @@ Bit     Flag                Set when
                             and the write is not refused
 2       ``CONFIG``          ``CONFIG`` is written with a value out of range,
                             and is not refused
-3       ``BUSY_WRITE``      ``CONFIG`` or ``BIST_CTRL`` is written while
-                            ``BUSY``, ``INIT`` or ``BIST_BUSY``
+3       ``BUSY_WRITE``      ``CONFIG``, or ``BIST_CTRL`` with ``START`` set,
+                            is written while ``BUSY``, ``INIT`` or
+                            ``BIST_BUSY``
 4       ``STREAM_SHORT``    ``bp_last`` is set before beat *B* - 1
 5       ``STREAM_LONG``     beat *B* - 1 is taken without ``bp_last``
 6       ``POSITION``        a sorted position at or above ``COLUMNS`` arises
                             in the scatter
 ======  ==================  ==================================================
+
+``STREAM_LONG`` is set at the edge after the one that takes beat *B* - 1,
+and ``STREAM_SHORT`` 2 to 5 edges after the edge that takes the beat with
+``bp_last``, before the window's failure beat.
 
 The fields of ``RESULT`` and ``SCORE`` describe the last window that
 completed, and are given in the next table.
@@ -331,9 +342,9 @@ fills the low half of a holding register. ``MAT_HIGH`` completes the word,
 writes it to list ``MAT_ADDR`` and increments ``MAT_ADDR``, from 1,023 to 0.
 ``MAT_ADDR`` takes bits 9:0 of its write data. A write to ``MAT_ADDR`` is
 always accepted, during a window too, and empties the holding register.
-``MAT_LOW`` and ``MAT_HIGH`` are refused while ``BUSY``, ``INIT`` or
-``BIST_BUSY`` is set: a refused write sets ``ERROR.MAT_BUSY`` alone and leaves
-the holding register, ``MAT_ADDR`` and the memory unchanged.
+``MAT_LOW`` and ``MAT_HIGH`` are refused as section 4.1 states: a refused
+write sets ``ERROR.MAT_BUSY`` alone and leaves the holding register,
+``MAT_ADDR`` and the memory unchanged.
 
 4.3 Peak window cycles
 ----------------------
@@ -395,7 +406,8 @@ test). It is requested by a write of 1 to ``BIST_CTRL.START`` while
 ``bist_en``. A request waits until no window is in progress and ``bp_ready``
 is low. While a test runs, ``bp_ready`` is low and matrix writes are
 refused. The test overwrites every macro, so the matrix must be loaded again
-after it, and the histogram is cleared.
+after it, and the histogram is cleared. ``MAT_ADDR`` and a low half held by
+``MAT_LOW`` are kept.
 
 The timing of a test is given in the next table. *E* is the acknowledge edge
 of the ``BIST_CTRL`` write. For ``bist_en``, *E* is the third edge at which
@@ -420,7 +432,9 @@ Test starts; ``bist_done`` and ``bist_fail`` fall; a ``STATUS`` read first sampl
 ==========================================================================================================================  ============================
 
 A first beat taken at *E* or *E* + 1, while ``bp_ready`` is still high,
-starts a window, and the test then waits until that window has ended.
+starts a window, and the test then waits until that window has ended. A
+request that waits for a window is taken as at *E* = *D* - 1, where *D* is
+the edge that takes the window's last correction beat.
 ``bist_done`` and ``bist_fail`` are static levels. They hold until the next
 test starts or reset, as do ``BIST_SLICE`` and ``BIST_TOP``. A rising edge
 of ``bist_en`` is one that the synchronized copy shows after reset has
@@ -484,13 +498,19 @@ Case                                                                            
                                                                                                      held as a new low half
 ``CONFIG`` written during a window, the histogram clear or a memory test, in range or not            Ignored, ``ERROR.BUSY_WRITE``
                                                                                                      alone
+``CONFIG`` acknowledged at the edge that takes a window's first beat                                 Accepted, and the window uses
+                                                                                                     the new value
 ``BIST_CTRL.START`` during a window, the histogram clear or a memory test                            Ignored, ``ERROR.BUSY_WRITE``
 ``BIST_CTRL.START`` while idle, and a first beat taken at the acknowledge edge or the edge after it  The window runs first; the
                                                                                                      test starts after the window
                                                                                                      has ended
 ``bist_en`` rises during a window                                                                    The test starts when the
                                                                                                      window has ended
-``bist_en`` rises during a test                                                                      No effect
+``bist_en`` rises during a test (taken up to *F* + 1)                                                No effect
+``bist_en`` rises during the histogram clear (taken from *F* + 2 after a test), or                   The test starts when the clear
+``BIST_CTRL.START`` is acknowledged at *F* + 2                                                       has ended, as if taken at
+                                                                                                     *E* = R131 after reset or
+                                                                                                     *E* = *F* + 131 after a test
 ``bist_en`` held high through reset                                                                  No test is started
 ``ERROR`` written at the edge of an event                                                            The event's flag is set
 A read of ``CYCLES`` or ``DECODES`` while it counts                                                  Value in the cycle before the

@@ -179,8 +179,9 @@ The scatter issues one list every two cycles in original order. A list
 with *k* rows in its busier row bank occupies that bank for *k* cycles, and
 the model lets a slice take its next list only once the writes of its last
 one are issued. This is the least buffering that the slice can have, so the
-figure is an upper bound for the 16-entry queue, up to about 200 cycles
-above the specification's figure when every slice holds the scatter.
+figure is an upper bound for the 16-entry queue, 144 cycles above the
+specification's figure in the worst-case window, where every slice holds
+the scatter (5,130 against 4,986).
 
 The refill waits are counted step by step. A slice starts the refill of its
 next window at the search of the last column of a block, unless that window
@@ -228,7 +229,7 @@ complement with at most 32 rows, and replays 40 pivots of one column bank on
 stored words and offset words against plain row additions. For 24
 placements of 128 pivots with the largest passes (4, 8 and 16 rows, then
 32) among 896 dependents, the dependents and refill waits stay within the
-2,328 cycles of the specification's bound, and its terms add up to 14,537.
+2,328 cycles of the specification's bound, and its terms add up to 14,584.
 
 5 Memory faults in the bench
 ============================

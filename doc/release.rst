@@ -118,7 +118,7 @@ Coverage, lines and branches        90 %                                slice 10
 ==================================  ==================================  ====================================================================================  ====================================================
 
 The worst-case decode bound is derived in the specification (section 5.6):
-14,537 cycles for a full-rank window of column weight five, 14.5 us at
+14,584 cycles for a full-rank window of column weight five, 14.6 us at
 1 GHz. It is a figure of the design, not of a run, and the bench figures
 above stay under it.
 

@@ -140,7 +140,7 @@ Prefix         ``osd_sort``     Counts replaced by running offsets, one       26
 Scatter        ``osd_sort``     Position taken, map word written, detector    2,067 (2,785 with
                                 list read and queued to its slice, two        one slice holding
                                 cycles a column                               the scatter, up to
-                                                                              4,939 with four)
+                                                                              4,986 with four)
 Elimination    ``osd_hub``,     Window load, pivot and dependent steps,       section 5.6
                slices           background refills, histogram clear
 Scoring        ``osd_score``    37 candidate scores, row-serial               198 (182 on
@@ -534,14 +534,30 @@ reached at its last column. Every one of its 1,024 positions is searched,
 
 Scatter
    The scatter issues in original order through an in-order queue, so only
-   the slice of the list at its head can hold it, one slice at a time. A
-   slice holds 256 columns and writes up to five rows of a list through one
-   row-bank port: 1,280 writes against 512 cycles of issue. Its queue takes
-   ten lists (50 writes) ahead, which drain while the next slice is served,
-   so one run holds the scatter for 1,280 - 512 - 50 = 718 cycles (718 were
-   measured in the one-slice window). A slice whose columns come in several
-   runs loses the 50 cycles in each, so one run a slice is the worst, and
-   *S* <= 2,067 + 4 x 718 = 4,939.
+   the slice of the list at its head can hold it, one slice at a time.
+   Unheld, the top sends a list every two cycles, the first in cycle 9 of
+   the phase, and the phase ends 12 cycles after the last one is sent:
+   2 *C* + 19 = 2,067 cycles. A slice holds 256 columns, and a run of *n*
+   lists with five rows in one row bank keeps that bank writing one row a
+   cycle for 5 *n* cycles, from two cycles after the first list is sent.
+   The top sends while the slice's registered ``sc_ready`` is high, which
+   needs at most 10 lists waiting, and a sent list is counted two cycles
+   later (the slice's input register, then its queue). So when the bank
+   ends a list and the count falls to 10, three lists are sent in the next
+   three cycles, and the last list of a run is sent with at least 54 write
+   cycles of the bank still to come: at least 4 of the list being written,
+   45 of the nine waiting behind it and 5 of its own. The next slice's
+   first list is sent in the cycle after. A run that another run follows
+   therefore takes at most 5 *n* - 51 cycles from its first list to the
+   next run's first, against 2 *n* unheld, and one cycle more where unheld
+   lists follow, since the issue pipeline then restarts: at most
+   3 *n* - 50 = 718 cycles more for *n* = 256 (718 were measured in the
+   one-slice window). A run that ends the scatter hides none of its writes:
+   from the cycle that sends its first list, the phase lasts 5 *n* + 7 more
+   cycles against 2 *n* + 10 unheld, 3 *n* - 3 = 765 more. A slice whose
+   columns come in several runs loses 51 cycles in each run but the last,
+   so one run a slice, with the last of them ending the scatter, is the
+   worst, and *S* <= 2,067 + 3 x 718 + 765 = 4,986.
 
 Pivots
    The first pivot column has at most four targets, and a later one at most
@@ -610,23 +626,23 @@ Term                                                Cycles
 ==================================================  ==========
 Ingress *I*                                         2,055
 Prefix *P*                                          260
-Scatter *S*, four held runs                         4,939
+Scatter *S*, four held runs                         4,986
 Hub start and first window load                     74
 Pivot steps, 128                                    4,540
 Dependent steps and refill waits, 896 dependents    2,328
 Tail *t*                                            9
 Scoring *C*                                         198
 Egress *G*, 130 beats                               134
-Total                                               14,537
+Total                                               14,584
 ==================================================  ==========
 
-The worst window decodes in at most 14,537 cycles, 463 cycles (3.1 %) under
+The worst window decodes in at most 14,584 cycles, 416 cycles (2.8 %) under
 the limit of 15,000. The bound is derived for the built RTL, whose step
 costs and phase lengths are those of release 1.1 at both grades, because
-release 2.0 adds no cycle to any phase. It comes to 14.54 us at 1 GHz and
-17.10 us at 850 MHz. The longest decode measured, 14,263 cycles for the
-generated worst window, is 274 cycles under the bound and 737 cycles (4.9 %)
-under the limit. The held scatter (2,872 cycles over the unheld 2,067) and
+release 2.0 adds no cycle to any phase. It comes to 14.58 us at 1 GHz and
+17.15 us at 850 MHz. The longest decode measured, 14,263 cycles for the
+generated worst window, is 321 cycles under the bound and 737 cycles (4.9 %)
+under the limit. The held scatter (2,919 cycles over the unheld 2,067) and
 the refill waits are the largest terms that depend on the window.
 
 5.7 Window depth
@@ -712,10 +728,10 @@ memory test).
 
 The slice outline, macro places, collar width, channel widths, pins and
 power grids of both levels are derived in the floorplan document
-(Crescentmoon-OSD floorplan and clocks, sections 1 and 2). The slice is
-130.032 by 96.660 um at 54 % utilization, the collars are 17.28 um wide,
-no channel is wider than 12.0 um, and the die is 338.580 by 212.220 um
-(1.60:1).
+(Crescentmoon-OSD floorplan and clocks, sections 1 and 2). In the layouts
+of record the slice is 134.730 by 99.360 um, the collars are 17.28 um wide,
+no channel is wider than 12.0 um, and the die is 343.278 by 217.620 um
+(1.58:1).
 
 8.1 Speed grades
 ----------------
@@ -741,7 +757,7 @@ Register port, each way (50.2 %)        502.0 ps              590.4 ps
 Bound on static and reset pins          1,000 ps              1,176 ps
 Macro power for the drop analysis       1.77, 4.71, 1.18 and  1.5, 4, 1 and 0.4 mW
                                         0.48 mW
-Worst decode (14,537 cycles)            14.54 us              17.10 us
+Worst decode (14,584 cycles)            14.58 us              17.15 us
 ======================================  ====================  ====================
 
 The bound on static and reset pins is one period from ``rst_n`` and

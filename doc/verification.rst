@@ -687,7 +687,7 @@ heavy     1 One-slice scatter    128     2,075       2             8,622     8,1
 ========  =====================  ======  ==========  ============  ========  ========
 
 The workload run prints ``FIGURE decode_cycles 14263``, from the
-worst-case window, which is 274 cycles under the bound of specification 5.6
+worst-case window, which is 321 cycles under the bound of specification 5.6
 and 737 under the limit of 15,000. The worst-case window was not run on
 the RTL before the change. On that RTL every run with a pass of more than
 32 rows in a bank stops at the first such pass. Across both runs the first

@@ -208,10 +208,10 @@ class WorstBound(unittest.TestCase):
             self.assertLessEqual(costs - pivot_costs + waits, 2328)
 
     def test_total(self):
-        # Specification terms of the worst window: scatter 2,067 + 4 x 718
-        terms = [2055, 260, 2067 + 4 * 718, model.START_CYCLES, 4540, 2328,
+        # Specification terms of the worst window: scatter 2,067 + 3 x 718 + 765
+        terms = [2055, 260, 2067 + 3 * 718 + 765, model.START_CYCLES, 4540, 2328,
                  model.TAIL_CYCLES, model.SCORING_CYCLES, model.EGRESS_CYCLES + 130]
-        self.assertEqual(sum(terms), 14537)
+        self.assertEqual(sum(terms), 14584)
         self.assertLess(sum(terms), 15000)
 
 

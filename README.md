@@ -40,7 +40,7 @@ touch a macro pin are estimates.
 |---|---|---|---|---|
 | Setup at SS (0.63 V, 100 C, 5% OCV) | slack >= 0 | slice +186.5 ps, top +161.5 ps, flat +152.5 ps | slice +44.8 ps, top +71.4 ps, flat +31.8 ps | sign-off of slice run 13 and top run 18 (release run of 59acaaf); check_flat_timing |
 | Hold at FF | slack >= 0 | slice +10.4 ps, top +9.5 ps, flat +9.7 ps | slice +10.4 ps, top +9.5 ps, flat +9.7 ps | as above |
-| Decode cycles, first beat in to last index out | at most 15,000 | 14,263; bound 14,537 | the same cycles, 14.3 us | bench `+test=workload`; specification, decode bound |
+| Decode cycles, first beat in to last index out | at most 15,000 | 14,263; bound 14,584 | the same cycles, 14.3 us | bench `+test=workload`; specification, decode bound |
 | Die area | slice at most 13,500 um2, top at most 76,000 um2 | slice 13,387 um2, top 74,704 um2 | the same layout | sign-off |
 | Slice utilization, routed | 54% within one point | 53.5% | the same layout | check_floorplan, slice run 13 |
 | Clock insertion, flat | at most 600 ps | 396.2 ps (SS), 259.2 ps (FF) | the same tree | check_flat_timing |
