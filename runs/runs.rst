@@ -49,6 +49,7 @@ ECO 1     1    Sign-off            +62.7    0        +11.4    --        0     61
 Slice     13   Sign-off, 1 GHz     +44.8    0        +10.4    0         0     7,106
 Top       17   Detailed route      +71.1    0        +10.1    0         0     61,562
 Top       18   Sign-off, 1 GHz     +71.4    0        +9.5     0         0     61,486
+Top       19   Sign-off, 1 GHz     +55.8    0        +6.7     1         0     61,523
 ========  ===  ==================  =======  =======  =======  ========  ====  =========
 
 Area is that of the placed cells and macros, fill and taps left out, the
@@ -71,11 +72,21 @@ port-buffer check and was built again as top run 18 with timing repair that
 keeps every buffer; its figures are the flow's. Slice run 13 and top run 18
 are the layouts of record of release 2.0.
 
+Top run 19 is top run 18's flow and constraints on the RTL in which the
+ingress passes the syndrome beats unmasked (release 2.0.1), against slice
+run 13. Its slack is that of the 1 GHz grade; at 850 MHz its sign-off gives
++143.4 ps, with the same hold. Global routing left one M6 gcell edge over
+capacity by one track, and detailed routing ended with no violation. Its
+timing repair on the routed database found nothing to repair (setup
++53.3 ps at the slow corner, hold +6.8 ps at the fast corner, by the flow's
+figures). Slice run 13 and top run 19 are the layouts of record of release
+2.0.1.
+
 Pictures
 ========
 
 The pictures of the routed levels, ``osd_slice-route.png`` (slice run 13)
-and ``osd_top-route.png`` (top run 18), are drawn from each level's GDS by
+and ``osd_top-route.png`` (top run 19), are drawn from each level's GDS by
 ``make pictures``, with M1 to M7 shown. The pictures of the placed levels,
 ``osd_slice-place.png`` and ``osd_top-place.png`` (the same runs), are drawn
 by the same target from the placed DEF, with the registers coloured by module,
@@ -89,7 +100,7 @@ Scan descriptions
 
 The stitching step of placement writes each level's scan description: for
 every chain its scan input and output, length, number of inverting stages
-and the ordered cells. Those of slice run 13 and top run 18 are kept in
+and the ordered cells. Those of slice run 13 and top run 19 are kept in
 ``runs/scan/`` (``make scan-descriptions`` copies them from the build). The
 ECO top's of release 1.1 is kept at that release's commit. The chains are
 given in the next table. Every stage of a chain inverts, because the scan
@@ -117,4 +128,6 @@ needs a reason from a report, a review or a failing test, given in its
 commit. The complement passes, the histogram of two counts a word and the
 egress of one beat a cycle (commits ec5e2c0 and 38ed76d) are such a change:
 their reason is review finding R-12, the worst-case decode bound that the
-frozen design did not meet.
+frozen design did not meet. So is the removal of the ingress's row mask in
+release 2.0.1: its reason is the bench step ``test_config_race``, which
+failed on the RTL of release 2.0.

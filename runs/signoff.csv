@@ -26,30 +26,30 @@ osd_slice_1ghz,synth_cells,30141
 osd_slice_1ghz,timed_endpoints,43545
 osd_slice_1ghz,wire_length_um,249298
 osd_top,bench_decode_cycles,14263
-osd_top,cell_area_um2,3787.77
+osd_top,cell_area_um2,3824.54
 osd_top,core_area_um2,74425
 osd_top,die_area_um2,74704.2
 osd_top,excepted_endpoints,116
 osd_top,exceptions,11
-osd_top,hold_slack_ns,0.009484
+osd_top,hold_slack_ns,0.006745
 osd_top,max_delays_ns,1.176
 osd_top,period_ns,1.176
-osd_top,power_mw,247.775
-osd_top,setup_slack_ns,0.161546
-osd_top,synth_cells,19380
+osd_top,power_mw,247.721
+osd_top,setup_slack_ns,0.143418
+osd_top,synth_cells,19665
 osd_top,timed_endpoints,30298
-osd_top,wire_length_um,269015
+osd_top,wire_length_um,273288
 osd_top_1ghz,bench_decode_cycles,14263
-osd_top_1ghz,cell_area_um2,3787.77
+osd_top_1ghz,cell_area_um2,3824.54
 osd_top_1ghz,core_area_um2,74425
 osd_top_1ghz,die_area_um2,74704.2
 osd_top_1ghz,excepted_endpoints,116
 osd_top_1ghz,exceptions,11
-osd_top_1ghz,hold_slack_ns,0.009484
+osd_top_1ghz,hold_slack_ns,0.006745
 osd_top_1ghz,max_delays_ns,1
 osd_top_1ghz,period_ns,1
-osd_top_1ghz,power_mw,290.802
-osd_top_1ghz,setup_slack_ns,0.071446
-osd_top_1ghz,synth_cells,19380
+osd_top_1ghz,power_mw,290.74
+osd_top_1ghz,setup_slack_ns,0.05577
+osd_top_1ghz,synth_cells,19665
 osd_top_1ghz,timed_endpoints,30298
-osd_top_1ghz,wire_length_um,269015
+osd_top_1ghz,wire_length_um,273288

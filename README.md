@@ -11,19 +11,22 @@ BIST and full scan.
 
 ![Floorplan of the top: four slices with their eight regfile macros, the spine memories and the pin edges](doc/floorplan-top.png)
 
-**Status.** Release 2.0 is commit 59acaaf: the block of release 1.1 at two
-speed grades, 850 MHz and 1 GHz, from one layout of each level built at
-1.000 ns (slice run 13, top run 18). Both grades are signed off. A clean
-`make signoff THREADS=12 RELEASE=2.0` in a fresh clone of that commit, with
-an empty `build/` and `HOME`, rebuilt both layouts byte for byte (the GDS
-files but for their time stamps), gave SIGNOFF PASS under `osd_slice` (29
-checks), `osd_slice_1ghz` (29), `osd_top` (30) and `osd_top_1ghz` (30),
-passed all 16 project checks, the timing ones at both grades, and built the
-hand-off folder of 43 files (exit status 0 after 6,111 s). `signoff run
---release` on that build then gave SIGNOFF PASS under all four
-configurations (runs/release.rst). `signoff/pending` and `tb/pending` are
-empty. `MAX_CYCLES` (0x07), added to release 1.1 as an ECO, is ordinary RTL
-now. Release 1.1 (commit 8952edf, 850 MHz) was the release before.
+**Status.** Release 2.0 (commit 59acaaf) is the last release made: the
+block of release 1.1 at two speed grades, 850 MHz and 1 GHz, from one
+layout of each level built at 1.000 ns (slice run 13, top run 18), both
+grades signed off (runs/release.rst). Release 2.0.1, in progress and not
+made, is release 2.0 with one RTL change: the ingress passes the syndrome
+beats unmasked, so that a `CONFIG` write acknowledged at the edge that
+takes a window's first beat holds for the whole window. The slice is
+unchanged; the top is built again from that RTL as top run 19. On it,
+`signoff run --record`, limited by `--only` to the groups that give the
+recorded figures, renewed the top's rows of runs/signoff.csv (setup
++143.4 ps at 850 MHz and +55.8 ps at 1 GHz, hold +6.7 ps), the top's
+mutant draw caught 26 of 30 and 16 of 20 in control, and `make checks`
+passed all 16 project checks, the timing ones at both grades. Release
+2.0.1 is not signed off until a clean `make signoff` of its release commit
+passes. The figures below are those of release 2.0. `signoff/pending` and
+`tb/pending` are empty.
 
 ## Targets and measured results
 
@@ -96,7 +99,8 @@ from the sources to GDS, runs the sign-off command under all four
 configurations, the slice's pair before the top's, then the own checks, and
 builds the hand-off folder. `build/` is the output folder and is never
 committed. Release 1.1 is rebuilt by `make signoff` in a clean clone of its
-commit 8952edf.
+commit 8952edf. `eco/` keeps the files of ECO 1 of release 1.1, which run at
+that commit (`eco/README.rst`); neither the build nor CI reads them.
 
 ## Documents
 
