@@ -15,20 +15,21 @@ ports and registers are specified in the interface document
 (Crescentmoon-OSD interface), and the layout in the floorplan document
 (Crescentmoon-OSD floorplan and clocks).
 
-These notes are for release 2.0. One layout of each level is built with the
+These notes are for release 2.0.1. One layout of each level is built with the
 constraints of the 1 GHz grade and signed off against the limits of both
 grades (Crescentmoon-OSD specification, section 8.1). The constraints and
 the flat timing reports of the hand-off come once for each grade, and every
 other view is one file that serves both. The layouts are slice run 13 and
-top run 18, and every figure below names the run that gave it. Release 2.0
-is commit 59acaaf, whose clean build rebuilt both layouts byte for byte and
-passed sign-off at both grades (Release record, Crescentmoon-OSD). Figures
-that rest on the typical-only SRAM views are estimates.
+top run 19, and every figure below names the run that gave it. Release
+2.0.1 is commit 9449d1b, whose clean build rebuilt both layouts byte for
+byte and passed sign-off at both grades (Release record, Crescentmoon-OSD).
+Figures that rest on the typical-only SRAM views are estimates.
 
-``MAX_CYCLES`` (0x07) is part of the RTL and of the top netlist, so release
-2.0 has no ECO top, and the register behaves as in release 1.1 (section 9).
-The hand-off of release 1.1, at 850 MHz with its ECO top, is rebuilt by
-``make signoff`` in a clean clone of its release commit, 8952edf.
+``MAX_CYCLES`` (0x07) is part of the RTL and of the top netlist, so the
+block has no ECO top, and the register behaves as in release 1.1 (section
+9). The hand-off of release 2.0 is rebuilt by ``make signoff`` in a clean
+clone of its release commit, 59acaaf, and that of release 1.1, at 850 MHz
+with its ECO top, in a clean clone of 8952edf.
 
 Speed grades
 ============
@@ -71,7 +72,7 @@ grades. The slice's own budgets are given in section 2.
 ``make handoff`` collects the views of both routed levels into one folder,
 ``build/handoff``, which the ``HANDOFF`` variable moves, and ``make
 signoff`` ends with it. The ``RELEASE`` variable names the release in the
-manifest (``make handoff RELEASE=2.0``). The folder holds a generated
+manifest (``make handoff RELEASE=2.0.1``). The folder holds a generated
 ``MANIFEST.txt`` that gives the size, SHA-256, level, view, grade, commit
 and make target of every file. Its header names the release, the two grades
 with their periods and the scan chains. A file of one grade carries the
@@ -120,14 +121,14 @@ they can be tighter than the top's own constraints.
 
 A timing view holds the arcs of its level, which do not depend on the
 period, and the minimum period of ``clk``. The minimum periods of slice run
-13 and top run 18 are given in the next table. They lie below 1,000 ps at
+13 and top run 19 are given in the next table. They lie below 1,000 ps at
 every corner, so one view serves both grades.
 
 ==========  ==========  ==========  ==========
 Level       Slow        Fast        Typical
 ==========  ==========  ==========  ==========
 osd_slice   968.2 ps    545.1 ps    683.5 ps
-osd_top     937.3 ps    519.1 ps    659.4 ps
+osd_top     922.2 ps    524.2 ps    657.4 ps
 ==========  ==========  ==========  ==========
 
 The SDC files of the folder are written by the timer on the routed layout
@@ -138,7 +139,7 @@ pin for the port budgets, the port register nearest the mean clock arrival
 at both corners, in place of the procedure that finds it in the source. In
 the trial hand-off of slice run 11 and top run 15, at 850 MHz, they gave the
 slack of the source constraints within 2 ps at either corner. That
-comparison has not been repeated on slice run 13 and top run 18.
+comparison has not been repeated on slice run 13 and top run 19.
 ``osd_slice_<grade>_budget.sdc`` holds only the slice's clock, port delays
 and port environment from the functional file of its grade.
 
@@ -147,25 +148,25 @@ with its own parasitics, in each mode at both corners and at both grades. A
 miss there fails the project check of its own in ``make signoff``, so
 ``make handoff`` only reports it, but it fails if any grade, mode and corner
 leaves no complete report. The flat timing check of slice run 13 and top
-run 18 gave the summary in the next table. Hold, insertion and skew do not
+run 19 gave the summary in the next table. Hold, insertion and skew do not
 depend on the period, and were the same at both grades.
 
 =====  ======  =========  ==========  =======  =========  =======
 Mode   Corner  Setup ps   Setup ps    Hold ps  Insertion  Skew ps
                (1 GHz)    (850 MHz)            ps
 =====  ======  =========  ==========  =======  =========  =======
-func   slow    +31.8      +152.5      +27.4    396.2      45.2
-func   fast    +241.5     +329.1      +9.7     259.2      38.7
-bist   slow    +31.8      +152.5      +27.4    396.2      45.2
-bist   fast    +241.5     +329.1      +9.7     259.2      38.7
-shift  slow    +726.3     +902.3      +27.4    396.2      45.2
-shift  fast    +874.5     +1,050.5    +9.7     259.2      38.7
+func   slow    +31.8      +127.3      +30.4    395.3      45.9
+func   fast    +220.8     +308.5      +10.3    259.1      39.5
+bist   slow    +31.8      +127.3      +30.4    395.3      45.9
+bist   fast    +220.8     +308.5      +10.3    259.1      39.5
+shift  slow    +718.1     +894.1      +30.4    395.3      45.9
+shift  fast    +868.7     +1,044.7    +10.3    259.1      39.5
 =====  ======  =========  ==========  =======  =========  =======
 
 At the slow corner in ``func`` and ``bist``, the worst setup path ends
 inside ``u_slice3`` at 1 GHz, at the window's popcount of a row bank
-(``u_window.bank_count``), and runs from ``reg_req`` into
-``u_regs.write_data`` at 850 MHz. In ``shift`` it runs at both grades from
+(``u_window.bank_count``), and runs from ``reg_addr[4]`` into
+``u_regs.max_cycles_q`` at 850 MHz. In ``shift`` it runs at both grades from
 the memory test's done flop to ``bist_done``, under the bound of one
 period.
 
@@ -251,7 +252,7 @@ Group                                       Edge    Layer  Pins   Place
 
 Signals route on M2 to M7 inside the block, and M8 and M9 carry power only.
 Chip-level signal wires must be kept off M8 and M9 over the block. The die
-of top run 18 is 343.278 by 217.620 um (74,704 um2), within the die-area
+of top run 19 is 343.278 by 217.620 um (74,704 um2), within the die-area
 goal of 76,000 um2 at both grades.
 
 4 Clock
@@ -302,15 +303,16 @@ The chip's tree must therefore bring the neighbours' port registers to about
 *A*, as measured on the routed top. *A* does not depend on the grade,
 because both grades time the one tree. The port registers include the 32
 flops of ``MAX_CYCLES``, because the ports reach their next value
-(Crescentmoon-OSD specification, section 9.2). The sign-off of top run 18
-measured *A* as given in the next table.
+(Crescentmoon-OSD specification, section 9.2). The sign-off of top run 19
+measured *A* as given in the next table, with the farthest of the 457 port
+registers.
 
 =======  ===========  ===========================  =============================
 Corner   *A*          Farthest port register       Run
 =======  ===========  ===========================  =============================
-SS       349.2 ps     4.4 ps from the mean         Top run 18
-TT       266.7 ps     4.2 ps from the mean         Top run 18
-FF       222.9 ps     4.5 ps from the mean         Top run 18
+SS       339.5 ps     3.8 ps from the mean         Top run 19
+TT       259.5 ps     4.2 ps from the mean         Top run 19
+FF       217.2 ps     4.9 ps from the mean         Top run 19
 =======  ===========  ===========================  =============================
 
 *A* is smaller at FF than at SS. A neighbour whose tree scales otherwise
@@ -321,20 +323,20 @@ must meet the windows of section 4.1 at each corner on its own.
 
 The top drives the four slice clock pins from a trunk and H-tree of its own,
 and the slices' own trees sit behind their pins. The figures of slice run 13
-and top run 18 are given in the next table, the first two from the flat
+and top run 19 are given in the next table, the first two from the flat
 timing check of both levels and the third from the top's clock check.
 
 ======================================  ==========  ==========
 Figure                                  SS          FF
 ======================================  ==========  ==========
-Insertion, every flop and macro pin     396.2 ps    259.2 ps
-Skew across both levels                 45.2 ps     38.7 ps
-Slice clock pins reached                214.2 to    141.3 to
-                                        219.7 ps    144.6 ps
+Insertion, every flop and macro pin     395.3 ps    259.1 ps
+Skew across both levels                 45.9 ps     39.5 ps
+Slice clock pins reached                213.0 to    140.5 to
+                                        218.9 ps    144.6 ps
 ======================================  ==========  ==========
 
-The top's own tree reads 387.2 ps of insertion and 36.2 ps of skew at SS in
-the clock check of top run 18, and the slice's own tree 194.3 ps and
+The top's own tree reads 374.1 ps of insertion and 24.7 ps of skew at SS in
+the clock check of top run 19, and the slice's own tree 194.3 ps and
 24.7 ps in the clock check of slice run 13. The limits are 600 ps of
 insertion and 100 ps of skew.
 
@@ -427,10 +429,10 @@ analysis. The results are given in the next table.
 Grade    Level       Power       Drop VDD     Drop VSS     Run
 =======  ==========  ==========  ===========  ===========  =======================================
 1 GHz    osd_slice   66.2 mW     0.79 %       0.82 %       Slice run 13
-1 GHz    osd_top     290.8 mW    1.80 %       1.44 %       Top run 18, slices included
+1 GHz    osd_top     290.7 mW    1.80 %       1.44 %       Top run 19, slices included
 1 GHz    Sum         --          2.59 %       2.26 %       Limit 3 %
 850 MHz  osd_slice   56.4 mW     0.67 %       0.70 %       Slice run 13
-850 MHz  osd_top     247.8 mW    1.54 %       1.23 %       Top run 18, slices included
+850 MHz  osd_top     247.7 mW    1.54 %       1.23 %       Top run 19, slices included
 850 MHz  Sum         --          2.21 %       1.92 %       Limit 3 %
 =======  ==========  ==========  ===========  ===========  =======================================
 
@@ -442,12 +444,12 @@ cell delays.
 ======
 
 Scan is full scan with clock gating, in 24 chains of at most 1,500 flops,
-each inside one slice or the top. The chains of slice run 13 and top run 18
+each inside one slice or the top. The chains of slice run 13 and top run 19
 are given in the next table, from their scan descriptions. Slice chain *k*
 of ``u_slice``\ *s* is chain 4 + 5\ *s* + *k* of the block. The chains are
-stitched by placement in every layout, so their order and lengths differ
-from those of release 1.1, and test patterns must be generated from these
-descriptions.
+stitched by placement in every layout, so the order of the top's chains
+differs from that of release 2.0, and test patterns must be generated from
+these descriptions.
 
 =====  ===============  ======  ===============================
 Chain  Level            Flops   Ports

@@ -13,7 +13,7 @@ the memory test and reads status. Every port is synchronous to ``clk``. This
 document gives what is seen at the ports and registers, in enough detail to
 verify the block from it.
 
-The document describes release 2.0. The block is offered at two speed
+The document describes release 2.0.1. The block is offered at two speed
 grades, 1 GHz and 850 MHz, which differ only in the clock period and in the
 port budgets that follow from it (section 1). Everything else given here,
 cycle counts included, is the same at both grades.

@@ -25,8 +25,9 @@ same at both grades.
 The ports, beat formats, register map and the result of a decode are given
 in the interface document (Crescentmoon-OSD interface). This document gives
 the structure, the timing of each phase as built and the reasons for the
-main sizes. It describes release 2.0, which adds the 1 GHz grade to the
-design of release 1.1.
+main sizes. It describes release 2.0.1: the design of release 1.1 with the
+1 GHz grade added, as in release 2.0, and with the syndrome beats passed
+unmasked by the ingress.
 
 1 Structure
 ===========
@@ -639,8 +640,8 @@ Total                                               14,584
 The worst window decodes in at most 14,584 cycles, 416 cycles (2.8 %) under
 the limit of 15,000. The bound is derived for the built RTL, whose step
 costs and phase lengths are those of release 1.1 at both grades, because
-release 2.0 adds no cycle to any phase. It comes to 14.58 us at 1 GHz and
-17.15 us at 850 MHz. The longest decode measured, 14,263 cycles for the
+releases 2.0 and 2.0.1 add no cycle to any phase. It comes to 14.58 us at
+1 GHz and 17.15 us at 850 MHz. The longest decode measured, 14,263 cycles for the
 generated worst window, is 321 cycles under the bound and 737 cycles (4.9 %)
 under the limit. The held scatter (2,919 cycles over the unheld 2,067) and
 the refill waits are the largest terms that depend on the window.

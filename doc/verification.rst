@@ -997,3 +997,24 @@ passed (14 of 14 and 15 of 15 items), with all 12 runs passing and
 ``+test=heavy`` passed on the same build. The bench of ``osd_slice``
 through the sign-off command, and coverage and mutants under either
 configuration, were not run on this RTL for this document.
+
+13 CONFIG at a window's first beat
+==================================
+
+The last step of ``+test=regs``, ``test_config_race``, writes ``CONFIG``
+so that the write's acknowledge edge takes the first beat of a window
+(Crescentmoon-OSD interface, section 7). It decodes the windows of
+``smoke.hex`` up to the last, sets ``ROWS`` to that of the window before
+it (16), and then raises ``ROWS`` to 128 with the write whose acknowledge
+edge takes the first beat of the last, full-size window, which has
+detectors at rows 16 and above in its first syndrome beat. The step checks
+that the first beat was taken at that edge, that the window decodes as the
+case gives it with every detector, and that ``CONFIG`` then reads the new
+value and ``ERROR`` is clear.
+
+On the RTL of release 2.0, the top's bench (``signoff run`` of ``osd_top``
+with ``--only design,bench``) failed that run with BENCH FAIL, 46 errors,
+the first "correction beat 0 is 0098 at edge 18040, expected 02c1", and
+passed the other eleven. On the RTL of release 2.0.1 all twelve runs pass,
+and the step ends with 0 errors after 18,058 cycles. Both levels' benches
+run the step, because both run ``+test=regs``.

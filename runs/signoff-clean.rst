@@ -22,7 +22,7 @@ of insertion and 45.9 ps of skew, and all 24 chains and all 36 faulty
 macros found. The top's drop was 1.27 % on VDD and 1.41 % on VSS at the
 bumps. The report lines of both levels are given below, without the notes
 (the top's notes are in ``runs/signoff/osd_top.txt`` at commit 85f3d53;
-that file now holds the report of release 2.0), and without the lock line,
+that file now holds the report of release 2.0.1), and without the lock line,
 which had nothing to compare.
 
 .. code-block:: text
