@@ -83,10 +83,11 @@ testbench with coverage and mutants under both 850 MHz configurations, the
 lock and design checks and the early sign-off of the constraints under both
 1 GHz configurations, the slice through placement with its gate, the
 equivalence check of the placed slice and the floorplan check, in four
-lanes side by side, the bench and the mutant draw of each level apart
-(1,039 s, 17.3 minutes, on the 15 cores with nothing else running, in a
-trial run on a clean clone of commit 68c9246 with this lane plan; the two
-lanes before took 1,454 s on commit 59acaaf).
+lanes side by side, the bench and the mutant draw of each level apart.
+`.ci/run` on a clean clone of commit dab6c04, with an empty `HOME` and
+nothing else running on the 15 cores, passed its 13 steps in 1,326 s
+(22.1 minutes); the longest lane, the slice's bench after the model tests,
+lint and the register-file testbench, took 1,324 s.
 
 Other targets: `make synth-slice synth-top`, `make place-slice place-top`,
 `make views-slice views-top` (abstract LEF and Liberty of each routed level),
