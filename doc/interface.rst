@@ -282,16 +282,15 @@ write sets its flag all the same.
 ======  ==================  ==================================================
 Bit     Flag                Set when
 ======  ==================  ==================================================
-0       ``MAT_BUSY``        ``MAT_LOW`` or ``MAT_HIGH`` is written while
-                            ``BUSY``, ``INIT`` or ``BIST_BUSY``
+0       ``MAT_BUSY``        ``MAT_LOW`` or ``MAT_HIGH`` is refused
+                            (section 4.1)
 1       ``MAT_UNPAIRED``    ``MAT_HIGH`` is written with no low half held, or
                             ``MAT_LOW`` is written with a low half held,
                             and the write is not refused
 2       ``CONFIG``          ``CONFIG`` is written with a value out of range,
                             and is not refused
 3       ``BUSY_WRITE``      ``CONFIG``, or ``BIST_CTRL`` with ``START`` set,
-                            is written while ``BUSY``, ``INIT`` or
-                            ``BIST_BUSY``
+                            is refused (section 4.1)
 4       ``STREAM_SHORT``    ``bp_last`` is set before beat *B* - 1
 5       ``STREAM_LONG``     beat *B* - 1 is taken without ``bp_last``
 6       ``POSITION``        a sorted position at or above ``COLUMNS`` arises
